@@ -1,0 +1,167 @@
+=============================
+Menkalinan-TFA design review
+=============================
+
+The architecture was reviewed before design work by working concrete cases
+through it: pin and wire counts against the floorplan, timing budgets across the
+level boundary and the corners, the clock, reset and power plans, and the
+design's own hazards. Each row below is a fault shown by such a case, with the
+fix now in the specification and the test or run that covers it. Rows TFA-R11 to
+TFA-R13 come from a second reading of the architecture. Later changes to the
+architecture are reviewed the same way and added here.
+
+Runs of the slice and top testbenches are named by their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TFA-R1
+     - A merge chain of 64-bit beats, with its valid, ready, beat marker, slice
+       number and the configuration path, needs about 89 wires at every cut of
+       one slice width. A south band 25 um tall gives 118 raw tracks on Metal3
+       and Metal5, about 79 after derating and straps, so the band does not
+       route.
+     - high
+     - 32-bit beats, four per record, which still matches the export buffer's
+       one record every four cycles. South band about 40 um.
+     - global route of the trial top floorplan with no overflow in the south
+       band
+   * - TFA-R2
+     - A first beat in an odd cycle waits for its read slot. With the event
+       formed after the merge stage and registered again at the port, a lone
+       segment needs 8 cycles, and a 64-bit event port adds a ninth for the
+       second half of the record. The target of 8 has no margin.
+     - medium
+     - The event is formed in the merge stage and enters the queue head or goes
+       around an empty queue. The slice event port carries all 128 bits. The
+       latency is 6 cycles from an even cycle and 7 from an odd one.
+     - slice testbench run ``workload``, ``FIGURE slice_latency_cycles`` as the
+       worst of both parities, held to at most 8
+   * - TFA-R3
+     - Four two-beat 96-bit crossbar paths put about 400 wires across the
+       middle of the north band, most of its Metal3 and Metal5 tracks at a
+       height of 130 um. A band tall enough to route them leaves the top's cells
+       well under 55% utilization.
+     - high
+     - 48-bit paths of four beats, one segment every four cycles per slice, 4.8
+       times the four ports' rate even when every flow goes to one slice. A
+       gearbox above each slice feeds its two-beat port. Every top region is
+       sized by its own cells at 55%.
+     - cell areas of the first synthesis, the floorplan check of utilization,
+       global route of the trial top floorplan with no overflow in the north
+       band
+   * - TFA-R4
+     - TopMetal2 runs east to west, so a slice's current reaches it only
+       through about 13 um TopMetal1 straps in the channels over about 1.1 mm.
+       That drops about 0.55% with the SRAMs idle and over 1% when scan data
+       toggles their enables, against a top share of 1.1%. The slice's own drop
+       is far below its 0.5%.
+     - medium
+     - Share of 1.3% for the top and 0.3% for a slice, 1.6% in all at the
+       workload's power. The SRAM wrapper holds its enables low while
+       ``scan_en`` is 1. One full-width VDD and one VSS strap in every channel.
+     - sign-off IR analysis in the shift and the functional workload at both
+       levels
+   * - TFA-R5
+     - In shift the AHB domain takes ``scan_clk_top`` through a short tree in
+       the west column (about 0.5 to 0.8 ns), while the top core's tree reaches
+       the east column at about 2.2 ns. The registers of that phase spread over
+       about 1.5 ns, more than the 0.8 ns window.
+     - medium
+     - The AHB tree is padded after its mux to the top core's mean insertion,
+       and each phase is judged by its earliest and latest register.
+     - the flat-timing script's table of the least and greatest insertion per
+       phase and corner
+   * - TFA-R6
+     - The test bypass of the reset sat at the synchronizer, before the
+       registered stages. In a random-fill shift the first 0 that enters a stage
+       resets a whole slice, which then unloads zeros. In capture the tester
+       cannot reset the slices at all.
+     - high
+     - A ``test_mode`` mux at the root of every reset tree, after the last
+       stage.
+     - shift simulation through every chain on the final netlists with random
+       data, with a reset case in capture mode; runs ``shift`` of the slice and
+       top testbenches on the RTL
+   * - TFA-R7
+     - AHB-Lite releases HRESETn on an HCLK edge, and the master may start a
+       transfer on the next edge. A two-flop release holds the slave in reset
+       for two more cycles with HREADYOUT high, so a write is lost and a read
+       returns reset data.
+     - high
+     - ``ahb_hresetn`` resets the AHB domain directly and is timed as an AHB
+       input. The handshake takes no new request after the reset until no stale
+       acknowledge can remain.
+     - top testbench run ``ahb_reset``, with a write and a read in the first
+       cycle after ``ahb_hresetn`` rises, in mid-traffic; run ``core_reset`` for
+       the core side
+   * - TFA-R8
+     - An AHB reset 5 ns after a write request rises clears the held address
+       and data while the core's synchronizer still passes the request, so the
+       core writes reset data to a reset address. A core reset 5 ns after a read
+       acknowledge completes the read OKAY with cleared data.
+     - medium
+     - The request fields and the read data sit in holding registers that no
+       reset clears. The specification gives the outcome of each reset at each
+       step of the handshake.
+     - top testbench runs ``handshake_core`` and ``handshake_ahb``, each reset
+       applied at offsets from 0 to 20 ns after the request and after the
+       acknowledge rise
+   * - TFA-R9
+     - With events written in cycle 6 and two events possible per segment, a
+       queue of depth 4 admits two segments and then waits for the first to
+       retire. That is about 250 to 330 segments per 1,000 cycles even for an
+       in-order stream with an empty queue.
+     - medium
+     - One event record per pass, carrying all its flags. An entry is reserved
+       only for a pass issued and not yet classified, and released at
+       classification when the pass makes no event.
+     - slice pipeline model at depth 4; slice testbench run ``depth`` and
+       ``FIGURE slice_seg_per_kcycle`` at the chosen depth
+   * - TFA-R10
+     - At one segment every two cycles, passes take every read slot and their
+       writes every write slot. The next free read slot never comes for a
+       configuration read, ``ahb_hreadyout`` stays low and the fabric hangs.
+     - medium
+     - After 16 cycles without a free slot the slice holds ``seg_ready`` low for
+       one segment slot and serves the read in it.
+     - slice testbench run ``cfg_saturated``, with an assertion on the longest
+       wait and the rate with and without reads
+   * - TFA-R11
+     - With the top's shift phase at 0 ns and slice 3 at 16 ns, the crossing
+       from slice 3 to the top lands in the next shift cycle. The lockup latch
+       then holds a bit of its own, so every chain is one bit longer than its
+       flops. An unload repeats the last captured bit of slice 3 and a load of
+       the defined length leaves its last bit behind.
+     - high
+     - Slices at 0, 4, 8 and 12 ns and the top with the AHB domain at 16 ns, so
+       every crossing goes forward by 4 ns within one shift cycle.
+     - shift simulation through every chain on the final netlists (to be
+       built)
+   * - TFA-R12
+     - A request and its response on one connection share one record. The data
+       of the response is compared against the sequence space of the request,
+       so every response segment is flagged, and the window of one direction is
+       applied to the data of the other.
+     - high
+     - One-way records keyed by flow and data direction, a data pass on the
+       sender's record and a receiver pass on the opposite record, present bits
+       to keep a one-way stream at one pass per segment.
+     - slice testbench run ``bidir``; top testbench run ``random``, with data
+       from both sides of each connection
+   * - TFA-R13
+     - Out-of-order data more than 64 KB above the edge does not fit a 16-bit
+       offset. Cut to 16 bits it marks the wrong bytes as seen. When the probe
+       misses a segment, the hole is never filled, the edge stays where it is
+       and every later segment of the stream is flagged OUT_OF_ORDER.
+     - high
+     - Offsets above 65535 are clipped, and a range that starts beyond is
+       dropped, never cut. A receiver pass whose acknowledgment lies between
+       the edge and the highest byte seen moves the edge to it.
+     - slice testbench run ``far_ooo``

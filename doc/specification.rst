@@ -1,0 +1,1150 @@
+============================
+Menkalinan-TFA specification
+============================
+
+Menkalinan-TFA watches the TCP traffic of a four-port 1 Gb/s network probe for
+retransmissions, out-of-order data and zero-window stalls. Each port parser
+delivers one 212-bit descriptor per TCP segment. The top logic hashes every
+descriptor to a flow and passes it to one of four identical slices. A slice keeps
+a record for each direction of a connection in SRAM, classifies each segment
+against it, updates it and reports anomalies as 128-bit event records. The top
+merges the events of the four slices into an export buffer that drains on a
+valid/ready link. Configuration, statistics and indirect reads of the records are
+served by a 32-bit AHB-Lite slave. The block is built in IHP SG13G2 and runs at
+115 MHz.
+
+The ports, the field layouts and the registers are given in the interface
+specification. This document gives the function, the structure and the budgets
+behind them.
+
+
+Levels
+======
+
+The design has two levels. The slice is hardened once and placed four times in
+the top, which holds the shared logic and the export buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - SRAMs
+   * - top
+     - ``tfa_top``
+     - 1
+     - 15,000
+     - one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (export buffer)
+   * - slice
+     - ``tfa_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 15,000 each
+     - four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` each
+
+The cell counts are the estimates that the outline was first planned with. With
+them the design has about 75,000 placed cells and 17 SRAMs. The first synthesis
+of the full RTL (``make synth``, functional constraints at the slow corner, event
+queue depth 8) gave 12,587 cells per slice with its SRAMs and 23,764 for the
+top's own logic with the export SRAM, 74,112 cells in all. Scaled by trial
+placements of earlier netlists, that is about 97,000 placed cells (an estimate,
+without clock tree and hold repair). The top's own logic is most of the excess.
+
+The slices are instantiated by name, without a generate loop and without
+parameter overrides. Widths, field positions and the event queue depth
+``EVENT_QUEUE_DEPTH`` are constants of the package ``tfa_pkg``. The depth was
+planned as 8 and is accepted anywhere from 4 to 16. It was left open because it
+moves the size more than any other choice. Each entry is 128 flops in each slice,
+and the first synthesis measured about 235 cells per entry and slice, or about
+1,250 placed cells over the four slices. The package therefore sets the depth to
+4, which comes nearest the planned size at about 92,000 placed cells (an
+estimate). Both levels have the timing modes ``func``, ``shift`` and
+``capture``.
+
+
+Data flow
+=========
+
+Each descriptor link has an ingress unit under its pins. The unit registers the
+descriptor, orders its two endpoints, computes the flow hash, stamps the
+microsecond timebase and places a reduced 192-bit descriptor in a queue of four
+entries. Every descriptor is accepted whatever its protocol field, and the slices
+see the protocol only through the hash.
+
+Two hash bits select the slice. The dispatch crossbar is a 4x4 switch of 48-bit
+paths with one round-robin arbiter per slice. A reduced descriptor crosses it in
+four beats. A gearbox above each slice collects the four beats and presents them
+to the slice port as two 96-bit beats. The crossbar keeps the order of each
+port, and the order between ports is free.
+
+Events leave each slice on its south edge as whole 128-bit records and enter a
+merge chain along the south band. The chain has one node per slice and carries
+32-bit beats from west to east, four per record. Node n writes n into the slice
+field of the records of its own slice and takes turns between records from
+upstream and records of its own slice. The last node feeds the export buffer in
+the east column, a single-port 256x64 SRAM used as a FIFO of 128 records of two
+words each. The buffer drains on ``exp_valid``, ``exp_ready`` and ``exp_data``.
+
+The AHB-Lite slave, the handshake crossing, the register block and the timebase
+sit in the west column. The registers and the timebase are in the core clock
+domain, so every AHB access crosses the handshake. A narrow configuration path
+along the south band carries indirect record reads from the register block to the
+slices.
+
+
+Flow hash
+=========
+
+The endpoints of a segment are A = (``src_ip``, ``src_port``) and
+B = (``dst_ip``, ``dst_port``), each compared as the 48-bit unsigned number
+{ip, port}. The direction bit ``dir`` is 1 when A is greater than B and 0
+otherwise. The lower endpoint is called lo and the higher one hi. The hash input
+is the 104-bit word {lo_ip, hi_ip, lo_port, hi_port, protocol}, so both
+directions of a connection give the same hash.
+
+The hash is a CRC-32 with the following parameters:
+
+* polynomial 0x04C11DB7, not reflected, the input shifted in from bit 103 down
+  to bit 0
+* initial value 0xFFFFFFFF
+* no final XOR
+
+This is the CRC-32/MPEG-2 of the 13 input bytes taken most significant first.
+The package function ``tfa_pkg::flow_crc32`` computes it, and the RTL and the
+reference model both call it. The hash bits are used as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hash bits
+     - Use
+   * - 1:0
+     - slice
+   * - 9:2
+     - flow (8 bits)
+   * - 25:10
+     - tag (16 bits)
+   * - 31:26
+     - not used
+
+The record index of a data pass is {flow, dir}. The vectors below were computed
+from the definition with a short script written for this document, independently
+of the RTL and of the package function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Hash
+     - Slice
+     - Flow
+     - Tag
+     - dir, data pass index
+   * - hash input all zero
+     - 0xBE9DD10F
+     - 3
+     - 0x43
+     - 0xA774
+     -
+   * - 10.0.0.2 port 80 to 10.0.0.1 port 40000, protocol 6
+     - 0x9DEAD6CB
+     - 3
+     - 0xB2
+     - 0x7AB5
+     - 1, 0x165
+
+
+Records
+=======
+
+A slice holds 512 one-way records. A record follows the byte stream that one
+endpoint of a connection sends, so a connection uses the two records {flow, 0}
+and {flow, 1} of one slice. A slice therefore tracks 512 one-way streams, which
+is 256 connections with data in both directions. One record per connection
+cannot follow both directions, because each direction has its own sequence space
+and its own receiver window.
+
+Three 512x64 SRAMs hold the record words and a fourth holds the counters, all at
+the record index. The layout is that of ``tfa_pkg::record_t`` and
+``tfa_pkg::counters_t``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+     - Meaning
+   * - 0
+     - 63:32
+     - ``edge_seq``
+     - next in-order sequence number expected (the edge)
+   * - 0
+     - 31:0
+     - ``highest``
+     - one past the highest sequence number seen
+   * - 1
+     - 63:48, 47:32
+     - ``r0_start``, ``r0_end``
+     - range r0 as offsets from the edge
+   * - 1
+     - 31:16, 15:0
+     - ``r1_start``, ``r1_end``
+     - range r1 as offsets from the edge
+   * - 2
+     - 63:48
+     - ``window``
+     - last window field of the receiver, unscaled
+   * - 2
+     - 47:44
+     - ``wscale``
+     - shift count for ``window``, 0 to 14
+   * - 2
+     - 43:28
+     - ``tag``
+     - hash bits 25:10 of the connection
+   * - 2
+     - 27
+     - ``valid``
+     - record in use
+   * - 2
+     - 26
+     - ``win_valid``
+     - ``window`` and ``wscale`` have been set by a receiver pass
+   * - 2
+     - 25
+     - ``stall_active``
+     - the receiver advertises a zero window
+   * - 2
+     - 24
+     - ``dir``
+     - low bit of the record index
+   * - 2
+     - 23:0
+     - ``stall_start``
+     - low 24 bits of the timestamp at which the stall began, in microseconds
+   * - counters
+     - 63:48
+     - ``retransmissions``
+     - segments flagged RETRANSMIT
+   * - counters
+     - 47:32
+     - ``out_of_order``
+     - segments flagged OUT_OF_ORDER
+   * - counters
+     - 31:0
+     - ``stall_time_us``
+     - total zero-window time in microseconds
+
+Every counter saturates at all ones. After reset every record and counter word is
+zero (section Record clearing).
+
+Each slice also has 512 present bits in flip-flops, one per record index. They
+are cleared by reset, set when a data pass to their index is issued and never
+cleared otherwise. A data pass always leaves a valid record, so a present bit of
+0 means that the index holds no record.
+
+
+Classification
+==============
+
+Passes
+------
+
+The slice turns each segment into zero, one or two record passes, in this order:
+
+1. A data pass on record {flow, dir}, when ``payload_len`` is greater than 0 or
+   SYN is 1. Its length is L = ``payload_len`` + SYN + FIN, and it covers the
+   sequence numbers from ``seq`` up to end = ``seq`` + L.
+2. A receiver pass on record {flow, !dir}, when ACK is 1 and the present bit of
+   that record is 1. The sender of the segment is the receiver of that stream, so
+   the pass carries the segment's ``ack``, ``window``, ``wscale`` and timestamp.
+
+A segment without a pass is accepted and dropped. Examples are a pure
+acknowledgment to a stream that was never seen and a lone RST. A FIN without data
+and without SYN makes no pass. RST, PSH, URG, ECE and CWR take no part in the
+classification.
+
+The present bits let a one-way bulk stream take one pass per segment, although
+every one of its segments carries ACK = 1. A receiver pass to an index whose
+present bit is 1 but whose record has another tag does nothing.
+
+Serial-number arithmetic
+------------------------
+
+Sequence and acknowledgment numbers are compared as 32-bit serial numbers: a is
+less than b when a - b, taken as a signed 32-bit number, is negative. The other
+compares follow from this one. Differences used as offsets are taken modulo
+2\ :sup:`32`. The package function ``tfa_pkg::seq_lt`` gives the compare.
+
+Data pass
+---------
+
+When the record is not valid, or its tag differs from the segment's tag, the data
+pass creates the record:
+
+* edge = end, highest = end, both ranges empty
+* window = 0, wscale = 0, win_valid = 0, stall_active = 0
+* tag and dir from the segment, all counters cleared
+
+The event carries NEW_CONN, and also REPLACED when the record was valid with
+another tag. No other flag is set on a created record.
+
+When the record is valid and the tags are equal, the segment is classified
+against the record before any update. Each flag is decided on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Condition
+   * - RETRANSMIT
+     - end <= edge (all old), or seq < edge (partly old), or the segment lies
+       wholly inside a range (see below)
+   * - OUT_OF_ORDER
+     - seq > edge and RETRANSMIT is not set
+   * - none
+     - seq = edge (in order)
+   * - WINDOW_STALLED
+     - win_valid = 1, L > 0, end > edge, and end - edge is greater than
+       window << wscale, both taken as 32-bit unsigned numbers
+
+A segment lies wholly inside a range [start, end) when the range is not empty,
+seq - edge >= start and end - edge <= the range's end. WINDOW_STALLED combines
+with the other flags and also catches a zero-window probe. The serial compare
+end > edge keeps a segment that lies wholly below the edge from being flagged,
+since its unsigned difference end - edge would wrap to a large number.
+
+The record is then updated in this order:
+
+1. When end > edge and seq <= edge, the edge moves to end and the ranges are
+   rebased.
+2. When seq > edge, the range [seq - edge, end - edge) is inserted into the list.
+3. When end > highest, highest = end.
+4. ``retransmissions`` counts RETRANSMIT and ``out_of_order`` counts
+   OUT_OF_ORDER.
+
+A data pass makes an event when RETRANSMIT, OUT_OF_ORDER or WINDOW_STALLED is
+set, and always when it creates a record.
+
+Range list
+----------
+
+The two ranges hold data seen above the edge, as offsets from the edge. A range
+[start, end) satisfies 1 <= start < end <= 65535 and is empty when its end is 0.
+When both ranges are set, r0 is the one nearer the edge, and the two neither
+overlap nor touch.
+
+A range is inserted in three steps:
+
+1. Offsets above 65535 are clipped to 65535. A range whose clipped start is 65535
+   is dropped. Offsets are never reduced modulo 2\ :sup:`16`, so the list never
+   claims bytes that were not seen.
+2. The new range merges with every range that it overlaps or touches (for example
+   [10, 20) and [20, 30) give [10, 30)).
+3. When three ranges remain, the two nearest the edge are kept and the farthest
+   is dropped.
+
+When the edge advances by d bytes, in a data pass or in a receiver pass, the
+ranges are rebased:
+
+1. Every offset drops by d.
+2. A range that now ends at or below the edge is removed.
+3. A range that now starts at or below the edge moves the edge to its end and is
+   removed. The other range is then rebased by this further advance in the same
+   way.
+
+For example, with the edge at 1000, a segment covering 1500 to 1600 leaves
+r0 = [500, 600). A segment covering 1000 to 1500 then moves the edge to 1500,
+r0 becomes [0, 100), and the edge moves on to 1600 with the list empty.
+
+Receiver pass
+-------------
+
+A receiver pass changes nothing when the record is not valid or its tag differs.
+Otherwise, with acknowledgment a, window w, scale c and timestamp t:
+
+1. window = w, wscale = c, win_valid = 1.
+2. When w = 0 and stall_active = 0, stall_active is set, stall_start takes
+   t[23:0], and the pass makes a STALL_START event.
+3. When w is not 0 and stall_active = 1, stall_active is cleared, the duration
+   (t[23:0] - stall_start) modulo 2\ :sup:`24` is added to ``stall_time_us``, and
+   the pass makes a STALL_END event that carries the duration.
+4. When a > edge and a <= highest, the edge moves to a and the ranges are
+   rebased. The record thus follows the receiver past data that the probe did
+   not see. This step sets no flag.
+
+Events of a receiver pass also carry RECEIVER_PASS. A receiver pass that neither
+starts nor ends a stall makes no event.
+
+The window scale is the shift count in force for the segment's window field, as
+the port parser tracks it. It is 0 on SYN segments, and the ingress maps the
+value 15 to 14. Because stall_start keeps 24 bits, a stall duration is exact up to
+2\ :sup:`24` microseconds (about 16.8 s) and wraps beyond that.
+
+Tags
+----
+
+The tag tells apart connections that share a flow index. A data pass with another
+tag replaces the record and reports REPLACED. A receiver pass with another tag
+does nothing and makes no event. The present bit stays set in both cases.
+
+Event record
+------------
+
+A pass makes at most one event, and that event carries every flag of the pass.
+Its contents depend on the kind of pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Data pass
+     - Receiver pass
+   * - flags
+     - RETRANSMIT, OUT_OF_ORDER, WINDOW_STALLED, or NEW_CONN with REPLACED
+     - STALL_START or STALL_END, with RECEIVER_PASS
+   * - length or window
+     - ``payload_len``
+     - ``window``
+   * - stall duration
+     - 0
+     - the duration on STALL_END, otherwise 0
+   * - sequence or acknowledgment
+     - ``seq``
+     - ``ack``
+   * - timestamp, port, record index
+     - of the segment and the pass
+     - of the segment and the pass
+   * - slice
+     - 0 at the slice port, filled in by the merge chain
+     - 0 at the slice port, filled in by the merge chain
+
+The bit positions are given in the interface specification, section Event
+record. The events of one slice leave it in pass order.
+
+
+Slice pipeline
+==============
+
+The slice takes one pass every two cycles, including back-to-back passes of one
+record index. A segment arrives as two 96-bit beats, and the first beat carries
+the flow, direction, tag, flags and lengths. The passes of a segment are decided
+from the first beat alone, so the SRAM read starts before the second beat
+arrives.
+
+The four SRAMs are read together on the clock edges that start even cycles and
+written together on those that start odd cycles. A pass is read, its data
+registered beside the SRAM pins, classified in the first update stage, merged in
+the second and placed in the forwarding register. The forwarding register passes
+the record to the write-back register, which drives the SRAM inputs for the next
+write edge. The table follows one pass whose first beat is valid in an even cycle
+0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - SRAM edge at its start
+     - Work in the cycle, registered at its end
+   * - 0
+     - read (older pass)
+     - first beat at the slice port, passes decided, record index registered
+   * - 1
+     - write (older pass)
+     - second beat at the slice port, index at the SRAM address pins
+   * - 2
+     - read
+     - SRAM access (6.4 to 6.6 ns at the slow corner), data into the read
+       register, forwarding selects decided from registered index compares
+   * - 3
+     - write
+     - classify: serial compares of seq, end, edge, highest and ack, range
+       containment, window check
+   * - 4
+     - read
+     - merge: range list, edge advance, window, stall time, counters, result into
+       the forwarding register and the event register
+   * - 5
+     - write
+     - record into the write-back register, event into the queue or around an
+       empty queue into the port register
+   * - 6
+     - read
+     - ``evt_valid`` at the slice port, write-back register at the SRAM inputs
+   * - 7
+     - write
+     - record written to the SRAMs
+
+So pass i of a back-to-back run is read on the edge that starts cycle 2i + 2 and
+written on the edge that starts cycle 2i + 7. A first beat that is valid in an
+odd cycle waits one cycle for its read slot (section Latency).
+
+Forwarding
+----------
+
+When pass i is classified, in cycle 2i + 3, passes i - 1 and i - 2 have not yet
+been written. Pass i - 1 sits in the forwarding register and pass i - 2 in the
+write-back register. The classify stage therefore takes its record, youngest
+first, from the forwarding register, the write-back register or the read
+register, whichever is the latest holder of the same index. The selects are
+compared one cycle early from registered indices, so no address compare lies on
+the record update loop. The loop runs from the forwarding register through
+classify and merge back to the forwarding register, two register stages with no
+multicycle path.
+
+Event queue
+-----------
+
+The event queue holds ``EVENT_QUEUE_DEPTH`` entries of 128 bits. Every pass
+reserves one entry when it is issued. The reservation is released at
+classification when the pass makes no event, and turns into the event's entry
+otherwise. At most two passes are issued and not yet classified at any time. A
+pass is issued only when the free entries cover it and the reservations already
+held. An event enters the head of the queue, or goes straight to the port
+register when the queue is empty. A stream that makes no events is thus never
+throttled by the depth, and the depth of 4 still takes one pass every two cycles
+while the queue drains.
+
+Configuration reads
+-------------------
+
+A configuration read of one record word uses a read slot like a pass, goes
+through the same forwarding selects and returns the word as the record and
+counters stand after every pass issued before it. A read takes the next free read
+slot. When 16 cycles have passed without one, the slice holds ``seg_ready`` low
+for one segment slot and takes that slot, so a read costs at most one segment
+slot. The port protocol is given in the interface specification, section
+Configuration read.
+
+Record clearing
+---------------
+
+After reset the slice writes an all-zero record and all-zero counters to every
+index from 0 to 511, one index per write slot, which takes about 1,024 cycles.
+It then raises ``init_done``. ``seg_ready`` stays low until then, so no pass meets
+the clearing.
+
+
+Top units
+=========
+
+Ingress
+-------
+
+Each ingress unit holds ``descP_ready`` low while the core is in reset, while any
+slice has not raised ``init_done`` and while CTRL.INGRESS_EN is 0. It keeps
+``wscale`` at 14 when the descriptor carries 15, and builds the reduced descriptor
+whose layout is given in the interface specification, section Slice beats.
+
+Crossbar and gearboxes
+----------------------
+
+The crossbar paths span up to 4.5 mm. Every path that spans more than one slice
+width is registered at both ends, and its flow control is registered too
+(credits, or a registered ready with a skid buffer), so no combinational path
+crosses the strip. The paths are 48 bits wide because four 48-bit paths need
+about 200 wires across the middle of the north band, and four 96-bit paths would
+need about 400. Each slice's arbiter grants one port for a whole segment of four
+beats and moves round-robin between the ports that wait.
+
+Merge chain and export buffer
+-----------------------------
+
+Each merge node passes records from upstream and records of its own slice in
+turns, so neither side starves. When the chain is saturated, slices 0 to 3 get
+one eighth, one eighth, one quarter and one half of its rate. The workload uses
+far less than the chain rate (section Rates), so this matters only under long
+back-pressure. The export buffer writes two words per record and
+reads two words per record through its single port. Writes and reads take turns,
+and a record is read only after both its words are written. The buffer moves one
+record every four cycles, and the 32-bit merge chain matches that rate. When it
+holds 128 records the chain waits, which in turn holds the slices' event ports.
+``exp_valid`` stays low until every slice has raised ``init_done``.
+
+Registers and timebase
+----------------------
+
+The register block sits in the core domain. Its map is given in the interface
+specification, section Registers. The timebase counts core cycles from 0 to
+TB_DIV and then advances TIME by one, so the reset value 114 gives microseconds
+at 115 MHz. A new TB_DIV applies at once. When it is below the running count,
+the current microsecond ends in the next cycle. TIME is 32 bits wide and wraps
+after about 71.6 minutes. The ingress stamps the TIME value at which it registers
+a descriptor.
+
+AHB handshake
+-------------
+
+The AHB side takes a transfer when ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` are 1. It captures the address and direction in the address
+phase and the write data in the data phase, holds ``ahb_hreadyout`` low and
+raises the level ``req``. The request fields (address, direction, write data) and
+the core's read data sit in holding registers without reset, each loaded only at
+its own step of the handshake, so the reset of either side cannot corrupt them.
+The request fields are loaded in the cycle in which ``req`` rises.
+
+The core side passes ``req`` through a two-flop synchronizer (``tfa_sync2``) and
+acts only on its rising edge. The register that holds the previous value of the
+synchronized ``req`` resets to 1, so a ``req`` that was already high before a
+core reset is never taken. The core performs the access, loads the read data
+holding register and an error bit, and raises the level ``ack``. It drops ``ack``
+when the synchronized ``req`` is low.
+
+``ack`` and ``core_ready`` (the core out of reset and every slice's ``init_done``
+high) reach the AHB side through ``tfa_sync2``. The AHB side completes the
+transfer with OKAY, or with ERROR when the error bit is set, once it sees
+``ack``. It then drops ``req`` and waits for ``ack`` to fall before it takes
+another request. When it sees ``core_ready`` low at the start of a transfer or
+while a request waits for ``ack``, it completes that transfer with a two-cycle
+ERROR response and drops ``req``.
+
+A REC_WORD read keeps the core busy until the slice answers. When the
+synchronized ``req`` falls during that time, the core finishes the read without
+raising ``ack`` and discards the word, and it then takes the next rising ``req``
+as a new request. An answer can therefore never complete a later transfer.
+
+
+Clocking
+========
+
+The design has six clock domains. The clock and test control in the west column
+has one ``tfa_clock_mux`` per domain, which selects the functional clock when
+``test_mode`` is 0 and the domain's scan clock when it is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Functional clock
+     - Test clock
+     - Contents
+   * - core
+     - ``clk``
+     - ``scan_clk_top``
+     - ingress units, crossbar, gearboxes, merge chain, export, registers,
+       timebase, core side of the handshake
+   * - slice i (i = 0 to 3)
+     - ``clk``
+     - ``scan_clk_si``
+     - ``u_slicei``
+   * - AHB
+     - ``ahb_hclk``
+     - ``scan_clk_top``
+     - AHB slave, AHB side of the handshake
+
+In ``func`` the five core-domain muxes all pass ``clk``, so the slices and the top
+core form one synchronous clock. Each domain clock leaves its mux on its own
+trunk, and the functional clock and the scan clock share every buffer after the
+mux. Balancing the trunks for functional timing therefore also matches the shift
+phases and keeps the capture skew small. The mean insertion delay at each slice's
+registers is held within 0.25 ns of the top core's at every corner. The AHB
+domain is asynchronous to the core, and its only crossings are the handshake
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Rising, falling edge
+   * - ``clk``
+     - func
+     - 8.695 ns (115 MHz)
+     - 0, 4.348 ns
+   * - ``ahb_hclk``
+     - func
+     - 10.0 ns, asynchronous to ``clk``
+     - 0, 5 ns
+   * - ``scan_clk_s0``
+     - shift
+     - 20 ns
+     - 0, 10 ns
+   * - ``scan_clk_s1``
+     - shift
+     - 20 ns
+     - 4, 14 ns
+   * - ``scan_clk_s2``
+     - shift
+     - 20 ns
+     - 8, 18 ns
+   * - ``scan_clk_s3``
+     - shift
+     - 20 ns
+     - 12, 22 ns
+   * - ``scan_clk_top``
+     - shift
+     - 20 ns
+     - 16, 26 ns
+   * - all five scan clocks
+     - capture
+     - 20 ns
+     - 0, 10 ns, in phase
+
+Setup uncertainty is 3% of each period (0.261 ns for ``clk``, 0.3 ns for
+``ahb_hclk`` and 0.6 ns for the scan clocks), and hold uncertainty is 50 ps.
+Sign-off adds a 5% on-chip variation derate.
+
+Scan phases
+-----------
+
+Every scan chain runs from ``scan_in`` through slice 0, 1, 2 and 3 and then
+through the top's own flops back to ``scan_out``. The slices therefore take the
+first four phases and the top, with the AHB domain, the last. Each crossing goes
+forward by 4 ns within one shift cycle, and the lockup latch at the end of each
+slice segment holds the old bit while its launching clock is high for 10 ns,
+longer than the 4 ns to the capturing edge.
+
+The top cannot take the first phase. Its crossing from slice 3 would then land in
+the next shift cycle, and the lockup latch would hold a bit of its own. Every
+chain would be one bit longer than its flops, and an unload would repeat the last
+captured bit of slice 3 (design review, row TFA-R11). The five phases also spread
+the shift current over five steps 4 ns apart. Their insertion delays must match
+within 0.8 ns, judged by the earliest and latest register of each phase. The
+``scan_clk_top`` tree of the AHB domain in the west column is padded after its mux
+to the top core's mean insertion for this reason.
+
+In shift the phases leave the functional paths between the top and the slices as
+little as 4 ns (slice 3 at 12 ns into the top at 16 ns, and the top at 16 ns into
+slice 0 at 20 ns). During a shift ``scan_en`` holds every flop on its scan input
+and the SRAM enables are held low, so nothing is captured from a functional pin.
+Those paths are therefore timed against one shift period in that mode, while the
+chain hops keep their phase timing. In capture the five clocks are in phase and
+every path has the full 20 ns.
+
+
+Test
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0 (case)
+     - 0 (case)
+     - ``clk``, ``ahb_hclk``
+   * - shift
+     - 1 (case)
+     - 1 (case)
+     - five scan clocks in five phases
+   * - capture
+     - 1 (case)
+     - timed as an input
+     - five scan clocks in phase
+
+``test_mode`` is static within a mode. Each level has 16 chains. Each slice splits
+its flops into 16 segments of equal length, and the top does the same with its
+own flops, so the chains stay balanced within 10%. A lockup latch
+(``sg13g2_dllrq_1``, transparent while its launching clock is low, reset tied
+inactive) ends each slice segment at ``scan_out``. It captures the old value in
+shift and still passes data in capture. No chain crosses phases more than 8 ns
+apart, because a latch on the launching phase cannot protect a wider crossing. No
+chain ends on the first stage of a synchronizer.
+
+Every clock gate is ``sg13g2_slgcp_1`` behind ``tfa_clock_gate``, with its test
+enable on ``scan_en``. The SRAM wrappers hold the memory, read and write enables
+low while ``scan_en`` is 1, so a shift never operates an SRAM. The chains are
+stitched after synthesis, and ``scan_out`` is tied low in the RTL.
+
+
+Resets
+======
+
+The core reset ``rst_n`` is asserted asynchronously. Its release passes a
+two-flop synchronizer (``tfa_reset_sync``) in the west column and then two
+registered stages to each slice and to the top core. At the root of each tree,
+after the last stage, a ``tfa_reset_root`` mux selects ``rst_n`` itself when
+``test_mode`` is 1. The tester therefore controls every reset in test, and
+shifting data through a reset stage never resets a domain. Each slice's reset is
+released on its own clock.
+
+``ahb_hresetn`` resets the AHB domain directly, with asynchronous assertion and
+release. The master releases it on an ``ahb_hclk`` edge, so it is timed as an
+AHB input, and the first transfer after the release is seen. It has no stage, so
+its tree root is the pin itself.
+
+Core reset alone
+----------------
+
+A core reset clears the core domain and the four slices. CTRL, TB_DIV and REC_SEL
+return to their reset values, the statistics and TIME restart at 0, and
+descriptors and events in flight are lost. The slices clear their present bits at
+once and their records in the following 1,024 cycles. Every ``descP_ready`` and
+``exp_valid`` stays low until every slice has raised ``init_done``. Every AHB
+access completes with ERROR until ``core_ready`` reaches the AHB side. The AHB
+domain keeps running.
+
+AHB reset alone
+---------------
+
+An AHB reset clears the AHB side of the handshake and drops ``req``.
+``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY during the reset. The core,
+its configuration and the traffic carry on unchanged. After the release the AHB
+side takes no new request until its synchronized ``ack`` has been low for eight
+consecutive ``ahb_hclk`` cycles. Two cycles would not do, because the AHB reset
+also clears the side's own ``ack`` synchronizer, which then shows ``ack`` low for
+two cycles whatever the core drives. Eight cycles cover the synchronizer, the
+core's reaction to a falling ``req`` and the way back. A transfer in that time
+gets wait states, not an error.
+
+Resets during an access
+-----------------------
+
+The outcome of each reset alone at each step of the handshake is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core reset
+     - AHB reset
+   * - Idle (``req`` and ``ack`` low)
+     - Later transfers get ERROR until ``core_ready`` is seen.
+     - Nothing is lost.
+   * - ``req`` raised, not yet taken by the core
+     - The access is never performed, because the core's previous-value
+       register resets to 1 and hides the high ``req``. The AHB side sees
+       ``core_ready`` low and answers ERROR.
+     - The transfer is abandoned on the bus. If the rising ``req`` has already
+       reached the core's synchronizer, the core performs the access with its own
+       address and data from the holding registers. Otherwise it is not performed.
+   * - Access taken by the core, ``ack`` not yet seen by the AHB side
+     - The bus gets ERROR. A write may have happened and then been cleared by the
+       reset. If the AHB side sees ``ack`` before ``core_ready`` falls, the
+       transfer completes OKAY, and a read returns its own data from the holding
+       register.
+     - The access completes in the core with its own address and data, and its
+       result is discarded. The core drops ``ack`` once it sees ``req`` low.
+   * - Transfer completed, ``ack`` still high
+     - ``ack`` clears with the reset, and the AHB side goes on to the next
+       transfer, which gets ERROR until ``core_ready`` is seen.
+     - The AHB side waits for ``ack`` low in eight consecutive cycles before it
+       takes another request.
+
+A request that the core has taken always completes in the core with its own
+address and data, whatever the AHB side does. A transfer never completes OKAY
+with data of another access.
+
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two or three passes of one record index in flight (back to back, or one
+       pass apart)
+     - Each pass sees the record left by every earlier pass, through the
+       forwarding selects. The result equals issuing the passes one at a time in
+       order.
+   * - A data pass and a receiver pass to one index (two segments of opposite
+       direction)
+     - They are processed in issue order like any two passes. A receiver pass
+       issued after a data pass that creates the record finds it present and
+       valid.
+   * - Configuration read against traffic to the same record
+     - The read is ordered after every pass of the segments that the slice took
+       before the read was issued, and before every pass of later segments.
+       Its position against segments still on their way is free, so a read
+       during traffic returns the record after some prefix of its passes.
+   * - Two ports sending to one slice
+     - The slice's arbiter grants whole segments round-robin. The order of each
+       port is kept and the order between ports is free. This includes the two
+       directions of one connection seen on two ports, which are classified in
+       the order in which the slice takes them.
+   * - Two slices' events at a merge node
+     - The node takes turns between upstream and its own slice. The records of
+       one slice keep their order, and the order between slices is free.
+   * - Export buffer read against write
+     - The single port takes turns between writes and reads. A record is offered
+       on ``exp_*`` only after both its words are written, records leave in the
+       order written, and none is lost or repeated. A full buffer holds the
+       merge chain.
+   * - Event queue full
+     - The slice stops issuing passes and holds ``seg_ready`` low. No event is
+       dropped.
+   * - Write to CTRL.INGRESS_EN against descriptors
+     - The order is free. Every descriptor that transfers is processed.
+   * - Register read against a counter or TIME update in the same cycle
+     - The order is free. The value read is the one before or after the update.
+   * - REC_SEL write followed by a REC_WORD read
+     - AHB transfers are served one at a time in bus order, so the read uses the
+       selection just written.
+   * - AHB access against a core or AHB reset
+     - See section Resets during an access.
+
+
+Floorplan
+=========
+
+The die is a strip of about 5:1 between the port MAC complex to the north and the
+capture subsystem to the south. The sizes below are first estimates. Each top
+region is sized by its own cells at 55% utilization once the first synthesis
+gives the cell areas, and the outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Size (estimate)
+   * - north band
+     - four ingress units under their pins, dispatch crossbar, gearboxes
+     - about 110 um tall, sized by its cells at 55%
+   * - slice row
+     - slices 0 to 3 from west to east, all R0, plain channels between them
+     - slices about 1,300 x 950 um, channels at most 30 um
+   * - south band
+     - merge chain, configuration path
+     - about 40 um tall
+   * - west column
+     - clock and test control, reset synchronizer and stages, AHB slave,
+       handshake, registers, timebase
+     - about 100 um wide
+   * - east column
+     - export buffer turned a quarter turn with its pin edge facing west, export
+       control
+     - about 250 um wide
+
+The width is 100 + 4 x 1,300 + 3 x 30 + 250, about 5,650 um, and the height
+110 + 950 + 40, about 1,100 um (5.1:1). The links along the bands are narrow
+enough for their wiring to fit over the cells of the bands, so no strip is kept
+for routing alone. A global route of the trial floorplan shows whether the band
+wiring fits. The export buffer (784.48 x 118.78 um) turned a quarter turn is about
+119 um wide and 784 um tall, which leaves about 130 um of the east column for the
+export control.
+
+Inside a slice the four SRAMs (784.48 x 191.34 um each, pins on one long edge)
+form one column on the west side. They stand as two facing pairs, an R0 SRAM
+above an MX one, so that each pair shares one pin channel. The read registers,
+the write hold buffers and the tie cells are placed in these channels, and the
+logic column lies east of the SRAMs. Utilization is the standard-cell area over
+the core area less the macros and their halos. It is 52% in each slice and 55% in
+each top region at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+   * - top
+     - north
+     - ``desc0_*`` to ``desc3_*``, in port order from west to east (856 pins)
+   * - top
+     - south, east end
+     - ``exp_*``
+   * - top
+     - west
+     - ``clk``, ``rst_n``, ``ahb_*``, ``test_mode``, ``scan_en``, ``scan_clk_*``,
+       ``scan_in``, ``scan_out``
+   * - slice
+     - north
+     - ``seg_*``, and ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` at the west
+       end of the logic column, where the trunks from the west column arrive
+   * - slice
+     - south
+     - ``evt_*``, ``cfg_*``, ``init_done``
+   * - slice
+     - west
+     - ``scan_in``, through the SRAM pin channels
+   * - slice
+     - east
+     - ``scan_out``
+
+
+Power
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Grid
+   * - slice
+     - Metal1 to Metal5
+     - Metal1 rails, Metal5 straps that also cross the SRAMs' Metal4 supply pins,
+       TopMetal1 stripes as the slice's supply pins
+   * - top
+     - Metal1 to TopMetal1
+     - Metal1 rails and Metal5 straps in its own regions, TopMetal1 straps in its
+       regions and in every channel, TopMetal2 straps from east to west over the
+       whole die
+
+The chip grid feeds five taps per rail on TopMetal2, spread along the north edge
+only. Each channel between slices carries one VDD and one VSS TopMetal1 strap as
+wide as the channel allows, about 13 um each.
+
+The static drop limit is 2% per rail at 1.25 times the power of each workload.
+Static drop scales with current, so the limit at the workload's own power is
+2% / 1.25 = 1.6%. The drops of the two levels add, so the limit is shared as 1.3%
+for the top, from the taps to the slice pins and the top's cells, and 0.3% for a
+slice, from its pins to its cells. The top takes the larger share because its
+current travels the height of the strip. TopMetal2 runs east to west, so the
+north-to-south path of about 1.1 mm runs only through TopMetal1 in the channels
+and columns, and the south band and the southern halves of the slices see the
+most drop. Two workloads are judged at both levels: the sustained minimum-frame
+workload in ``func``, with the activity of the top testbench's workload run, and
+a random-fill shift through all chains in ``shift``.
+
+The channel drop is estimated as follows. TopMetal1 has 0.021 ohm per square in
+the kit's technology LEF, so a 13 um strap 1.1 mm long has about 85 squares and
+1.8 ohm. A first estimate puts the shift current at about 8 mA per slice with
+the SRAMs idle. If each slice
+takes half its current through each neighbouring channel, a channel strap carries
+about 8 mA drawn evenly along its length, which drops 8 mA x 1.8 ohm / 2, about
+7 mV or 0.6% of 1.2 V. With the SRAM enables toggling from scan data the current
+about doubles, which would take most of the top's 1.3%. This is an estimate,
+recomputed from the real channel widths before the outline is frozen, and it is
+why the SRAM wrappers hold their enables low in shift.
+
+
+Budgets
+=======
+
+SRAM read path
+--------------
+
+The SRAM read path binds the slice. The kit's slow Liberty of the 512x64 SRAM
+gives about 6.4 to 6.6 ns from the clock to the read data for the clock slews and
+output loads of a placed design. With a 5% derate
+the access is 6.93 ns, and 8.695 - 6.93 - 0.26 (uncertainty) leaves about 1.5 ns,
+or about 1.3 ns after the setup time of the read register. The read registers
+therefore sit beside the SRAM pins and nothing else lies on that path. SRAM input
+hold reaches 1.05 ns at the slow corner, so the write data, address and enables
+come from registers and get delay cells in the pin channels.
+
+Rates
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Capacity
+     - Demand
+   * - Slice
+     - one pass every two cycles, 57.5 M passes/s, or 28.75 M segments/s when
+       every segment has two passes
+     - 5.95 M segments/s when every flow hashes to one slice
+   * - Crossbar path to one slice
+     - one segment every four cycles, 28.75 M segments/s
+     - 5.95 M segments/s (ratio 4.8)
+   * - Merge chain and export buffer
+     - one record every four cycles, 28.75 M records/s
+     - at most 11.9 M events/s at the workload, with two events per segment
+       (ratio 2.4)
+
+The demand is four ports of minimum frames at 1 Gb/s, 1.488 M segments/s each
+and 5.95 M segments/s in all. Back-pressure travels from ``exp_ready`` through the
+export buffer, the merge chain and the slices' event queues to ``seg_ready`` and
+``descP_ready``, and nothing is dropped on the way.
+
+Latency
+-------
+
+From the first beat's ``seg_valid`` to ``evt_valid`` at the slice ports, a lone
+data pass that makes an event takes six cycles when its first beat is valid in
+an even cycle of the slot schedule (cycle 0 in the table of section Slice
+pipeline) and seven when it is valid in an odd one. The target is at most eight.
+A lone receiver pass (a pure acknowledgment that ends a stall, for example) is
+issued from the held segment rather than from the arriving first beat, so it
+takes one cycle more, seven or eight.
+
+Slice port budgets
+------------------
+
+Every functional slice port links to a register of the top, and both ends run on
+``clk`` through trees whose mean insertion is matched within 0.25 ns. The top
+keeps 30% of the period (2.6 ns) on each link and the slice has the rest. On the
+top's side a flop gives its output in about 0.3 ns and a buffer takes about
+0.15 ns at the slow corner (kit Liberty). The gearbox puts one beat select behind
+its registers, and the configuration path runs up to 4.5 mm along the south
+band, about 1.2 ns of buffered wire. With the 0.25 ns insertion allowance the
+longest top side comes to about 1.8 ns of the 2.6 ns, and the slice keeps
+8.695 - 2.6 - 0.261 = 5.83 ns for its own side. The smallest delay of -0.25 ns
+makes hold at a port hold whichever level's clock arrives first. These figures
+are estimates until the top is placed with the slice's timing view.
+
+Links and wiring
+----------------
+
+The crossbar and merge chain links span up to 4.5 mm, about 1.2 ns of buffered
+wire at the slow corner, so they are registered at both ends. The merge chain
+with 32-bit beats, its control and the configuration path fit a south band of
+about 40 um. The AHB outputs come from registers. The port budgets are given in
+the interface specification, section Top ports.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Where it is measured
+   * - One pass every two cycles in the slice
+     - slice testbench run ``workload``, ``FIGURE slice_seg_per_kcycle`` of at
+       least 500 for back-to-back segments of one connection
+   * - At most 8 cycles from slice port to slice event
+     - slice testbench run ``workload``, ``FIGURE slice_latency_cycles``, the
+       worst of both slot parities
+   * - Four ports at 5.95 M segments/s sustained
+     - top testbench run ``workload``, ``FIGURE top_msps`` of at least 5.95
+   * - Static drop per rail
+     - sign-off IR analysis in both workloads at both levels
+   * - Utilization, channels, pin sides, macro orientation, chains, layers
+     - the project's floorplan and scan check in CI
+   * - Insertion of the five shift phases within 0.8 ns, flat timing
+     - the project's flat-timing script
+   * - Hold buffers under 10% of cell area
+     - the project's script on the final databases
+   * - Chains within 10%, a lockup latch at every phase crossing, shift through
+       every chain
+     - the project's shift simulation on the final netlists
+
+
+Changes from the first architecture
+===================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First architecture
+     - This specification
+     - Reason
+   * - Shift phases
+     - top at 0 ns, slices at 4, 8, 12 and 16 ns
+     - slices at 0, 4, 8 and 12 ns, top and AHB domain at 16 ns
+     - design review, row TFA-R11
+   * - Records
+     - one record per connection, 512 connections per slice
+     - one record per direction, data and receiver passes, present bits
+     - design review, row TFA-R12
+   * - Data beyond 64 KB above the edge
+     - not stated
+     - clipped or dropped, and the receiver's acknowledgment moves the edge
+     - design review, row TFA-R13
+   * - Events
+     - at most one per segment
+     - at most one per pass, an entry reserved per pass
+     - the two passes of a segment update two records, and each event names
+       one record
+
+
+Model checking
+==============
+
+The record update and the slice pipeline are checked with two Murphi models
+before the RTL is written. Their coverage, sizes, omissions and the decisions
+taken in writing them are described here when the models are complete.
