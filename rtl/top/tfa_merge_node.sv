@@ -1,0 +1,131 @@
+module tfa_merge_node
+  import tfa_pkg::*;
+#(
+  parameter logic [1:0] SLICE = 2'd0,
+  parameter int LINK_DEPTH = 4
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // link from the node to the west
+  input  logic                up_valid,
+  input  logic [CHAIN_W-1:0]  up_data,
+  output logic                up_credit,
+
+  // own slice, south edge
+  input  logic                evt_valid,
+  output logic                evt_ready,
+  input  logic [EVT_W-1:0]    evt_data,
+  output logic                event_taken,
+
+  // link to the node to the east
+  output logic                down_valid,
+  output logic [CHAIN_W-1:0]  down_data,
+  input  logic                down_credit
+);
+
+  localparam int SLICE_LO = E_SLICE_HI - 1 - 3 * CHAIN_W;
+
+  logic                   head_valid;
+  logic [CHAIN_W-1:0]     head_data;
+  logic                   head_pop;
+
+  logic [$clog2(LINK_DEPTH):0] credits;
+  logic                   busy;
+  logic                   from_upstream;
+  logic [1:0]             beat_index;
+  logic                   own_pending;
+  logic                   own_waiting;
+  logic                   use_upstream;
+  logic                   use_own;
+  logic                   send;
+  logic [CHAIN_W-1:0]     own_beat;
+
+  // receiving end of the link from the west
+  if (SLICE != 2'd0) begin : gen_upstream
+    tfa_beat_fifo #(
+      .WIDTH(CHAIN_W),
+      .DEPTH(LINK_DEPTH)
+    ) u_input (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .push(up_valid),
+      .push_data(up_data),
+      .head_valid(head_valid),
+      .head_data(head_data),
+      .pop(head_pop),
+      .credit(up_credit)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        from_upstream <= 1'b0;
+      end else if (send && beat_index == 2'd0) begin
+        from_upstream <= use_upstream;
+      end
+    end
+  end else begin : gen_first
+    assign head_valid = 1'b0;
+    assign head_data = '0;
+    assign up_credit = 1'b0;
+    assign from_upstream = 1'b0;
+  end
+
+  // source choice at each record boundary, turning to the other source when both wait
+  // the choice reads a registered copy of evt_valid to keep the slice output path short
+  assign own_waiting = own_pending && !evt_ready;
+  assign use_upstream = busy ? from_upstream : head_valid && !(own_waiting && from_upstream);
+  assign use_own = busy ? !from_upstream : own_waiting && !(head_valid && !from_upstream);
+  assign head_pop = use_upstream && head_valid && credits != '0;
+  assign send = head_pop || (use_own && credits != '0);
+
+  // own record beats, with this node's slice number in beat 0
+  always_comb begin
+    case (beat_index)
+      2'd0: begin
+        own_beat = evt_data[EVT_W-1 -: CHAIN_W];
+        own_beat[SLICE_LO +: 2] = SLICE;
+      end
+      2'd1: own_beat = evt_data[EVT_W-CHAIN_W-1 -: CHAIN_W];
+      2'd2: own_beat = evt_data[EVT_W-2*CHAIN_W-1 -: CHAIN_W];
+      default: own_beat = evt_data[CHAIN_W-1:0];
+    endcase
+  end
+
+  // evt_ready is a registered pulse after the last beat, and the next record is looked at two cycles later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits <= ($clog2(LINK_DEPTH)+1)'(LINK_DEPTH);
+      busy <= 1'b0;
+      beat_index <= '0;
+      evt_ready <= 1'b0;
+      event_taken <= 1'b0;
+      own_pending <= 1'b0;
+      down_valid <= 1'b0;
+    end else begin
+      own_pending <= evt_valid && !evt_ready;
+      credits <= credits - ($clog2(LINK_DEPTH)+1)'(send) + ($clog2(LINK_DEPTH)+1)'(down_credit);
+      evt_ready <= send && !use_upstream && beat_index == 2'd3;
+      event_taken <= evt_valid && evt_ready;
+      down_valid <= send;
+      if (send) begin
+        beat_index <= beat_index + 2'd1;
+        if (beat_index == 2'd0) begin
+          busy <= 1'b1;
+        end
+        if (beat_index == 2'd3) begin
+          busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      down_data <= use_upstream ? head_data : own_beat;
+    end
+  end
+
+endmodule
