@@ -1,0 +1,707 @@
+  // runs, selected by +test
+
+  task automatic start_checked(input string what);
+    monitor_on = 1'b1;
+    power_on();
+    wait_core_ready(what);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic check_reset_values(input string what);
+    reg_check(ID, ID_VALUE, what);
+    reg_check(CTRL, 32'd1, what);
+    reg_check(STATUS, STATUS_READY, what);
+    reg_check(TB_DIV, TB_DIV_RESET, what);
+    reg_check(REC_SEL, 32'd0, what);
+  endtask
+
+  // a write and a read presented in the first hclk cycle, optionally the one in which ahb_hresetn is released
+  task automatic first_cycle_pair(input logic [31:0] value, input bit release_ahb, output int write_result,
+                                  output int read_result, output logic [31:0] read_data);
+    ahb_acquire();
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1'b1, REC_SEL, value));
+    ahb_list.push_back(transfer(1'b0, REC_SEL, 32'd0));
+    @(posedge ahb_hclk);
+    #(DRIVE_DELAY);
+    if (release_ahb) begin
+      ahb_hresetn = 1'b1;
+    end
+    ahb_run(1'b1);
+    write_result = ahb_list[0].result;
+    read_result = ahb_list[1].result;
+    read_data = ahb_list[1].rdata;
+    ahb_release();
+  endtask
+
+  function automatic logic [31:0] draw_selection();
+    logic [31:0] word;
+    word = rng.word();
+    return {21'd0, word[10:0] | 11'h001};
+  endfunction
+
+  task automatic test_workload();
+    realtime window_start;
+    realtime window_end;
+    real rate;
+    int warm;
+    int measured;
+
+    watchdog_ns = 900000.0;
+    traffic.profile.data = 42;
+    traffic.profile.ack = 30;
+    add_connections(22, -1, 0, 2);
+    start_checked("workload");
+
+    // 1.488 M segments/s on each port, one every 77 to 78 cycles at 115 MHz
+    paced_interval = 1000.0 / (1.488095 * period_ns);
+    for (int p = 0; p < PORTS; p++) begin
+      paced_next[p] = real'(cycle) + 8.0 + p * paced_interval / 4.0;
+    end
+    warm = 30;
+    measured = 240;
+    fill_ports(warm + measured + 8);
+    set_ports(PORT_PACED, 0, 1);
+    start_background(1'b0);
+
+    while (board.accepted[0] < warm) begin
+      @(posedge clk);
+    end
+    window_start = $realtime;
+    window_on = 1'b1;
+    $display("FIGURE power_start_ns %0d", longint'(window_start));
+    for (int p = 0; p < PORTS; p++) begin
+      while (board.accepted[p] < warm + measured) begin
+        @(posedge clk);
+      end
+    end
+    window_on = 1'b0;
+    window_end = $realtime;
+    $display("FIGURE power_end_ns %0d", longint'(window_end));
+
+    rate = 0.0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (window_count[p] < 2 || window_last[p] <= window_first[p]) begin
+        fail($sformatf("port %0d accepted %0d descriptors in the window", p, window_count[p]));
+      end else begin
+        rate += real'(window_count[p] - 1) * 1000.0 / (window_last[p] - window_first[p]);
+      end
+    end
+    $display("workload: %0d descriptors over %0.1f us, worst wait behind the schedule %0d cycles",
+             window_count[0] + window_count[1] + window_count[2] + window_count[3],
+             (window_end - window_start) / 1000.0, port_wait_worst);
+    $display("FIGURE top_msps %0.2f", rate);
+
+    stop_background();
+    drain("workload");
+    check_counters("workload");
+    check_records(12, "workload");
+  endtask
+
+  task automatic test_shift();
+    watchdog_ns = 400000.0;
+    add_connections(10, -1, 1, 0);
+    start_checked("shift, before");
+    export_mode = EXPORT_RANDOM;
+    export_percent = 80;
+    set_ports(PORT_RANDOM, 40, 6);
+    fill_ports(30);
+    drain("shift, before");
+    check_counters("shift, before");
+
+    // shift with random data, nothing at the functional ports is judged
+    monitor_on = 1'b0;
+    ahb_checks_on = 1'b0;
+    reset_checks_on = 1'b0;
+    set_ports(PORT_OFF, 0, 1);
+    export_mode = EXPORT_CLOSED;
+    @(posedge clk);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #20.0;
+    scan_shift(400);
+    #20.0;
+
+    // the resets are held across the change back to functional mode
+    rst_n = 1'b0;
+    ahb_reset_assert();
+    board.core_reset();
+    #20.0;
+    scan_en = 1'b0;
+    #20.0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    export_mode = EXPORT_RANDOM;
+    start_checked("shift, after");
+    check_reset_values("shift, after");
+    check_counters("shift, after");
+
+    set_ports(PORT_RANDOM, 40, 6);
+    fill_ports(60);
+    drain("shift, after");
+    check_counters("shift, after");
+    check_records(10, "shift, after");
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    logic [31:0] data;
+    int write_result;
+    int read_result;
+    int result;
+    int during;
+    realtime hold_until;
+
+    watchdog_ns = 900000.0;
+    add_connections(14, -1, 1, 1);
+    start_checked("core reset");
+    export_mode = EXPORT_RANDOM;
+    export_percent = 85;
+    set_ports(PORT_RANDOM, 70, 12);
+    feeding = 1'b1;
+    start_background(1'b0);
+
+    for (int round = 0; round < 2; round++) begin
+      wait_cycles(rng.range(2500, 5000));
+      stop_background();
+      if (round == 1) begin
+        export_percent = 25;
+      end
+
+      // rst_n alone, asynchronous to both clocks, while the ports offer descriptors
+      #(rng.range(0, 9000) / 1000.0);
+      core_reset_assert();
+      $display("core reset %0d asserted at %0.3f ns, %0d records waiting", round, $realtime, board.waiting());
+      hold_until = $realtime + real'(rng.range(150, 400));
+      during = 0;
+      while ($realtime + 80.0 < hold_until) begin
+        ahb_single(1'b0, ID, 32'd0, data, result);
+        if (result != AHB_ERROR) begin
+          fail($sformatf("read of ID while rst_n is asserted ended %s", result_text(result)));
+        end
+        during++;
+      end
+      if (hold_until > $realtime) begin
+        #(hold_until - $realtime);
+      end
+      rst_n = 1'b1;
+
+      // a write and a read in the first cycle after the release: the core is still clearing records
+      value = draw_selection();
+      first_cycle_pair(value, 1'b0, write_result, read_result, data);
+      if (write_result != AHB_ERROR || read_result != AHB_ERROR) begin
+        fail($sformatf("first cycle after rst_n release: write %s, read %s, both must be ERROR while the slices initialize",
+                       result_text(write_result), result_text(read_result)));
+      end
+      $display("core reset %0d: %0d reads during the reset, first-cycle write %s and read %s", round, during,
+               result_text(write_result), result_text(read_result));
+      wait_core_ready($sformatf("core reset %0d", round));
+      check_reset_values($sformatf("after core reset %0d, the write that ended ERROR must not land", round));
+      value = draw_selection();
+      reg_write(REC_SEL, value);
+      reg_check(REC_SEL, value, "REC_SEL after the core is ready");
+      export_percent = 85;
+      start_background(1'b0);
+    end
+
+    wait_cycles(3000);
+    stop_background();
+    feeding = 1'b0;
+    drain("core reset");
+    check_counters("core reset");
+    check_records(14, "core reset");
+  endtask
+
+  task automatic test_ahb_reset();
+    logic [31:0] value;
+    logic [31:0] data;
+    int write_result;
+    int read_result;
+
+    watchdog_ns = 900000.0;
+    add_connections(14, -1, 1, 1);
+    start_checked("ahb reset");
+    value = draw_selection();
+    reg_write(REC_SEL, value);
+    export_mode = EXPORT_RANDOM;
+    export_percent = 90;
+    set_ports(PORT_RANDOM, 60, 8);
+    feeding = 1'b1;
+    start_background(1'b0);
+
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(rng.range(1500, 3500));
+
+      // ahb_hresetn alone, wherever the background transfer is
+      background_stop = 1'b1;
+      #(rng.range(0, 9999) / 1000.0);
+      ahb_reset_assert();
+      repeat (rng.range(2, 6)) begin
+        @(posedge ahb_hclk);
+      end
+      while (background_running) begin
+        @(posedge ahb_hclk);
+      end
+
+      // the master releases the reset on an hclk edge and starts a write and a read at once
+      value = draw_selection();
+      first_cycle_pair(value, 1'b1, write_result, read_result, data);
+      if (write_result != AHB_OKAY || read_result != AHB_OKAY || data !== value) begin
+        fail($sformatf("first cycle after ahb_hresetn release: write %s, read %s of %h, expected OKAY and %h",
+                       result_text(write_result), result_text(read_result), data, value));
+      end
+      $display("ahb reset %0d at %0.3f ns: first-cycle write %s, read %s", round, $realtime,
+               result_text(write_result), result_text(read_result));
+      reg_check(CTRL, 32'd1, "CTRL after an AHB reset");
+      reg_check(TB_DIV, TB_DIV_RESET, "TB_DIV after an AHB reset");
+      reg_check(STATUS, STATUS_READY, "STATUS after an AHB reset");
+      start_background(1'b0);
+    end
+
+    wait_cycles(2000);
+    stop_background();
+    feeding = 1'b0;
+    drain("ahb reset");
+    check_counters("ahb reset");
+    check_records(14, "ahb reset");
+  endtask
+
+  // one reset at an offset from the request or the acknowledge of a REC_SEL transfer
+  string handshake_table [$];
+
+  task automatic handshake_trial(input bit core_side, input bit write, input bit after_ack, input int offset);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] divider;
+    logic [31:0] data;
+    logic [31:0] now_value;
+    int result;
+    int check_result;
+    string landed;
+    string what;
+
+    what = $sformatf("%s %s, %s + %0d ns", core_side ? "rst_n" : "ahb_hresetn", write ? "write" : "read",
+                     after_ack ? "acknowledge" : "request", offset);
+    old_value = draw_selection();
+    new_value = old_value ^ {21'd0, 11'(rng.range(1, 2047))};
+    divider = 32'(rng.range(20, 100));
+    reg_write(REC_SEL, write ? old_value : new_value);
+
+    // the transfer just before carries another address and other data
+    reg_write(TB_DIV, divider);
+    board.timebase_changed();
+
+    ahb_acquire();
+    ahb_list.delete();
+    ahb_list.push_back(transfer(write, REC_SEL, new_value));
+    fork
+      ahb_run(1'b0);
+      begin
+        @(ahb_data_phase);
+        if (after_ack) begin
+          repeat (3) begin
+            @(posedge clk);
+          end
+        end
+        #(offset);
+        if (core_side) begin
+          core_reset_assert();
+          wait_cycles(4);
+          #(period_ns * 0.3);
+          rst_n = 1'b1;
+        end else begin
+          ahb_reset_assert();
+          repeat (2) begin
+            @(posedge ahb_hclk);
+          end
+        end
+      end
+    join
+    result = ahb_list[0].result;
+    data = ahb_list[0].rdata;
+    ahb_release();
+
+    if (result == AHB_OKAY && !write && data !== new_value) begin
+      fail($sformatf("handshake %s: read OKAY with %h, expected %h", what, data, new_value));
+    end
+
+    if (core_side) begin
+      if (!after_ack && offset < period_ns && result != AHB_ERROR) begin
+        fail($sformatf("handshake %s: %s, but the core cannot have taken the request before its reset",
+                       what, result_text(result)));
+      end
+      if (result == AHB_ABORTED) begin
+        fail($sformatf("handshake %s: no response", what));
+      end
+      wait_core_ready(what);
+      check_reset_values($sformatf("handshake %s", what));
+      landed = "cleared by the reset";
+    end else begin
+      ahb_acquire();
+      ahb_list.delete();
+      ahb_list.push_back(transfer(1'b0, TB_DIV, 32'd0));
+      @(posedge ahb_hclk);
+      #(DRIVE_DELAY);
+      ahb_hresetn = 1'b1;
+      ahb_run(1'b1);
+      check_result = ahb_list[0].result;
+      now_value = ahb_list[0].rdata;
+      ahb_release();
+      if (check_result != AHB_OKAY || now_value !== divider) begin
+        fail($sformatf("handshake %s: first read after the reset ended %s with %h, expected OKAY and TB_DIV %h",
+                       what, result_text(check_result), now_value, divider));
+      end
+      reg_read(REC_SEL, now_value);
+      if (write) begin
+        if (now_value !== old_value && now_value !== new_value) begin
+          fail($sformatf("handshake %s: REC_SEL reads %h, expected %h or %h", what, now_value, old_value, new_value));
+        end
+        landed = now_value === new_value ? "written" : "not written";
+      end else begin
+        if (now_value !== new_value) begin
+          fail($sformatf("handshake %s: REC_SEL reads %h, expected %h", what, now_value, new_value));
+        end
+        landed = "unchanged";
+      end
+      reg_check(CTRL, 32'd1, $sformatf("handshake %s", what));
+    end
+    handshake_table.push_back($sformatf("%-36s %-8s %s", what, result_text(result), landed));
+  endtask
+
+  task automatic test_handshake(input bit core_side);
+    int offsets [6];
+    watchdog_ns = 1500000.0;
+    offsets = '{0, 4, 8, 12, 16, 20};
+    add_connections(10, -1, 1, 0);
+    start_checked("handshake");
+    if (!core_side) begin
+      export_mode = EXPORT_RANDOM;
+      export_percent = 90;
+      set_ports(PORT_RANDOM, 85, 20);
+      feeding = 1'b1;
+    end
+
+    // the request rises as the data phase starts, and the core acknowledges on its third clk edge after that
+    for (int anchor = 0; anchor < 2; anchor++) begin
+      for (int o = 0; o < 6; o++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          #(rng.range(0, 9000) / 1000.0);
+          handshake_trial(core_side, kind == 0, anchor == 1, offsets[o]);
+        end
+      end
+    end
+    foreach (handshake_table[i]) begin
+      $display("handshake: %s", handshake_table[i]);
+    end
+
+    if (core_side) begin
+      export_mode = EXPORT_RANDOM;
+      export_percent = 90;
+      set_ports(PORT_RANDOM, 50, 6);
+      fill_ports(60);
+    end
+    feeding = 1'b0;
+    drain("handshake");
+    check_counters("handshake");
+    check_records(8, "handshake");
+  endtask
+
+  task automatic test_backpressure();
+    longint start;
+    longint late;
+    watchdog_ns = 900000.0;
+    traffic.profile.data = 30;
+    traffic.profile.ack = 15;
+    traffic.profile.retransmit = 25;
+    traffic.profile.out_of_order = 15;
+    traffic.profile.window = 6;
+    traffic.profile.probe = 4;
+    add_connections(12, -1, 1, 0);
+    start_checked("backpressure");
+    set_ports(PORT_RANDOM, 40, 3);
+    feeding = 1'b1;
+
+    // closed: the export buffer, the merge chain and the slice queues fill, then the ports stop
+    export_mode = EXPORT_CLOSED;
+    start = board.segments;
+    wait_cycles(5000);
+    late = board.segments;
+    wait_cycles(1000);
+    if (board.segments != late) begin
+      fail($sformatf("ports still accept descriptors 5000 cycles into a closed export link (%0d in the last 1000 cycles)",
+                     board.segments - late));
+    end
+    $display("backpressure: %0d descriptors accepted before the ports stopped behind a closed export link",
+             late - start);
+
+    export_mode = EXPORT_RANDOM;
+    export_percent = 15;
+    wait_cycles(5000);
+    export_mode = EXPORT_STALLS;
+    wait_cycles(9000);
+    export_mode = EXPORT_RANDOM;
+    export_percent = 60;
+    wait_cycles(3000);
+    feeding = 1'b0;
+    drain("backpressure");
+    check_counters("backpressure");
+    check_records(12, "backpressure");
+  endtask
+
+  task automatic test_saturation();
+    int target;
+    longint start_count [PORTS];
+    longint total;
+    longint share;
+    watchdog_ns = 900000.0;
+    target = int'(seed % SLICES);
+    traffic.profile.data = 50;
+    traffic.profile.ack = 25;
+    add_connections(14, target, 1, 0);
+    start_checked("saturation");
+    set_ports(PORT_RANDOM, 50, 4);
+    fill_ports(40);
+    drain("saturation, set-up");
+    freeze_records(6);
+    release_flows();
+
+    // every flow in one slice, every port offering in every cycle
+    add_connections(14, target, 1, 0);
+    fill_ports(420);
+    set_ports(PORT_FULL, 0, 1);
+    start_background(1'b1);
+    wait_cycles(400);
+    for (int p = 0; p < PORTS; p++) begin
+      start_count[p] = board.accepted[p];
+    end
+    wait_cycles(4000);
+    total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      total += board.accepted[p] - start_count[p];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      share = board.accepted[p] - start_count[p];
+      if (share * 5 < total) begin
+        fail($sformatf("port %0d got %0d of %0d segments into slice %0d, round robin gives each port a quarter",
+                       p, share, total, target));
+      end
+    end
+    $display("saturation: slice %0d took %0d segments in 4000 cycles", target, total);
+    $display("FIGURE top_one_slice_seg_per_kcycle %0d", total / 4);
+    wait_ports_idle();
+    stop_background();
+    drain("saturation");
+    check_counters("saturation");
+    check_records(12, "saturation");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] first_time;
+    longint first_cycle;
+    int result;
+    logic [11:0] unmapped [12];
+    watchdog_ns = 900000.0;
+    unmapped = '{12'h014, 12'h018, 12'h01c, 12'h044, 12'h048, 12'h07c, 12'h084, 12'h09c, 12'h0c0, 12'h100,
+                 12'h800, 12'hffc};
+    add_connections(12, -1, 1, 1);
+    start_checked("registers");
+    check_reset_values("registers after reset");
+    check_counters("registers after reset");
+    check_record(0, 9'd0, "cleared record");
+    check_record(3, 9'd511, "cleared record");
+    reg_write(REC_SEL, 32'd0);
+
+    // unmapped addresses read 0 and ignore writes, read-only registers ignore writes
+    foreach (unmapped[i]) begin
+      reg_check(unmapped[i], 32'd0, "unmapped address");
+      reg_write(unmapped[i], i % 2 == 0 ? rng.word() : 32'hffff_fffe);
+      reg_check(unmapped[i], 32'd0, "unmapped address after a write");
+      reg_check(REC_SEL, 32'd0, $sformatf("REC_SEL after a write to unmapped address %h", unmapped[i]));
+      reg_check(TB_DIV, TB_DIV_RESET, $sformatf("TB_DIV after a write to unmapped address %h", unmapped[i]));
+      reg_check(CTRL, 32'd1, $sformatf("CTRL after a write to unmapped address %h", unmapped[i]));
+    end
+    ahb_single(1'b1, ID, 32'h0, data, result);
+    ahb_single(1'b1, STATUS, 32'h0, data, result);
+    ahb_single(1'b1, PORT_SEGS, 32'h1234_5678, data, result);
+    ahb_single(1'b1, SLICE_EVENTS + 12'h4, 32'h1234_5678, data, result);
+    ahb_single(1'b1, EXPORT_RECORDS, 32'h1234_5678, data, result);
+    ahb_single(1'b1, REC_WORD + 12'h8, 32'h1234_5678, data, result);
+    check_reset_values("after writes to unmapped and read-only addresses");
+    check_counters("after writes to read-only counters");
+
+    // REC_SEL, and other sizes taken as word accesses to the aligned word
+    foreach (unmapped[i]) begin
+      value = {21'd0, 11'(rng.word())};
+      reg_write(REC_SEL, value);
+      reg_check(REC_SEL, value, "REC_SEL");
+    end
+    ahb_acquire();
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1'b1, REC_SEL + 12'd1, 32'h0000_0555));
+    ahb_list[0].size = 3'd0;
+    ahb_list.push_back(transfer(1'b0, REC_SEL + 12'd3, 32'd0));
+    ahb_list[1].size = 3'd0;
+    ahb_list.push_back(transfer(1'b1, REC_SEL + 12'd2, 32'h0000_02aa));
+    ahb_list[2].size = 3'd1;
+    ahb_list.push_back(transfer(1'b0, REC_SEL + 12'd2, 32'd0));
+    ahb_list[3].size = 3'd1;
+    ahb_run(1'b0);
+    if (ahb_list[1].result != AHB_OKAY || ahb_list[1].rdata !== 32'h555 || ahb_list[3].result != AHB_OKAY ||
+        ahb_list[3].rdata !== 32'h2aa) begin
+      fail($sformatf("byte and halfword accesses to REC_SEL read %s %h and %s %h, expected 555 and 2aa",
+                     result_text(ahb_list[1].result), ahb_list[1].rdata, result_text(ahb_list[3].result),
+                     ahb_list[3].rdata));
+    end
+    ahb_release();
+
+    // a transfer to another slave, and an address phase held while another slave stretches hready
+    ahb_acquire();
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1'b1, REC_SEL, 32'h0000_0123));
+    ahb_list[0].selected = 1'b0;
+    ahb_run(1'b0);
+    ahb_release();
+    reg_check(REC_SEL, 32'h2aa, "REC_SEL after a write with ahb_hsel low");
+    ahb_acquire();
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1'b1, REC_SEL, 32'h0000_0456));
+    @(posedge ahb_hclk);
+    #(DRIVE_DELAY);
+    other_wait = 1'b1;
+    ahb_present(0);
+    repeat (3) begin
+      @(posedge ahb_hclk);
+    end
+    #(DRIVE_DELAY);
+    other_wait = 1'b0;
+    ahb_run(1'b1);
+    ahb_release();
+    reg_check(REC_SEL, 32'h456, "REC_SEL after an address phase held while hready was low");
+
+    // back-to-back writes and reads
+    ahb_acquire();
+    ahb_list.delete();
+    for (int n = 0; n < 6; n++) begin
+      ahb_list.push_back(transfer(1'b1, REC_SEL, 32'(n * 97 + 5)));
+      ahb_list.push_back(transfer(1'b0, REC_SEL, 32'd0));
+      ahb_list.push_back(transfer(1'b0, ID, 32'd0));
+    end
+    ahb_run(1'b0);
+    for (int n = 0; n < 6; n++) begin
+      if (ahb_list[3 * n + 1].rdata !== 32'(n * 97 + 5) || ahb_list[3 * n + 2].rdata !== ID_VALUE ||
+          ahb_list[3 * n].result != AHB_OKAY || ahb_list[3 * n + 1].result != AHB_OKAY ||
+          ahb_list[3 * n + 2].result != AHB_OKAY) begin
+        fail($sformatf("back-to-back transfers %0d: REC_SEL %h, ID %h", n, ahb_list[3 * n + 1].rdata,
+                       ahb_list[3 * n + 2].rdata));
+      end
+    end
+    ahb_release();
+
+    // traffic, then INGRESS_EN off and on
+    export_mode = EXPORT_RANDOM;
+    export_percent = 80;
+    set_ports(PORT_RANDOM, 50, 6);
+    fill_ports(60);
+    drain("registers, first traffic");
+    check_counters("registers, first traffic");
+    check_records(8, "registers, first traffic");
+    freeze_records(6);
+    release_flows();
+    add_connections(12, -1, 1, 1);
+    feeding = 1'b1;
+    start_background(1'b1);
+    wait_cycles(2000);
+    stop_background();
+    reg_write(CTRL, 32'd0);
+    ingress_off_cycle = cycle + 2;
+    ingress_off = 1'b1;
+    reg_check(CTRL, 32'd0, "CTRL with ingress off");
+    start_background(1'b1);
+    wait_cycles(2500);
+    stop_background();
+    ingress_off = 1'b0;
+    reg_write(CTRL, 32'd1);
+    start_background(1'b1);
+    wait_cycles(2000);
+    stop_background();
+    feeding = 1'b0;
+    drain("registers, second traffic");
+    check_counters("registers, second traffic");
+    check_records(10, "registers, second traffic");
+
+    // the timebase at two divisors
+    for (int n = 0; n < 2; n++) begin
+      value = n == 0 ? 32'd57 : TB_DIV_RESET;
+      reg_write(TB_DIV, value);
+      board.timebase_changed();
+      reg_check(TB_DIV, value, "TB_DIV");
+      reg_read(TIME, first_time);
+      first_cycle = cycle;
+      wait_cycles(3000);
+      reg_read(TIME, data);
+      if (longint'(data - first_time) * (value + 1) < (cycle - first_cycle) - 2 * (value + 1) - 40 ||
+          longint'(data - first_time) * (value + 1) > (cycle - first_cycle) + 2 * (value + 1) + 40) begin
+        fail($sformatf("TIME advanced %0d in %0d cycles with TB_DIV %0d", data - first_time, cycle - first_cycle,
+                       value));
+      end
+    end
+  endtask
+
+  task automatic test_random();
+    watchdog_ns = 900000.0;
+    traffic.profile.min_len = 0;
+    traffic.profile.max_len = 6;
+    traffic.profile.big_len = 35;
+    traffic.profile.far = 3;
+    traffic.profile.retransmit = 10;
+    traffic.profile.out_of_order = 8;
+    traffic.profile.window = 5;
+    traffic.profile.wild = 3;
+    traffic.profile.syn = 2;
+    traffic.profile.server_data = 40;
+    traffic.profile.odd_scale = 6;
+    add_connections(10, -1, 2, 1);
+    start_checked("random");
+    export_mode = EXPORT_RANDOM;
+    export_percent = 70;
+    set_ports(PORT_RANDOM, 50, 6);
+    fill_ports(80);
+    drain("random, first traffic");
+    freeze_records(8);
+    release_flows();
+
+    // bursts and gaps, with reads of the frozen records beside them
+    add_connections(12, -1, 2, 1);
+    export_percent = 50;
+    set_ports(PORT_RANDOM, 15, 25);
+    fill_ports(200);
+    start_background(1'b1);
+    wait_ports_idle();
+    stop_background();
+    drain("random");
+    check_counters("random");
+    check_records(20, "random");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "shift": test_shift();
+      "core_reset": test_core_reset();
+      "ahb_reset": test_ahb_reset();
+      "handshake_core": test_handshake(1'b1);
+      "handshake_ahb": test_handshake(1'b0);
+      "backpressure": test_backpressure();
+      "saturation": test_saturation();
+      "registers": test_registers();
+      "random": test_random();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+  endtask
