@@ -1,0 +1,52 @@
+include = "signoff/tfa_slice.limits.toml"
+design = "designs/tfa_slice.json"
+
+[files]
+synth = "build/synth/tfa_slice.v"
+def = "build/pnr/slice/final.def"
+gds = "build/pnr/slice/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/tfa_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/tfa_slice_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/tfa_slice_capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL declares the ports and ties scan_out low"
+# port budgets derived from the top's structure: 30% of the period for the top's side of each link in func,
+# 40% of the shift period in the test modes, and -0.25 ns of insertion allowance on the min side
+[[timing.port]]
+name = ["rst_n", "seg_*", "evt_*", "cfg_*", "init_done"]
+modes = ["func"]
+input_ns = [-0.25, 2.6085]
+output_ns = [-0.25, 2.6085]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [-0.25, 3.478]
+output_ns = [-0.25, 3.478]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [-0.25, 8.0]
+output_ns = [-0.25, 8.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
