@@ -1,0 +1,179 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings/place.tcl
+
+open_stage 5_place_global
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc link {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# a tie left without a load goes with its net
+proc remove_if_unloaded {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal]} {
+    odb::dbInst_destroy [[lindex $iterms 0] getInst]
+    odb::dbNet_destroy $net
+  }
+}
+
+# the port's present driver is a buffer or a tie from before stitching
+proc drive_port {port net} {
+  set old [$port getNet]
+  foreach iterm [$old getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set input [$driver findITerm A]
+    if {$input ne "NULL" && [string match *buf* [[$driver getMaster] getName]]} {
+      set unused [$input getNet]
+      link $input $net
+      remove_if_unloaded $unused
+      return
+    }
+    $iterm disconnect
+  }
+  $port disconnect
+  $port connect $net
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_scan_flop [$inst getMaster]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc by_y {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {$ay == $by ? $ax - $bx : $ay - $by}]
+}
+
+# columns of the given width taken west to east (or east to west), each
+# walked up or down in turn, so that no link runs back across the band
+proc snake {cells width eastward} {
+  set step [expr {round($width * [[ord::get_db_block] getDefUnits])}]
+  set columns [dict create]
+  foreach cell $cells {
+    lassign [$cell getLocation] x y
+    dict lappend columns [expr {$x / $step}] [list $y $cell]
+  }
+  set keys [lsort -integer [dict keys $columns]]
+  if {!$eastward} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set upward 1
+  foreach key $keys {
+    set column [lsort -integer -index 0 [dict get $columns $key]]
+    if {!$upward} {
+      set column [lreverse $column]
+    }
+    foreach entry $column {
+      lappend order [lindex $entry 1]
+    }
+    set upward [expr {!$upward}]
+  }
+  return $order
+}
+
+proc port_y {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# every chain gets an equal share of the flops in horizontal bands, so the
+# band nearest a scan output goes to that chain and each runs along its band
+set flops [lsort -command by_y [scan_flops]]
+set chains $scan_chains
+set bands {}
+set size [expr {double([llength $flops]) / $chains}]
+for {set band 0} {$band < $chains} {incr band} {
+  lappend bands [lrange $flops [expr {round($band * $size)}] [expr {round(($band + 1) * $size) - 1}]]
+}
+set outputs {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend outputs [list $chain [port_y scan_out\[$chain\]]]
+}
+set outputs [lsort -real -index 1 $outputs]
+
+set lengths {}
+set latches 0
+foreach band $bands output $outputs {
+  set chain [lindex $output 0]
+
+  if {$level eq "slice"} {
+    # in from the west edge, out at the east edge
+    set segment [snake $band $snake_width 1]
+    set source [[$block findBTerm scan_in\[$chain\]] getNet]
+  } else {
+    # from the last slice east to west, ending clear of a synchronizer's first stage
+    set segment [snake $band $snake_width 0]
+    set source [[[$block findInst $last_slice] findITerm scan_out\[$chain\]] getNet]
+    for {set index [expr {[llength $segment] - 1}]} {$index >= 0} {incr index -1} {
+      if {![regexp $synchronizer_first_stage [[lindex $segment $index] getName]]} {
+        break
+      }
+    }
+    set segment [concat [lreplace $segment $index $index] [list [lindex $segment $index]]]
+  }
+
+  foreach flop $segment {
+    link [$flop findITerm SCD] $source
+    set source [net_of [$flop findITerm Q] scan_q_[$flop getId]]
+  }
+
+  # a slice segment ends in a lockup latch, open while the slice clock is low,
+  # so the next slice's phase 4 ns later still takes the old bit
+  if {$level eq "slice"} {
+    lassign [[lindex $segment end] getLocation] x y
+    set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] scan_lockup_$chain]
+    set tie [odb::dbInst_create $block [$db findMaster [lindex $tie_high 0]] scan_lockup_tie_$chain]
+    foreach inst [list $latch $tie] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    link [$latch findITerm D] $source
+    link [$latch findITerm GATE_N] [[$block findBTerm $scan_clock] getNet]
+    set hold [odb::dbNet_create $block scan_lockup_reset_$chain]
+    [$tie findITerm [lindex $tie_high 1]] connect $hold
+    [$latch findITerm RESET_B] connect $hold
+    set source [net_of [$latch findITerm Q] scan_lockup_q_$chain]
+    incr latches
+  }
+  drive_port [$block findBTerm scan_out\[$chain\]] $source
+  lappend lengths [llength $segment]
+}
+global_connect
+
+set channel [open $reports/scan_chains.txt w]
+puts $channel "chains $chains"
+puts $channel "flops [llength $flops]"
+puts $channel "lengths $lengths"
+puts $channel "lockup_latches $latches"
+close $channel
+puts "scan stitch: [llength $flops] flops in $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $latches lockup latches"
+
+save_stage 6_scan_stitch

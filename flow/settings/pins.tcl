@@ -1,0 +1,24 @@
+set pin_spacing_tracks 2
+
+switch $level {
+  slice {
+    set pin_layer_horizontal Metal3
+    set pin_layer_vertical Metal4
+
+    # the top feeds clock, reset and test from its west column along the north band
+    set control_pins {clk rst_n test_mode scan_en}
+    set control_span 80.0
+
+    set north_pins {seg_*}
+    set south_pins {evt_* cfg_* init_done}
+    set west_pins {scan_in*}
+    set east_pins {scan_out*}
+  }
+  top {
+    set pin_layer_horizontal Metal3
+    set pin_layer_vertical Metal4
+    set port_groups {desc0_* desc1_* desc2_* desc3_*}
+    set south_pins {exp_*}
+    set west_pins {clk rst_n ahb_* test_mode scan_*}
+  }
+}
