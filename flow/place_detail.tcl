@@ -23,3 +23,4 @@ report_timing_summary 7_place_detail
 report_design_area
 
 save_stage 7_place_detail
+write_verilog $::env(PNR_DIR)/7_place_detail.v
