@@ -1,8 +1,16 @@
-EQUIV_DIR := $(BUILD)/equiv/tfa_slice
 EQUIV_WALL_S ?= 3600
 
-.PHONY: equiv-slice
-equiv-slice: $(SYNTH_DIR)/tfa_slice.v
+# the synthesized netlist, or the placed one with its scan flops, chains and repair buffers
+EQUIV_NETLIST_synth := $(SYNTH_DIR)/tfa_slice.v
+EQUIV_NETLIST_placed := $(BUILD)/pnr/slice/7_place_detail.v
+
+.PHONY: equiv-slice equiv-slice-placed
+equiv-slice: EQUIV_KIND := synth
+equiv-slice-placed: EQUIV_KIND := placed
+equiv-slice: $(EQUIV_NETLIST_synth)
+equiv-slice-placed: $(EQUIV_NETLIST_placed) $(EQUIV_NETLIST_synth)
+equiv-slice equiv-slice-placed: EQUIV_DIR = $(BUILD)/equiv/tfa_slice_$(EQUIV_KIND)
+equiv-slice equiv-slice-placed:
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
 
@@ -14,7 +22,7 @@ equiv-slice: $(SYNTH_DIR)/tfa_slice.v
 
 	@# netlist copy with scan_out turned into an inner wire
 	sed -e '1,/);/ s/ scan_out,//' -e 's/^\( *\)output \(\[15:0\] \)scan_out;/\1wire \2scan_out;/' \
-	  $(SYNTH_DIR)/tfa_slice.v > $(EQUIV_DIR)/net/tfa_slice.v
+	  $(EQUIV_NETLIST_$(EQUIV_KIND)) > $(EQUIV_DIR)/net/tfa_slice.v
 	@grep -q '^ *wire \[15:0\] scan_out;' $(EQUIV_DIR)/net/tfa_slice.v \
 	  || { echo "scan_out is still a port of $(EQUIV_DIR)/net/tfa_slice.v"; exit 1; }
 	cp -r $(SYNTH_DIR)/tfa_slice.stages $(EQUIV_DIR)/stages

@@ -90,3 +90,37 @@ groute-top: abstract-slice $(PNR_DIR)/top/8_route_global.odb
 
 clean-pnr:
 	rm -rf $(PNR_DIR)/slice $(PNR_DIR)/top
+
+# constraints, endpoints, macros and supplies of a placed level; fails on any miss
+define pnr_check
+$(PNR_DIR)/$(1)/reports/7_place_detail_checks.txt: $(PNR_DIR)/$(1)/7_place_detail.odb flow/check_stage.tcl
+	CHECK_STAGE=7_place_detail $$(call pnr_run,$(1),flow/check_stage.tcl,$(PNR_DIR)/$(1)/check_7_place_detail)
+endef
+$(foreach level,slice top,$(eval $(call pnr_check,$(level))))
+
+.PHONY: place-check-slice place-check-top
+place-check-slice: $(PNR_DIR)/slice/reports/7_place_detail_checks.txt
+place-check-top: $(PNR_DIR)/top/reports/7_place_detail_checks.txt
+
+# the stage check must fail on a constraint that matches nothing and on outputs left without a delay
+PNR_CHECK_SELFTEST := $(PNR_DIR)/check_selftest
+.PHONY: place-check-selftest
+place-check-selftest: $(PNR_DIR)/slice/7_place_detail.odb
+	rm -rf $(PNR_CHECK_SELFTEST)
+	mkdir -p $(PNR_CHECK_SELFTEST)/unmatched $(PNR_CHECK_SELFTEST)/undelayed
+	cp sdc/*.sdc $(PNR_CHECK_SELFTEST)/unmatched/
+	echo 'set_false_path -from [get_ports no_such_port]' >> $(PNR_CHECK_SELFTEST)/unmatched/tfa_slice_func.sdc
+	cp sdc/*.sdc $(PNR_CHECK_SELFTEST)/undelayed/
+	sed -i '/set_output_delay .*link_outputs/d' $(PNR_CHECK_SELFTEST)/undelayed/tfa_slice_func.sdc
+	@for case in unmatched undelayed; do \
+	  if CHECK_STAGE=7_place_detail $(call pnr_env,slice) SDC=$(PNR_CHECK_SELFTEST)/$$case/tfa_slice_func.sdc \
+	      REPORTS=$(PNR_CHECK_SELFTEST)/$$case $(PNR) -exit flow/check_stage.tcl > $(PNR_CHECK_SELFTEST)/$$case.log 2>&1; then \
+	    echo "the stage check passed the $$case case"; exit 1; fi; \
+	  grep -h '^FAIL' $(PNR_CHECK_SELFTEST)/$$case/7_place_detail_checks.txt | head -3; \
+	done
+	@grep -q 'constraint matches nothing' $(PNR_CHECK_SELFTEST)/unmatched/7_place_detail_checks.txt
+	@grep -q 'timing setup' $(PNR_CHECK_SELFTEST)/undelayed/7_place_detail_checks.txt
+	@echo "stage check self-test: both bad inputs failed for their own reason"
+
+# the placed netlist is written with the detailed placement checkpoint
+$(PNR_DIR)/slice/7_place_detail.v: $(PNR_DIR)/slice/7_place_detail.odb ;
