@@ -15,9 +15,13 @@ floorplan_must_fail = if $(1) > $(2).txt 2>&1; then echo "the floorplan check pa
   grep -q '^FAIL $(3):' $(2).txt || { tail -5 $(2).txt; echo "$(2) failed for another reason"; exit 1; }; \
   echo "expected failure: $$(grep '^FAIL $(3):' $(2).txt)"
 
-.PHONY: check-floorplan check-floorplan-selftest pnr-images
-check-floorplan: $(BUILD)/pnr/slice/7_place_detail.odb $(BUILD)/pnr/top/7_place_detail.odb
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-selftest pnr-images
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+check-floorplan-slice: $(BUILD)/pnr/slice/7_place_detail.odb
 	$(call floorplan_check,slice,$(BUILD)/pnr/slice/7_place_detail.def,flow/settings)
+
+check-floorplan-top: $(BUILD)/pnr/top/7_place_detail.odb
 	$(call floorplan_check,top,$(BUILD)/pnr/top/7_place_detail.def,flow/settings)
 
 check-floorplan-selftest: $(BUILD)/pnr/slice/7_place_detail.odb
