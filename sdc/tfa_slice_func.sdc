@@ -26,7 +26,9 @@ set_output_delay {*}$slice_edge -max $top_share $link_outputs
 set_output_delay {*}$slice_edge -min -$skew_allowance $link_outputs
 
 # scan ports
-set scan_budget [expr {0.4 * $core_period}]
+# scan_out leaves the lockup latch, which opens on the falling edge, and ends at the next slice's scan_in or
+# at a top flop beside it, so the scan ports get the links' share rather than the top pins' 40%
+set scan_budget $top_share
 set_input_delay {*}$slice_edge -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$slice_edge -min -$skew_allowance [get_ports scan_in*]
 set_output_delay {*}$slice_edge -max $scan_budget [get_ports scan_out*]

@@ -27,7 +27,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL declares the ports and ties scan_out low"
 # port budgets derived from the top's structure: 30% of the period for the top's side of each link in func,
-# 40% of the shift period in the test modes, and -0.25 ns of insertion allowance on the min side
+# scan ports included since each ends at a slice or top flop beside it, 40% of the shift period in the test modes, and -0.25 ns of insertion allowance on the min side
 [[timing.port]]
 name = ["rst_n", "seg_*", "evt_*", "cfg_*", "init_done"]
 modes = ["func"]
@@ -37,8 +37,8 @@ output_ns = [-0.25, 2.6085]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [-0.25, 3.478]
-output_ns = [-0.25, 3.478]
+input_ns = [-0.25, 2.6085]
+output_ns = [-0.25, 2.6085]
 
 [[timing.port]]
 name = ["*"]
