@@ -40,3 +40,9 @@ pnr-images: $(BUILD)/pnr/slice/7_place_detail.odb $(BUILD)/pnr/top/7_place_detai
 	  IMAGE_FILE=$(BUILD)/pnr/slice_placed.png IMAGE_WIDTH=1400 $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(FLOORPLAN_LEFS_top)" IMAGE_DEF=$(BUILD)/pnr/top/7_place_detail.def \
 	  IMAGE_FILE=$(BUILD)/pnr/top_placed.png IMAGE_WIDTH=2400 $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
+
+# the picture in the README, made by this rule from the placed top
+.PHONY: doc-images
+doc-images: $(BUILD)/pnr/top/7_place_detail.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(FLOORPLAN_LEFS_top)" IMAGE_DEF=$(BUILD)/pnr/top/7_place_detail.def \
+	  IMAGE_FILE=doc/images/top_placed.png IMAGE_WIDTH=1200 $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
