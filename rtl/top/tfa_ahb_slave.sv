@@ -115,8 +115,10 @@ module tfa_ahb_slave (
             state <= BUS_DATA;
           end
         end
+        // core_ready is judged only once the handshake has settled, because its synchronizer restarts
+        // with an ahb reset and reads low for two cycles while the core is running
         BUS_DATA: begin
-          if (!ready_sync) begin
+          if (handshake_free && !ready_sync) begin
             hresp <= 1'b1;
             state <= BUS_ERROR;
           end else if (handshake_free) begin
