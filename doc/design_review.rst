@@ -1,14 +1,17 @@
-=============================
+============================
 Menkalinan-TFA design review
-=============================
+============================
 
 The architecture was reviewed before design work by working concrete cases
 through it: pin and wire counts against the floorplan, timing budgets across the
 level boundary and the corners, the clock, reset and power plans, and the
 design's own hazards. Each row below is a fault shown by such a case, with the
-fix now in the specification and the test or run that covers it. Rows TFA-R11 to
-TFA-R13 come from a second reading of the architecture. Later changes to the
-architecture are reviewed the same way and added here.
+fix now in the specification or the reason for none, and the test or run that
+covers it. Rows TFA-R11 to
+TFA-R13 come from a second reading of the architecture. Rows TFA-R14 and TFA-R15
+are counterexamples of the record model (the specification, section Model
+checking). Later changes to the architecture are reviewed the same way and added
+here.
 
 Runs of the slice and top testbenches are named by their ``+test`` value.
 
@@ -87,8 +90,8 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
      - A ``test_mode`` mux at the root of every reset tree, after the last
        stage.
      - shift simulation through every chain on the final netlists with random
-       data, with a reset case in capture mode; runs ``shift`` of the slice and
-       top testbenches on the RTL
+       data, with a reset case in capture mode. Runs ``shift`` of the slice and
+       top testbenches on the RTL.
    * - TFA-R7
      - AHB-Lite releases HRESETn on an HCLK edge, and the master may start a
        transfer on the next edge. A two-flop release holds the slave in reset
@@ -99,8 +102,8 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
        input. The handshake takes no new request after the reset until no stale
        acknowledge can remain.
      - top testbench run ``ahb_reset``, with a write and a read in the first
-       cycle after ``ahb_hresetn`` rises, in mid-traffic; run ``core_reset`` for
-       the core side
+       cycle after ``ahb_hresetn`` rises, in mid-traffic. Run ``core_reset`` for
+       the core side.
    * - TFA-R8
      - An AHB reset 5 ns after a write request rises clears the held address
        and data while the core's synchronizer still passes the request, so the
@@ -122,7 +125,7 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
      - One event record per pass, carrying all its flags. An entry is reserved
        only for a pass issued and not yet classified, and released at
        classification when the pass makes no event.
-     - slice pipeline model at depth 4; slice testbench run ``depth`` and
+     - slice pipeline model at depth 4, slice testbench run ``depth`` and
        ``FIGURE slice_seg_per_kcycle`` at the chosen depth
    * - TFA-R10
      - At one segment every two cycles, passes take every read slot and their
@@ -153,7 +156,7 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
      - One-way records keyed by flow and data direction, a data pass on the
        sender's record and a receiver pass on the opposite record, present bits
        to keep a one-way stream at one pass per segment.
-     - slice testbench run ``bidir``; top testbench run ``random``, with data
+     - slice testbench run ``bidir`` and top testbench run ``random``, with data
        from both sides of each connection
    * - TFA-R13
      - Out-of-order data more than 64 KB above the edge does not fit a 16-bit
@@ -165,3 +168,24 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
        dropped, never cut. A receiver pass whose acknowledgment lies between
        the edge and the highest byte seen moves the edge to it.
      - slice testbench run ``far_ooo``
+   * - TFA-R14
+     - A record has a known window and the sender retransmits data wholly below
+       the edge (data 1000 to 1300 seen, window 1000 from the receiver, then
+       1000 to 1100 again). The difference end - edge, taken as unsigned, wraps
+       to nearly 2\ :sup:`32`, so the retransmission is also flagged
+       WINDOW_STALLED, whatever the window.
+     - medium
+     - WINDOW_STALLED also needs end > edge as a serial compare.
+     - record model run ``record-proposed``, and slice testbench runs ``random``
+       and ``passes`` checked against the reference model
+   * - TFA-R15
+     - The probe misses the tail of a stream but sees its acknowledgments. Every
+       acknowledgment lies beyond ``highest``, so the edge stays behind. After
+       2\ :sup:`31` bytes the serial compares change sign, every later segment
+       is flagged RETRANSMIT and the edge never moves again.
+     - medium
+     - An acknowledgment beyond ``highest`` sets the edge and ``highest`` to
+       it and empties both ranges (specification, section Receiver pass, step
+       5). The record model passes with it.
+     - record model run ``record-proposed`` (passes with the fix); slice
+       testbench runs checked against the reference model, which has the fix

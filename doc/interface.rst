@@ -471,8 +471,9 @@ Record words
 A read of REC_WORDw sends a configuration read of word w of record REC_SEL.INDEX
 to slice REC_SEL.SLICE and completes when the slice answers. The word is taken
 from the record and counters as the slice holds them after every pass of the
-segments that it took before the read. This is the word map of ``tfa_pkg::cfg_word``. The meaning of
-each field is given in the specification, section Records.
+segments that it took before the read. This is the word map of
+``tfa_pkg::cfg_word``. The meaning of each field is given in the specification,
+section Records.
 
 .. list-table::
    :header-rows: 1

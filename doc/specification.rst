@@ -22,7 +22,7 @@ Levels
 ======
 
 The design has two levels. The slice is hardened once and placed four times in
-the top, which holds the shared logic and the export buffer.
+the top, which holds the common logic and the export buffer.
 
 .. list-table::
    :header-rows: 1
@@ -273,10 +273,11 @@ present bit is 1 but whose record has another tag does nothing.
 Serial-number arithmetic
 ------------------------
 
-Sequence and acknowledgment numbers are compared as 32-bit serial numbers: a is
-less than b when a - b, taken as a signed 32-bit number, is negative. The other
-compares follow from this one. Differences used as offsets are taken modulo
-2\ :sup:`32`. The package function ``tfa_pkg::seq_lt`` gives the compare.
+Sequence and acknowledgment numbers are compared as 32-bit serial numbers. A
+number a is less than b when a - b, taken as a signed 32-bit number, is
+negative. The other compares follow from this one. Differences used as offsets
+are taken modulo 2\ :sup:`32`. The package function ``tfa_pkg::seq_lt`` gives
+the compare.
 
 Data pass
 ---------
@@ -374,6 +375,10 @@ Otherwise, with acknowledgment a, window w, scale c and timestamp t:
 4. When a > edge and a <= highest, the edge moves to a and the ranges are
    rebased. The record thus follows the receiver past data that the probe did
    not see. This step sets no flag.
+5. When a > edge and a > highest, the edge and ``highest`` both take a and
+   both ranges are emptied. The receiver then holds data that the probe never
+   saw, and the record restarts from the receiver's word (design review, row
+   TFA-R15). This step sets no flag either.
 
 Events of a receiver pass also carry RECEIVER_PASS. A receiver pass that neither
 starts nor ends a stall makes no event.
@@ -460,12 +465,12 @@ write edge. The table follows one pass whose first beat is valid in an even cycl
        register, forwarding selects decided from registered index compares
    * - 3
      - write
-     - classify: serial compares of seq, end, edge, highest and ack, range
-       containment, window check
+     - classify stage, with the serial compares of seq, end, edge, highest and
+       ack, range containment and the window check
    * - 4
      - read
-     - merge: range list, edge advance, window, stall time, counters, result into
-       the forwarding register and the event register
+     - merge stage, with the range list, edge advance, window, stall time and
+       counters, result into the forwarding register and the event register
    * - 5
      - write
      - record into the write-back register, event into the queue or around an
@@ -499,13 +504,13 @@ Event queue
 
 The event queue holds ``EVENT_QUEUE_DEPTH`` entries of 128 bits. Every pass
 reserves one entry when it is issued. The reservation is released at
-classification when the pass makes no event, and turns into the event's entry
-otherwise. At most two passes are issued and not yet classified at any time. A
-pass is issued only when the free entries cover it and the reservations already
-held. An event enters the head of the queue, or goes straight to the port
-register when the queue is empty. A stream that makes no events is thus never
-throttled by the depth, and the depth of 4 still takes one pass every two cycles
-while the queue drains.
+classification when the pass makes no event. Otherwise it is held until the
+event enters the queue, and the event then takes the entry. At most two passes
+are issued and not yet classified at any time. A pass is issued only when the
+free entries cover it and the reservations already held. An event enters the
+head of the queue, or goes straight to the port register when the queue is
+empty. A stream that makes no events is thus never throttled by the depth, and
+the depth of 4 still takes one pass every two cycles while the queue drains.
 
 Configuration reads
 -------------------
@@ -790,8 +795,10 @@ side takes no new request until its synchronized ``ack`` has been low for eight
 consecutive ``ahb_hclk`` cycles. Two cycles would not do, because the AHB reset
 also clears the side's own ``ack`` synchronizer, which then shows ``ack`` low for
 two cycles whatever the core drives. Eight cycles cover the synchronizer, the
-core's reaction to a falling ``req`` and the way back. A transfer in that time
-gets wait states, not an error.
+core's reaction to a falling ``req`` and the way back. The ``core_ready``
+synchronizer restarts with the AHB reset too, so ``core_ready`` is judged only
+after these eight cycles. A transfer in that time gets wait states, not an
+error.
 
 Resets during an access
 -----------------------
@@ -986,7 +993,7 @@ wide as the channel allows, about 13 um each.
 
 The static drop limit is 2% per rail at 1.25 times the power of each workload.
 Static drop scales with current, so the limit at the workload's own power is
-2% / 1.25 = 1.6%. The drops of the two levels add, so the limit is shared as 1.3%
+2% / 1.25 = 1.6%. The drops of the two levels add, so the limit is split as 1.3%
 for the top, from the taps to the slice pins and the top's cells, and 0.3% for a
 slice, from its pins to its cells. The top takes the larger share because its
 current travels the height of the strip. TopMetal2 runs east to west, so the
@@ -1145,6 +1152,248 @@ Changes from the first architecture
 Model checking
 ==============
 
-The record update and the slice pipeline are checked with two Murphi models
-before the RTL is written. Their coverage, sizes, omissions and the decisions
-taken in writing them are described here when the models are complete.
+The record update is the ordering and replay logic of the slice, so two Murphi
+models check it at the smallest sizes at which requests collide. ``make model``
+translates each model with rumur, compiles the checker with ``-O2 -mcx16`` and
+runs it on 4 threads with a limit of 300 s. It prints one line per run with the
+state count and PASS or FAIL, and it fails on an assertion, an invariant, a
+deadlock, a liveness property, a cover that is never reached, or a time-out. It
+runs outside CI. Each check was seen to fail once on a deliberately broken copy
+of its model, 12 copies of the record model and 11 of the pipeline model, each
+caught by the check it aimed at.
+
+Record model
+------------
+
+``model/record.m`` takes the segments of one connection as messages against one
+one-way record. It covers the data pass and the receiver pass of section
+Classification, both ranges, the window, the stall state and a second
+connection whose data pass replaces the record on the same index. The
+classification and update are written as the RTL computes them, with serial
+compares and unsigned differences at the model's width. Beside them the model
+keeps the absolute value of every sequence number it has sent.
+
+A message is unexpected, and an error, when it lies half the sequence space or
+more from the edge or from ``highest``, because no serial compare can then be
+decided. After every pass the model checks the following properties:
+
+* the edge never moves backward
+* ranges never overlap, touch each other or touch the edge, and no offset
+  exceeds the clip limit
+* every byte that the edge passes was seen in a data pass or acknowledged, and
+  every byte of a range was seen
+* the flags equal those of a reference function that applies the rules of
+  section Classification over unbounded integers to the decoded record
+* the range list after an insertion or an edge advance equals the one computed
+  from the set of covered offsets (merged, clipped, the two ranges nearest the
+  edge kept)
+* STALL_START and STALL_END alternate within the lifetime of a record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Record model
+     - Design
+   * - sequence numbers
+     - 5 bits, serial compare at 5 bits
+     - 32 bits
+   * - clip limit of range offsets
+     - 6
+     - 65535
+   * - sender window above the lowest unacknowledged byte
+     - 7 bytes
+     - up to 2\ :sup:`30` bytes
+   * - old duplicates below it
+     - up to 2 bytes
+     - any
+   * - segment length L
+     - 1 to 3
+     - 1 to 65537
+   * - window and scale
+     - window 0 or 2, scale 0 or 1
+     - 16 bits, scale 0 to 14
+   * - acknowledgment
+     - from one byte below the highest seen to the last byte sent
+     - any
+
+Four-bit sequence numbers were too few, because a clip limit that admits three
+ranges, with a window that reaches past it, does not fit in half of a space of
+16 numbers. The probe may miss any data segment, so acknowledgments can cover
+data that it never saw. The model leaves out timestamps, the stall duration,
+the counters and their saturation, the fields of the event record, the
+difference between SYN, FIN and other segments (only the length L is
+modelled), tags other than its own and one other, and more than one connection
+per record.
+
+Pipeline model
+--------------
+
+``model/pipeline.m`` follows the slice pipeline cycle by cycle. Reads sample the
+SRAMs at the edge that ends an odd cycle and writes land at the edge that ends
+an even cycle, so segment i is read in cycle 2i + 2 and written in cycle
+2i + 7, as in section Slice pipeline. The model holds the segment register at
+the port, the read register, the classify register, the forwarding and
+write-back registers with youngest-first selects registered one cycle early,
+the event register, the event queue, configuration reads with the stolen slot
+after 16 cycles, the present bits and the record clearing after reset. A record
+is represented by a version number, and a sequential shadow model counts the
+passes of each index in issue order. One start state allows a reset at any
+edge. The other never resets and carries the deadlock check.
+
+The model checks the following properties:
+
+* every classification sees the version left by the last pass issued before it
+  on that index, and never a record that was not cleared
+* every write to an index carries exactly the next version, so writes land in
+  order and each pass is written once
+* a configuration read returns the version left by every pass issued before it
+* ``cfg_ack`` rises at most 21 cycles after the slice samples ``cfg_req`` high,
+  and is never given to one request twice
+* the event queue never overflows
+* the receiver pass is issued exactly when the sequential model issues it
+* from every state the slice can return to idle (initialized, no segment held,
+  pipeline and queue empty, no configuration read) when its neighbours
+  cooperate, which excludes deadlock
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Pipeline model
+     - Design
+   * - record indices
+     - 3 (both directions of one flow and one direction of another)
+     - 512
+   * - records cleared after reset
+     - 3
+     - 512
+   * - ``EVENT_QUEUE_DEPTH``
+     - 4
+     - 4
+   * - stolen slot for a configuration read
+     - after 16 cycles
+     - after 16 cycles
+   * - record versions
+     - 8, kept relative to the stored record
+     - record contents
+
+The model leaves out the record contents, so whether a pass makes an event is a
+free choice at classification. It also leaves out the event contents, the
+order between slices, the latency and rate figures (the slice testbench
+measures them), the top's side of the configuration path and the beat data.
+The bound of 21 cycles counts from the edge at which the slice samples
+``cfg_req`` under the decisions below. The port bound in the interface
+specification, section Configuration read, is the one that the testbench holds
+the design to.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rules
+     - States
+     - Time
+     - Result
+   * - ``record``
+     - as first written, without the end > edge condition of WINDOW_STALLED
+     - a few hundred (the checker stops at the first error)
+     - under 1 s
+     - FAIL, WINDOW_STALLED differs from the reference function
+   * - ``record-proposed``
+     - with both changes below
+     - 194,461
+     - 28 s
+     - PASS
+   * - ``record``, rules as now specified
+     - with the end > edge condition, without the change for acknowledgments
+       beyond ``highest``
+     - 27,422
+     - 2 s
+     - FAIL, a message outside the serial window of the record
+   * - ``pipeline``
+     - reservation held until the event enters the queue
+     - 2,475,530
+     - 116 s
+     - PASS
+
+The runs ``record``, ``record-proposed`` and ``pipeline`` come from
+``make model`` on 4 threads. The row for the rules as now specified was run with
+the same script on 4 threads, with only the first change switched on.
+
+The record model found two faults in the rules as first written, and each has
+a testbench case:
+
+* A retransmission that lies wholly below the edge was flagged WINDOW_STALLED
+  whenever the window was known, because ``end - edge`` taken as unsigned wraps.
+  The condition end > edge now in section Data pass removes it.
+* An acknowledgment beyond ``highest`` leaves the edge behind. When the probe
+  misses the tail of the data but sees the acknowledgments, the lag grows until
+  the serial compares change sign after 2\ :sup:`31` bytes. From then on every
+  segment is flagged RETRANSMIT and the edge never moves again. The proposed
+  change sets the edge and ``highest`` to the acknowledgment and empties both
+  ranges when the acknowledgment lies beyond ``highest``. It is now step 5 of
+  section Receiver pass, in the RTL and in the reference model.
+
+The reservation rule of section Event queue could also be read as ending the
+reservation at classification for a pass that makes an event. Under that
+reading the event holds no entry while it waits in the event register, and the
+model shows the queue overflowing at depth 4 with five back-to-back events. The
+rule is therefore that the reservation is held until the event enters the
+queue, and with it the model finds no overflow.
+
+Decisions
+---------
+
+The following points were not settled by the rules above when the models were
+written. The models take them as stated here, and the RTL must follow them or
+be checked again.
+
+* The slice holds one segment at its port. ``seg_ready`` comes from registered
+  state and is 1 while that register is empty or waits for beat 1. A pass
+  issues in a read slot only if beat 1 is held or transfers at that edge.
+  Otherwise the slot is free.
+* The receiver pass is decided with the data pass of its segment, or in the
+  segment's first slot when it has no data pass, from the present bits. These
+  already hold every earlier data pass, because the next beat 0 is taken only
+  after the last pass of the previous segment. A deeper port buffer must decide
+  in the slot.
+* A segment with no pass is dropped in its read slot, and that slot is free for
+  a configuration read.
+* The priority in a read slot is a configuration read that has waited 16
+  cycles, then a pass, then a waiting configuration read. The stolen slot keeps
+  the segment in the port register, which holds ``seg_ready`` low for that
+  slot.
+* The wait counts cycles from the edge at which the slice samples ``cfg_req``
+  high. ``cfg_ack`` is registered at the classify edge of the read, which gives
+  the 21-cycle bound. The slice takes a new request only after it has sampled
+  ``cfg_req`` low.
+* A configuration read passes classify and merge like a pass that changes
+  nothing. It loads the forwarding register without a write or an event, so the
+  forwarding select needs no exception for reads. A design in which reads do
+  not load the forwarding register must leave them out of the select, or a
+  later pass takes the record of another index.
+* The forwarding register holds its contents when no pass merges, and the
+  write-back register copies it at every odd edge. A fresh bit makes the SRAM
+  write happen exactly once per pass.
+* The selects are registered at the even edge. The forwarding select compares
+  with the classify register and the write-back select with the write-back
+  register.
+* A pass issues only when the queue count plus the reservations, both before
+  the edge, plus one is at most ``EVENT_QUEUE_DEPTH``. Full rate therefore needs
+  at most ``EVENT_QUEUE_DEPTH`` - 2 queued events. With more, in-order segments
+  also wait while the queue drains.
+* The top raises ``cfg_req`` only after ``init_done``, because its register
+  block answers ERROR before that.
+* A replacement during an open stall ends the stall without STALL_END and drops
+  its time.
+
+Two further weaknesses of the rules were seen while the record model was
+written, and they were not checked against a reference. A repeated one-byte
+zero-window probe of the same byte is flagged WINDOW_STALLED only the first
+time, because the first probe moves the edge although the receiver dropped it.
+A reused 5-tuple with a new initial sequence number keeps its tag, so it is
+classified against the old edge instead of creating a new record.
