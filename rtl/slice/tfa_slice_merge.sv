@@ -197,12 +197,15 @@ module tfa_slice_merge
   logic stall_start;
   logic stall_end;
   logic ack_advance;
+  logic ack_beyond;
   logic [32:0] stall_sum;
 
   assign window_zero = merge_info == 16'd0;
   assign stall_start = window_zero & ~merge_record.w2.stall_active;
   assign stall_end = ~window_zero & merge_record.w2.stall_active;
   assign ack_advance = merge_point_after_edge & ~merge_point_after_highest;
+  // an acknowledgment past everything seen means the probe missed data that the receiver holds
+  assign ack_beyond = merge_point_after_edge & merge_point_after_highest;
   assign stall_sum = {1'b0, merge_counters.stall_time_us} + {9'd0, merge_stall_duration};
 
   // saturating counters
@@ -271,6 +274,10 @@ module tfa_slice_merge
       if (ack_advance) begin
         record_next.w0.edge_seq = rebase_edge;
         record_next.w1 = rebase_ranges;
+      end else if (ack_beyond) begin
+        record_next.w0.edge_seq = point;
+        record_next.w0.highest = point;
+        record_next.w1 = '0;
       end
       flags[EV_STALL_START] = stall_start;
       flags[EV_STALL_END] = stall_end;

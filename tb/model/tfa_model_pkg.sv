@@ -432,7 +432,8 @@ package tfa_model_pkg;
                      range_holds(r.w1.r1_start, r.w1.r1_end, s.seq - edge_seq, seg_end - edge_seq);
         out_of_order = seq_gt(s.seq, edge_seq) && !retransmit;
         room = {16'd0, r.w2.window} << r.w2.wscale;
-        stalled = r.w2.win_valid && length != 32'd0 && seq_gt(seg_end, edge_seq) && (seg_end - edge_seq) > room;
+        stalled = r.w2.win_valid && length != 32'd0 && seq_gt(seg_end, edge_seq)
+                  && (seg_end - edge_seq) > room;
         flags[EV_RETRANSMIT] = retransmit;
         flags[EV_OUT_OF_ORDER] = out_of_order;
         flags[EV_WINDOW_STALLED] = stalled;
@@ -501,6 +502,11 @@ package tfa_model_pkg;
 
       if (seq_gt(s.ack, r.w0.edge_seq) && seq_le(s.ack, r.w0.highest)) begin
         r = advance_edge(r, s.ack);
+      end else if (seq_gt(s.ack, r.w0.edge_seq)) begin
+        // the receiver holds data that the probe never saw: take its word
+        r.w0.edge_seq = s.ack;
+        r.w0.highest = s.ack;
+        r.w1 = '0;
       end
 
       records[index] = r;
