@@ -1299,30 +1299,23 @@ Results
      - Time
      - Result
    * - ``record``
-     - as first written, without the end > edge condition of WINDOW_STALLED
-     - a few hundred (the checker stops at the first error)
-     - under 1 s
-     - FAIL, WINDOW_STALLED differs from the reference function
-   * - ``record-proposed``
-     - with both changes below
+     - as now specified, with both changes below
      - 194,461
-     - 28 s
+     - 29 s
      - PASS
-   * - ``record``, rules as now specified
-     - with the end > edge condition, without the change for acknowledgments
-       beyond ``highest``
-     - 27,422
-     - 2 s
-     - FAIL, a message outside the serial window of the record
    * - ``pipeline``
      - reservation held until the event enters the queue
      - 2,475,530
-     - 116 s
+     - 106 s
      - PASS
+   * - ``record-first-rules``
+     - as first written, without both changes below (must fail)
+     - 392 (the checker stops at the first error)
+     - under 1 s
+     - FAIL, WINDOW_STALLED differs from the reference function
 
-The runs ``record``, ``record-proposed`` and ``pipeline`` come from
-``make model`` on 4 threads. The row for the rules as now specified was run with
-the same script on 4 threads, with only the first change switched on.
+The three runs come from ``make model`` on 4 threads, which passes only when the
+first two pass and the third fails.
 
 The record model found two faults in the rules as first written, and each has
 a testbench case:
