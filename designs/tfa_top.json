@@ -78,7 +78,8 @@
    "+test=backpressure",
    "+test=saturation",
    "+test=registers",
-   "+test=random +seed=1"
+   "+test=random +seed=1",
+   "+test=random +seed=2"
   ]
  },
  "spec": "doc/specification.rst",

@@ -95,7 +95,7 @@ package tfa_top_bench_pkg;
   class traffic_generator;
     bench_random rng;
     traffic_profile profile;
-    connection conns [PORTS][$];
+    connection connections [PORTS][$];
     int owner [SLICES][1 << FLOW_W];
 
     function new(input bench_random source);
@@ -165,7 +165,7 @@ package tfa_top_bench_pkg;
         c.tag = hash[25:10];
         owner[c.slice][c.flow] = port;
         start_streams(c);
-        conns[port].push_back(c);
+        connections[port].push_back(c);
         return c;
       end
       fail($sformatf("no free flow found for port %0d slice %0d", port, slice));
@@ -189,7 +189,7 @@ package tfa_top_bench_pkg;
         c.flow = first.flow;
         c.tag = hash[25:10];
         start_streams(c);
-        conns[first.port].push_back(c);
+        connections[first.port].push_back(c);
         return c;
       end
       fail($sformatf("no rival found for flow %0d of slice %0d", first.flow, first.slice));
@@ -198,7 +198,7 @@ package tfa_top_bench_pkg;
 
     function void forget_connections();
       for (int p = 0; p < PORTS; p++) begin
-        conns[p].delete();
+        connections[p].delete();
       end
     endfunction
 
@@ -274,7 +274,7 @@ package tfa_top_bench_pkg;
       logic [15:0] length;
       logic [31:0] seq;
 
-      c = conns[port][rng.below(conns[port].size())];
+      c = connections[port][rng.below(connections[port].size())];
       if (c.protocol != 8'd6) begin
         return wild(c, rng.below(2));
       end
@@ -438,9 +438,10 @@ package tfa_top_bench_pkg;
       end
       exported = 0;
       time_known = 1'b1;
+      // the timebase starts at zero as the core leaves reset, some cycles after the rst_n pin
       divisor = 115;
-      offset_low = -(divisor + 16);
-      offset_high = divisor - 1;
+      offset_low = -32;
+      offset_high = 16;
     endfunction
 
     function void timebase_changed();

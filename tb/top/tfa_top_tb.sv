@@ -154,7 +154,6 @@ module tfa_top_tb;
   realtime window_first [PORTS];
   realtime window_last [PORTS];
   longint port_wait_worst;
-  longint stalled_ready_cycles;
 
   // clocks
   initial begin
@@ -248,9 +247,6 @@ module tfa_top_tb;
       end
       export_stalled = exp_valid && !exp_ready;
       export_held = exp_data;
-      if (desc_valid != '0 && (desc_valid & desc_ready) == '0 && !exp_ready) begin
-        stalled_ready_cycles++;
-      end
     end else begin
       export_stalled = 1'b0;
     end
@@ -263,7 +259,7 @@ module tfa_top_tb;
     taken = desc_valid & desc_ready;
     #(DRIVE_DELAY);
     for (int p = 0; p < PORTS; p++) begin
-      while (feeding && port_queue[p].size() < 4 && traffic.conns[p].size() > 0) begin
+      while (feeding && port_queue[p].size() < 4 && traffic.connections[p].size() > 0) begin
         port_queue[p].push_back(pack_descriptor(traffic.next_descriptor(p)));
       end
       if (taken[p] && rst_n) begin
@@ -332,11 +328,13 @@ module tfa_top_tb;
     longint first_cycle;
     longint last_cycle;
     realtime data_start;
+    realtime data_end;
   } ahb_transfer_t;
 
   ahb_transfer_t ahb_list [$];
   longint ahb_first_cycle;
   longint ahb_last_cycle;
+  realtime ahb_latency;
   bit ahb_lock;
   bit other_wait;
   bit ahb_checks_on;
@@ -398,6 +396,7 @@ module tfa_top_tb;
           ahb_list[in_data].result = ahb_hresp ? AHB_ERROR : AHB_OKAY;
           ahb_list[in_data].rdata = ahb_hrdata;
           ahb_list[in_data].last_cycle = cycle - epoch;
+          ahb_list[in_data].data_end = $realtime;
           if ($isunknown(ahb_hresp) || (!ahb_list[in_data].write && !ahb_hresp && $isunknown(ahb_hrdata))) begin
             fail($sformatf("unknown AHB response %b data %h at address %h", ahb_hresp, ahb_hrdata, ahb_list[in_data].addr));
           end
@@ -466,6 +465,7 @@ module tfa_top_tb;
     t.first_cycle = 0;
     t.last_cycle = 0;
     t.data_start = 0.0;
+    t.data_end = 0.0;
     return t;
   endfunction
 
@@ -479,6 +479,7 @@ module tfa_top_tb;
     result = ahb_list[0].result;
     ahb_first_cycle = ahb_list[0].first_cycle;
     ahb_last_cycle = ahb_list[0].last_cycle;
+    ahb_latency = ahb_list[0].data_end - ahb_list[0].data_start;
     ahb_release();
   endtask
 
@@ -615,7 +616,7 @@ module tfa_top_tb;
   // traffic
   task automatic fill_ports(input int count);
     for (int p = 0; p < PORTS; p++) begin
-      if (traffic.conns[p].size() == 0) begin
+      if (traffic.connections[p].size() == 0) begin
         continue;
       end
       for (int n = 0; n < count; n++) begin
@@ -767,10 +768,6 @@ module tfa_top_tb;
     end
   endtask
 
-  function automatic void release_flows();
-    traffic.forget_connections();
-  endfunction
-
   // register reads beside the traffic
   bit background_stop;
   bit background_running;
@@ -901,8 +898,14 @@ module tfa_top_tb;
   endtask
 
   task automatic finish_bench();
-    $display("test %s seed %0d: %0d segments accepted, %0d records checked, stamp offsets %0d..%0d cycles",
-             test_name, seed, board.segments, board.exported, board.offset_low, board.offset_high);
+    $display("%0d register reads beside the traffic, longest AHB wait %0d hclk cycles", background_reads, ahb_wait_worst);
+    if (board.time_known) begin
+      $display("test %s seed %0d: %0d segments accepted, %0d records checked, stamps %0d to %0d cycles from the rst_n release",
+               test_name, seed, board.segments, board.exported, board.offset_low, board.offset_high);
+    end else begin
+      $display("test %s seed %0d: %0d segments accepted, %0d records checked, stamps unchecked after a TB_DIV write",
+               test_name, seed, board.segments, board.exported);
+    end
     if (bench_errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -946,7 +949,6 @@ module tfa_top_tb;
     exp_ready = 1'b0;
     window_on = 1'b0;
     port_wait_worst = 0;
-    stalled_ready_cycles = 0;
     ahb_lock = 1'b0;
     other_wait = 1'b0;
     ahb_checks_on = 1'b0;

@@ -95,6 +95,7 @@
     $display("workload: %0d descriptors over %0.1f us, worst wait behind the schedule %0d cycles",
              window_count[0] + window_count[1] + window_count[2] + window_count[3],
              (window_end - window_start) / 1000.0, port_wait_worst);
+    $display("workload: %0.4f M segments/s accepted", rate);
     $display("FIGURE top_msps %0.2f", rate);
 
     stop_background();
@@ -280,21 +281,49 @@
     logic [31:0] divider;
     logic [31:0] data;
     logic [31:0] now_value;
+    realtime latency;
+    realtime delay;
     int result;
     int check_result;
+    string reset_name;
+    string kind;
+    string anchor;
     string landed;
     string what;
 
-    what = $sformatf("%s %s, %s + %0d ns", core_side ? "rst_n" : "ahb_hresetn", write ? "write" : "read",
-                     after_ack ? "acknowledge" : "request", offset);
+    reset_name = "ahb_hresetn";
+    if (core_side) begin
+      reset_name = "rst_n";
+    end
+    kind = "read";
+    if (write) begin
+      kind = "write";
+    end
+    anchor = "request";
+    if (after_ack) begin
+      anchor = "acknowledge";
+    end
+    what = $sformatf("%s %s, %s + %0d ns", reset_name, kind, anchor, offset);
     old_value = draw_selection();
     new_value = old_value ^ {21'd0, 11'(rng.range(1, 2047))};
     divider = 32'(rng.range(20, 100));
     reg_write(REC_SEL, write ? old_value : new_value);
 
-    // the transfer just before carries another address and other data
+    // the transfer just before is of the same kind, to another address with other data, and times the handshake
     reg_write(TB_DIV, divider);
+    if (!write) begin
+      reg_read(TB_DIV, data);
+    end
+    latency = ahb_latency;
     board.timebase_changed();
+
+    // the request rises as the data phase starts, and the acknowledge at most four hclk edges before the
+    // completing edge (two synchronizer stages, the response register and the sampling edge)
+    // resets land a quarter nanosecond after each step, never on a clock edge
+    delay = real'(offset) + 0.25;
+    if (after_ack) begin
+      delay = delay + latency - 4.0 * AHB_PERIOD;
+    end
 
     ahb_acquire();
     ahb_list.delete();
@@ -303,12 +332,7 @@
       ahb_run(1'b0);
       begin
         @(ahb_data_phase);
-        if (after_ack) begin
-          repeat (3) begin
-            @(posedge clk);
-          end
-        end
-        #(offset);
+        #(delay);
         if (core_side) begin
           core_reset_assert();
           wait_cycles(4);
@@ -361,7 +385,10 @@
         if (now_value !== old_value && now_value !== new_value) begin
           fail($sformatf("handshake %s: REC_SEL reads %h, expected %h or %h", what, now_value, old_value, new_value));
         end
-        landed = now_value === new_value ? "written" : "not written";
+        landed = "not written";
+        if (now_value === new_value) begin
+          landed = "written";
+        end
       end else begin
         if (now_value !== new_value) begin
           fail($sformatf("handshake %s: REC_SEL reads %h, expected %h", what, now_value, new_value));
@@ -370,7 +397,8 @@
       end
       reg_check(CTRL, 32'd1, $sformatf("handshake %s", what));
     end
-    handshake_table.push_back($sformatf("%-36s %-8s %s", what, result_text(result), landed));
+    handshake_table.push_back($sformatf("%s: %s, %s (undisturbed %s %0.1f ns)", what, result_text(result), landed,
+                                        kind, latency));
   endtask
 
   task automatic test_handshake(input bit core_side);
@@ -386,7 +414,6 @@
       feeding = 1'b1;
     end
 
-    // the request rises as the data phase starts, and the core acknowledges on its third clk edge after that
     for (int anchor = 0; anchor < 2; anchor++) begin
       for (int o = 0; o < 6; o++) begin
         for (int kind = 0; kind < 2; kind++) begin
@@ -468,31 +495,42 @@
     fill_ports(40);
     drain("saturation, set-up");
     freeze_records(6);
-    release_flows();
+    traffic.forget_connections();
 
-    // every flow in one slice, every port offering in every cycle
+    // every flow in one slice, every port offering in every cycle, first alone and then beside record reads
     add_connections(14, target, 1, 0);
-    fill_ports(420);
+    fill_ports(600);
     set_ports(PORT_FULL, 0, 1);
-    start_background(1'b1);
-    wait_cycles(400);
-    for (int p = 0; p < PORTS; p++) begin
-      start_count[p] = board.accepted[p];
-    end
-    wait_cycles(4000);
-    total = 0;
-    for (int p = 0; p < PORTS; p++) begin
-      total += board.accepted[p] - start_count[p];
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      share = board.accepted[p] - start_count[p];
-      if (share * 5 < total) begin
-        fail($sformatf("port %0d got %0d of %0d segments into slice %0d, round robin gives each port a quarter",
-                       p, share, total, target));
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1) begin
+        start_background(1'b1);
+      end
+      wait_cycles(300);
+      for (int p = 0; p < PORTS; p++) begin
+        start_count[p] = board.accepted[p];
+      end
+      wait_cycles(3000);
+      total = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        total += board.accepted[p] - start_count[p];
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        share = board.accepted[p] - start_count[p];
+        if (share * 5 < total) begin
+          fail($sformatf("port %0d got %0d of %0d segments into slice %0d, round robin gives each port a quarter",
+                         p, share, total, target));
+        end
+      end
+      if (phase == 0) begin
+        $display("saturation: slice %0d took %0d segments in 3000 cycles without register traffic", target, total);
+        $display("FIGURE top_one_slice_seg_per_kcycle %0d", total / 3);
+      end else begin
+        $display("saturation: slice %0d took %0d segments in 3000 cycles beside record reads", target, total);
       end
     end
-    $display("saturation: slice %0d took %0d segments in 4000 cycles", target, total);
-    $display("FIGURE top_one_slice_seg_per_kcycle %0d", total / 4);
+    if (ports_idle()) begin
+      fail("saturation ran out of descriptors before the end of its windows");
+    end
     wait_ports_idle();
     stop_background();
     drain("saturation");
@@ -613,7 +651,7 @@
     check_counters("registers, first traffic");
     check_records(8, "registers, first traffic");
     freeze_records(6);
-    release_flows();
+    traffic.forget_connections();
     add_connections(12, -1, 1, 1);
     feeding = 1'b1;
     start_background(1'b1);
@@ -675,7 +713,7 @@
     fill_ports(80);
     drain("random, first traffic");
     freeze_records(8);
-    release_flows();
+    traffic.forget_connections();
 
     // bursts and gaps, with reads of the frozen records beside them
     add_connections(12, -1, 2, 1);
