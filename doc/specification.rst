@@ -30,21 +30,24 @@ the top, which holds the common logic and the export buffer.
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Own placed cells (planned)
      - SRAMs
    * - top
      - ``tfa_top``
      - 1
-     - 15,000
+     - 26,800
      - one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (export buffer)
    * - slice
      - ``tfa_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 15,000 each
+     - 14,100 each
      - four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` each
 
-The cell counts are the estimates that the outline was first planned with. With
-them the design has about 75,000 placed cells and 17 SRAMs. The first synthesis
+The outline was first planned with 15,000 cells for each level, about 75,000
+placed cells and 17 SRAMs in all. The planned sizes above are the placed counts of
+the first placement at the chosen queue depth (run record ``placement_115mhz``),
+83,400 placed cells over all levels before clock tree synthesis and hold repair.
+The first synthesis
 of the full RTL (``make synth``, functional constraints at the slow corner, event
 queue depth 8) gave 12,587 cells per slice with its SRAMs and 23,764 for the
 top's own logic with the export SRAM, 74,112 cells in all. Scaled by trial

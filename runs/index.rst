@@ -31,3 +31,30 @@ Runs
      - 1,263
      - not run
      - 706,000
+   * - First synthesis (``first_synthesis``)
+     - both
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - slice 822,429; top 639,029
+   * - Placement at 115 MHz (``placement_115mhz``)
+     - slice
+     - detailed placement
+     - +0.747
+     - 0
+     - not run
+     - not run
+     - not run
+     - 882,698 (SRAMs included)
+   * - Placement at 115 MHz (``placement_115mhz``)
+     - top
+     - detailed placement
+     - +1.652
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,717,135 (slices and SRAM included)
