@@ -36,6 +36,7 @@
    "+test=cfg_saturated",
    "+test=depth",
    "+test=random +seed=1",
+   "+test=random +seed=2",
    "+test=bidir",
    "+test=far_ooo",
    "+test=stall",

@@ -136,7 +136,7 @@ module tfa_model_selftest;
     model.apply_segment(seg(8'h12, 0, 16'hbeef, ACK, 1502, 5000, 0, 0, 0, 32'h0100_0020));
     expect_event("beyond window", make_event(8'h04, 3, 9'd36, 5000, 0, 1502, 32'h0100_0020));
     model.apply_segment(seg(8'h12, 0, 16'hbeef, ACK, 1502, 4000, 0, 0, 0, 32'h0100_0021));
-    expect_event("retransmission", make_event(8'h05, 3, 9'd36, 4000, 0, 1502, 32'h0100_0021));
+    expect_event("retransmission", make_event(8'h01, 3, 9'd36, 4000, 0, 1502, 32'h0100_0021));
 
     // beyond 64 KB, clipping, receiver moves the edge
     model.apply_segment(seg(8'h12, 0, 16'hbeef, ACK, 6502 + 70000, 100, 0, 0, 0, 32'h0100_0030));
@@ -153,11 +153,16 @@ module tfa_model_selftest;
     model.apply_segment(seg(8'h12, 1, 16'hbeef, ACK, 7, 0, 6502 + 66000, 1000, 2, 32'h0100_0033));
     expect_word("edge past range", model.cfg_read(addr(36, 0)), 72502);
     expect_word("range gone", model.cfg_read(addr(36, 2)), 32'd0);
+    model.apply_segment(seg(8'h12, 0, 16'hbeef, ACK, 72602, 10, 0, 0, 0, 32'h0100_0034));
+    expect_event("range before the restart", make_event(8'h02, 3, 9'd36, 10, 0, 72602, 32'h0100_0034));
     model.apply_segment(seg(8'h12, 1, 16'hbeef, ACK, 7, 0, 80000, 1000, 2, 32'h0100_0034));
-    expect_word("ack above highest", model.cfg_read(addr(36, 0)), 72502);
+    expect_quiet("ack above highest");
+    expect_word("ack above highest, edge", model.cfg_read(addr(36, 0)), 80000);
+    expect_word("ack above highest, highest", model.cfg_read(addr(36, 1)), 80000);
+    expect_word("ack above highest, ranges", model.cfg_read(addr(36, 2)), 32'd0);
     model.apply_segment(seg(8'h12, 0, 16'hbeef, ACK, 1501, 1, 0, 0, 0, 32'h0100_0035));
-    expect_event("old data against the window", make_event(8'h05, 3, 9'd36, 1, 0, 1501, 32'h0100_0035));
-    expect_word("counters before replace", model.cfg_read(addr(36, 6)), 32'h0003_0006);
+    expect_event("old data against the window", make_event(8'h01, 3, 9'd36, 1, 0, 1501, 32'h0100_0035));
+    expect_word("counters before replace", model.cfg_read(addr(36, 6)), 32'h0003_0007);
 
     // other tag
     model.apply_segment(seg(8'h12, 0, 16'h1234, ACK, 5, 10, 0, 0, 0, 32'h0100_0040));

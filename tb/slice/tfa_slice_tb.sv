@@ -183,7 +183,7 @@ module tfa_slice_tb;
   endfunction
 
   function automatic logic [SEG_W-1:0] idle_data();
-    return {idle_rng.next(), idle_rng.next()};
+    return SEG_W'({idle_rng.next(), idle_rng.next()});
   endfunction
 
   // one block for segments and reads, so that a read's window of expected values is exact
@@ -628,6 +628,10 @@ module tfa_slice_tb;
       end
     end
     reset_assert(int'(stimulus_rng.range(1, 6)));
+    if (stimulus_rng.chance(50)) begin
+      wait_cycles(stimulus_rng.range(20, 900));
+      reset_assert(2);
+    end
     ready_mode = READY_RANDOM;
     ready_percent = 60;
     c = connections[stimulus_rng.below(connections.size())];
@@ -719,7 +723,7 @@ module tfa_slice_tb;
     bit owned;
     bit other_owned;
 
-    side = stimulus_rng.below(2);
+    side = 1'(stimulus_rng.below(2));
     mine = plan_record(c, side);
     other = plan_record(c, !side);
     owned = plan_owned(c, side);
@@ -1039,13 +1043,15 @@ module tfa_slice_tb;
     test_mode = 1'b0;
     shift_clock = 1'b0;
     scan_in = '0;
-    // records written before the reset must read back cleared
+    // records written before the reset must read back cleared, also after a second reset during the clearing
     written.delete();
     for (int i = 0; i < RECORDS; i++) begin
       if (touched[i]) begin
         written.push_back(9'(i));
       end
     end
+    reset_assert(8);
+    wait_cycles(600);
     reset_slice();
     foreach (written[i]) begin
       check_record(written[i]);
@@ -1118,7 +1124,11 @@ module tfa_slice_tb;
       end
       // a new record then its receiver: the present bit is set when the data pass is issued
       6: begin
-        first = make_segment(c, 1'b0, FLAG_SYN, stimulus_rng.word(), 0, 32'd0, 16'd0, 4'd0);
+        if (gap % 2 == 0) begin
+          first = make_segment(c, 1'b0, FLAG_SYN, stimulus_rng.word(), 0, 32'd0, 16'd0, 4'd0);
+        end else begin
+          first = make_segment(c, 1'b0, FLAG_ACK, stimulus_rng.word(), 100, 32'd0, 16'd0, 4'd0);
+        end
         second = make_segment(c, 1'b1, FLAG_ACK, stimulus_rng.word(), 0, first.seq + 32'd1, 16'd0, 4'd5);
       end
       // data with ack on both sides: two-pass segments crossing each other
@@ -1164,6 +1174,48 @@ module tfa_slice_tb;
     check_touched();
   endtask
 
+  // back-to-back reads of the streaming record and of others while the stream runs; every read slot is taken by
+  // the stream, so a read waits the full 16 cycles before it takes a segment slot
+  task automatic saturated_reads(input connection_t bulk, input connection_t other, input int count, output int rate,
+                                 output int shortest);
+    logic [CFG_ADDR_W-1:0] addr;
+    int waited;
+    int reads;
+    int lost;
+    cfg_wait_max = 0;
+    reads = 0;
+    shortest = 1000;
+    mark_rate(1, count);
+    while (accepted < mark_last) begin
+      case (stimulus_rng.below(5))
+        0: addr = {record_index(other.flow, 1'b0), 3'(stimulus_rng.below(8))};
+        1: addr = {9'(stimulus_rng.below(RECORDS)), 3'(stimulus_rng.below(8))};
+        2: addr = {record_index(bulk.flow, 1'b1), 3'(stimulus_rng.below(8))};
+        default: addr = {record_index(bulk.flow, 1'b0), 3'(stimulus_rng.below(8))};
+      endcase
+      check_read_in_flight(addr, waited);
+      reads++;
+      if (waited < shortest) begin
+        shortest = waited;
+      end
+    end
+    rate = marked_rate();
+    if (jobs.size() == 0) begin
+      fail("the stream ran dry before the end of the read window");
+    end
+
+    // a read costs at most one segment slot
+    lost = int'((mark_last_cycle - mark_first_cycle) / 2 - (mark_last - mark_first));
+    if (lost > reads + 1) begin
+      fail($sformatf("%0d segment slots lost to %0d reads", lost, reads));
+    end
+    if (shortest < 16) begin
+      fail($sformatf("a read during the saturated stream took only %0d cycles", shortest));
+    end
+    $display("note: %0d reads during the stream, %0d to %0d cycles each, bound %0d, %0d segment slots lost", reads,
+             shortest, cfg_wait_max, CFG_WAIT_BOUND, lost);
+  endtask
+
   // configuration reads against a saturated stream
   task automatic test_cfg_saturated();
     connection_t bulk;
@@ -1174,7 +1226,6 @@ module tfa_slice_tb;
     int waited;
     int idle_wait_max;
     int busy_wait_min;
-    int reads;
 
     watchdog_cycles = 200000;
     start_up();
@@ -1200,33 +1251,7 @@ module tfa_slice_tb;
       fail($sformatf("one-way stream after reads of its reverse record: %0d segments per 1000 cycles", rate_idle));
     end
 
-    // back-to-back reads of the streaming record and of others while the stream runs
-    cfg_wait_max = 0;
-    reads = 0;
-    busy_wait_min = 1000;
-    mark_rate(1, 400);
-    while (accepted < mark_last) begin
-      case (stimulus_rng.below(4))
-        0: addr = {record_index(other.flow, 1'b0), 3'(stimulus_rng.below(8))};
-        1: addr = {9'(stimulus_rng.below(RECORDS)), 3'(stimulus_rng.below(8))};
-        default: addr = {record_index(bulk.flow, 1'b0), 3'(stimulus_rng.below(8))};
-      endcase
-      check_read_in_flight(addr, waited);
-      reads++;
-      if (waited < busy_wait_min) begin
-        busy_wait_min = waited;
-      end
-    end
-    rate_busy = marked_rate();
-    if (jobs.size() == 0) begin
-      fail("the stream ran dry before the end of the read window");
-    end
-
-    // every read slot is taken by the stream, so a read waits the full 16 cycles before it takes a segment slot
-    $display("note: shortest read during the stream %0d cycles, longest %0d", busy_wait_min, cfg_wait_max);
-    if (busy_wait_min < 16) begin
-      fail($sformatf("a read during the saturated stream took only %0d cycles", busy_wait_min));
-    end
+    saturated_reads(bulk, other, 400, rate_busy, busy_wait_min);
 
     // saturation adds at most the 16-cycle wait and one segment slot to a read on an idle slice
     if (cfg_wait_max > idle_wait_max + 16 + 2) begin
@@ -1236,7 +1261,22 @@ module tfa_slice_tb;
     $display("FIGURE slice_seg_per_kcycle_cfg %0d", rate_busy);
     $display("FIGURE cfg_wait_idle_cycles %0d", idle_wait_max);
     $display("FIGURE cfg_wait_max_cycles %0d", cfg_wait_max);
-    $display("note: %0d reads during the stream, bound %0d cycles", reads, CFG_WAIT_BOUND);
+    drain();
+    check_touched();
+
+    // a reset while a read waits for its slot, then reads against the stream again
+    send_bulk(bulk, 1'b0, 200, 1000);
+    wait_segments(accepted + 20);
+    cfg_want = {record_index(bulk.flow, 1'b0), 3'd0};
+    cfg_windowed = 1'b0;
+    cfg_post = 1'b1;
+    wait_cycles(12);
+    reset_slice(2);
+    send(make_segment(other, 1'b0, FLAG_SYN, 32'h10, 0, 32'd0, 16'hffff, 4'd0));
+    send(make_segment(bulk, 1'b0, FLAG_SYN, 32'h2000_0000, 0, 32'd0, 16'hffff, 4'd0));
+    send_bulk(bulk, 1'b0, 600, 1000);
+    wait_segments(accepted + 20);
+    saturated_reads(bulk, other, 200, rate_busy, busy_wait_min);
     drain();
     check_touched();
   endtask
@@ -1245,6 +1285,7 @@ module tfa_slice_tb;
   task automatic test_depth();
     connection_t c;
     connection_t d;
+    connection_t burst;
     logic [31:0] old_seq;
     int rate;
     longint first;
@@ -1306,6 +1347,16 @@ module tfa_slice_tb;
     // in-order segments wait behind the full queue too, then everything drains
     send_bulk(d, 1'b0, 8, 500);
     wait_cycles(50);
+    drain();
+
+    // a new record and 2 * depth - 1 retransmissions back to back into a held queue, then released
+    ready_mode = READY_LOW;
+    wait_cycles(2);
+    burst = new_connection(8'h43);
+    for (int i = 0; i < 2 * EVENT_QUEUE_DEPTH; i++) begin
+      send(make_segment(burst, 1'b0, FLAG_ACK, 32'd1000, 100, 32'd0, 16'hffff, 4'd0));
+    end
+    wait_cycles(60);
     drain();
 
     // empty queue, evt_ready low: an in-order stream must run at full rate
@@ -1472,7 +1523,7 @@ module tfa_slice_tb;
       check_read(index, 2);
       check_read(index, 3);
 
-      // an acknowledgment above the highest byte and one below the edge do nothing
+      // an acknowledgment above the highest byte restarts the record, one below the edge does nothing
       send(make_segment(c, 1'b1, FLAG_ACK, plan_edge(c, 1'b1), 0, plan_highest(c, 1'b0) + 32'd1, 16'hffff, 4'd0));
       send(make_segment(c, 1'b1, FLAG_ACK, plan_edge(c, 1'b1), 0, plan_edge(c, 1'b0) - 32'd1, 16'hffff, 4'd0));
       wait_idle();
@@ -1486,6 +1537,20 @@ module tfa_slice_tb;
       wait_idle();
       check_record(index);
     end
+
+    // acknowledgments far beyond the highest byte seen, then the data they covered
+    c = new_connection(8'he0);
+    index = record_index(c.flow, 1'b0);
+    send(make_segment(c, 1'b1, FLAG_SYN, 32'h0000_5000, 0, 32'd0, 16'hffff, 4'd0));
+    send(make_segment(c, 1'b0, FLAG_ACK | FLAG_PSH, 32'h0000_1000, 256, 32'h0000_5001, 16'hffff, 4'd0));
+    send(make_segment(c, 1'b1, FLAG_ACK, 32'h0000_5001, 0, 32'h4000_1100, 16'hffff, 4'd14));
+    send(make_segment(c, 1'b1, FLAG_ACK, 32'h0000_5001, 0, 32'h8000_1200, 16'hffff, 4'd14));
+    send(make_segment(c, 1'b0, FLAG_ACK | FLAG_PSH, 32'h8000_1200, 256, 32'h0000_5001, 16'hffff, 4'd0));
+    send(make_segment(c, 1'b0, FLAG_ACK | FLAG_PSH, 32'h8000_1300, 256, 32'h0000_5001, 16'hffff, 4'd0));
+    wait_idle();
+    check_read(index, 0);
+    check_read(index, 6);
+    check_record(index);
 
     // three ranges, the farthest is dropped, both ways round
     offsets = {3000, 9000, 6000, 12000, 1000, 20000, 15000};
