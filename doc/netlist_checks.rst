@@ -1,0 +1,264 @@
+==============
+Netlist checks
+==============
+
+The scan chains, the timing across the hierarchy and the targets that sign-off
+does not measure are checked by the project's own scripts. They read the
+databases, netlists and parasitics that the layout flow writes, so they run
+unchanged on the placed layouts now and on the final ones later. ``make
+test-scripts`` runs all of them, and ``make test-scripts-selftest`` shows each
+one failing on a bad input. Results are written to ``build/test_scripts/``, and
+the chain definitions to ``build/handoff/``.
+
+
+Inputs
+======
+
+Every input is a make variable, so the final files can be named on the command
+line. A missing input fails the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``TEST_STAGE``
+     - ``7_place_detail``
+     - layout stage whose files the defaults below name
+   * - ``TEST_DB_slice``, ``TEST_DB_top``
+     - ``build/pnr/LEVEL/TEST_STAGE.odb``
+     - chains, hold-buffer share, outline, estimated parasitics
+   * - ``TEST_NETLIST_slice``, ``TEST_NETLIST_top``
+     - ``build/pnr/LEVEL/TEST_STAGE.v``
+     - simulations and flat timing
+   * - ``TEST_SPEF_slice``, ``TEST_SPEF_top``
+     - estimate from the placement of each database
+     - flat timing; name the extracted files once the layout is routed
+   * - ``TEST_SLICE_VIEW``
+     - ``build/pnr/slice/views/tfa_slice_slow.lib``
+     - the slice pins that the top's constraints name
+   * - ``TEST_CLOCKS``
+     - ``ideal``
+     - clocks of the flat timing; ``propagated`` once a clock tree exists
+   * - ``TEST_SEED``
+     - 1
+     - random data of the simulations
+
+For the final layout, for example::
+
+  make test-scripts TEST_STAGE=final TEST_CLOCKS=propagated \
+    TEST_SPEF_slice=build/pnr/slice/final.spef TEST_SPEF_top=build/pnr/top/final.spef
+
+
+Chain definitions
+=================
+
+``make scan-chains`` walks every chain of the stitched database back from its
+``scan_out`` port to its ``scan_in`` port, through buffers and inverters, and
+writes one plain table per level (``build/handoff/slice/chains.txt`` and
+``build/handoff/top/chains.txt``). A top chain passes the four slices west to
+east and then the top's own flops, and each slice segment is expanded from the
+slice table. Lines starting with ``#`` are comments. Each other line holds one
+element of a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - chain
+     - chain number, equal to the index of its ``scan_in`` and ``scan_out`` ports
+   * - position
+     - 0 for ``scan_in``, then every flop and latch in shift order, then ``scan_out``
+   * - kind
+     - ``in``, ``flop``, ``latch`` or ``out``
+   * - name
+     - instance path, with ``/`` at a slice boundary
+   * - clock
+     - scan clock port in shift mode, from the shift constraints
+   * - rise_ns
+     - rising edge of that clock in the shift period
+   * - domain
+     - clock domain, named after its clock mux (``core``, ``ahb``, ``slice0`` to ``slice3``), or the
+       slice's ``clk`` port in the slice table
+   * - reset
+     - reset source in test mode: ``rst_n``, ``ahb_hresetn`` or ``none``
+   * - inverted
+     - 1 when the data reaching the element is inverted from ``scan_in``
+
+The script fails when a chain does not reach its own scan input, when a
+register is in no chain or in two, when an element has no scan clock, or when
+the top's order differs from the one above. It does not judge the phases. That
+is left to the shift simulation, which reads the same file.
+
+
+Shift simulation
+================
+
+``make scan-shift`` simulates the top's netlist with four copies of the slice
+netlist, four-state from unknown register values, with the kit's cell models
+and without their delays. ``test_mode`` and ``scan_en`` are 1. A shift cycle
+lasts 20 ns. The tester drives ``scan_in`` and strobes ``scan_out`` at its start,
+and 2 ns later ``scan_clk_s0`` to ``scan_clk_s3`` and ``scan_clk_top`` rise 4 ns
+apart, each high for 10 ns.
+
+The bench first checks the chain table. The chains must be balanced within 10%
+of the longest. A hop from a flop on one phase to a flop that captures later in
+the same shift cycle needs exactly one lockup latch on the launching phase, and
+may span at most 8 ns. A hop to a phase that captures in the next cycle needs
+no latch.
+
+It then shifts one continuous stream into all 16 chains and compares every bit
+that leaves ``scan_out`` with the bit that entered the chain as many cycles
+earlier as the chain has flops. A lost or an extra bit at any crossing
+therefore fails, and a failing chain is matched against other lengths to name
+the length it behaves as. The stream is random data twice the longest chain,
+then a flush of zeros, ones and alternating bits, each as long as the longest
+chain. The capture-mode reset follows a load of ones. ``scan_en`` is lowered
+with the clocks held low, ``rst_n`` is pulsed, ``scan_en`` is raised again, and
+random data unloads the chains. Every flop whose reset comes from ``rst_n``
+must then unload 0, and every other flop its 1. No capture pulse is given
+during the reset, so the functional data path is not exercised.
+
+
+Four-state runs
+===============
+
+``make xprop`` runs the slice netlist alone and the top's flat netlist in func
+mode, four-state from unknown register values. Two cycles before reset must
+show an unknown control output, which proves the start state. Reset is held
+for 8 cycles and released. From then on, every control output is sampled once
+per cycle of its clock and must be known: ``seg_ready``, ``evt_valid``,
+``cfg_ack`` and ``init_done`` of the slice, ``desc0_ready`` to ``desc3_ready``,
+``exp_valid``, ``ahb_hreadyout`` and ``ahb_hresp`` of the top. After the record
+clearing, a short load follows: 40 segments and 4 configuration reads at the
+slice, 8 descriptors per port and two AHB reads (``ID`` must read
+``0x54464101``) at the top. The data outputs are not checked here.
+
+
+Hold-buffer share
+=================
+
+``make hold-share`` takes the area of the hold buffers of each level as a share
+of its standard-cell area and fails above 10%. A hold buffer is recognized by
+its instance name ``hold<N>``, which the timing repair gives every buffer and
+delay cell it inserts for hold. Delay cells with other names, such as those
+inserted for slew, are counted in the log but not in the share. Fill and decap
+cells are left out of the cell area, and so are the macros.
+
+
+Flat timing
+===========
+
+``make flat-timing`` reads the top netlist and the slice netlist, links them
+with the slice hierarchy kept, reads the top's parasitics and the slice's for
+each of the four instances, and times each mode with the top's constraints at
+the slow, typical and fast corners. Every worst setup and hold slack must be 0
+or more.
+
+Insertion delay is taken at every rising-edge flop, midway between its early
+and late clock arrival, so the derates do not count. SRAMs and clock gates are
+left out. In func the mean of each slice's flops must lie within 0.25 ns of the
+mean of the top core's flops on ``clk``. In shift every flop of the five phases
+must lie within one 0.8 ns window. Both are judged at every corner. With ideal
+clocks the slacks are ideal, and the insertion is still taken from the clock
+network as it stands. Before the clock tree that is an unbuffered net, so the
+insertion checks fail until the layout has a tree.
+
+
+Outline
+=======
+
+``make outline`` derives the outline that the utilization targets give from the
+placed cell area. The slice keeps the core height that its SRAM column sets,
+and its width follows from the cell area at 52% plus the blocked column with
+its halo. The top's four regions are sized at 55% as the floorplan sizes them,
+around a slice row of four slices of that outline with their channels. The
+table (``build/test_scripts/outline.txt``) gives the core and die of both
+levels and the size of each region.
+
+
+Self-tests
+==========
+
+Each check must fail on one planted fault, and for that fault's reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Expected failure
+   * - ``scan-chains-selftest``
+     - slice database whose first flop of chain 7 takes ``scan_in[3]``
+     - chain 7 ends at ``scan_in[3]``
+   * - ``scan-shift-selftest``
+     - slice netlist with the lockup latch of chain 5 replaced by a buffer
+     - chain 5 unloads as a chain four flops shorter
+   * - ``xprop-selftest``
+     - slice netlist with the reset of the flop behind ``init_done`` tied off
+     - ``init_done`` unknown after reset
+   * - ``hold-share-selftest``
+     - slice database repaired for 2 ns of hold margin
+     - hold buffers above 10%
+   * - ``flat-timing-selftest``
+     - slice parasitics at 20 times their capacitance
+     - setup in func at the slow corner
+   * - ``outline-selftest``
+     - slice database given as the top's
+     - four slices and the export buffer not found
+
+
+Results on the placed layouts
+=============================
+
+These are the results of ``make test-scripts`` on the ``7_place_detail``
+databases and netlists of both levels, with parasitics estimated from the
+placement and no clock tree. Every timing figure is therefore an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Chain definitions
+     - written; slice chains of 181 to 182 flops, top chains of 1,237 to 1,241 flops, 4 lockup latches each
+   * - Shift simulation
+     - fails on chain 12; the other 15 chains pass every pattern and the capture-mode reset
+   * - Four-state runs
+     - pass at both levels; ``init_done`` rises 1,023 cycles after reset
+   * - Hold-buffer share
+     - 0.00% at both levels, before hold repair
+   * - Flat timing
+     - setup met in func and shift; hold fails in func and capture at the SRAM data inputs (-0.705 ns
+       slow); setup fails in capture at the slow corner through ``scan_en`` (-3.435 ns); the insertion
+       checks fail for lack of a clock tree
+   * - Outline
+     - slice die 1,279.68 x 956.34 um, top die 5,541.60 x 1,228.50 um (4.5:1)
+
+Chain 12 fails because the eight reset-stage flops of the slice trees
+(``u_clock_ctrl.u_sliceN_reset.stage1_n`` and ``stage2_n``) are clocked by the
+slice phases but stitched among the top's own flops. Five of their hops go to a
+later phase without a lockup latch, and the chain unloads as 1,232 flops where
+it holds 1,237::
+
+  FAIL chain 12 position 1217: scan_clk_s2 to scan_clk_s3 without a lockup latch
+  FAIL chain 12 position 1218: scan_clk_s3 to scan_clk_top without a lockup latch
+  FAIL chain 12: 1237 flops in the chain file, the unload matches a chain of 1232
+
+Each slice's two reset-stage flops can instead go on the link into that slice,
+between the previous slice's lockup latch and the slice's ``scan_in``, where
+they share its phase. The stitch has not been changed yet.
+
+The capture setup failure starts at ``scan_en``, which reaches the SRAM enables
+of slice 3 through about twenty buffers in series that the repair left, after
+the 8 ns input budget of the test modes.
+
+The routed slice (``final.odb`` and ``final.v``) was also checked with the
+placed top. Its hold buffers take 6.37% of its cell area (1,438 cells), its
+four-state run passes, and the shift simulation gives the same result as
+above.
+
+Not run yet: any check on the routed top, flat timing with the top's clock
+tree and extracted parasitics, and a shift simulation with delays.
