@@ -285,15 +285,19 @@ the compare.
 Data pass
 ---------
 
-When the record is not valid, or its tag differs from the segment's tag, the data
-pass creates the record:
+When the record is not valid, or its tag differs from the segment's tag, or the
+segment carries SYN and its end differs from the edge, the data pass creates the
+record. The last case is a new connection on the same 5-tuple with another
+initial sequence number; a SYN sent again with the same one ends at the edge and
+is classified as a retransmission. Creating sets:
 
 * edge = end, highest = end, both ranges empty
 * window = 0, wscale = 0, win_valid = 0, stall_active = 0
 * tag and dir from the segment, all counters cleared
 
 The event carries NEW_CONN, and also REPLACED when the record was valid with
-another tag. No other flag is set on a created record.
+another tag. No other flag is set on a created record. The counters and any open
+stall of the record that is replaced or restarted are lost with it.
 
 When the record is valid and the tags are equal, the segment is classified
 against the record before any update. Each flag is decided on its own.
@@ -1388,8 +1392,10 @@ be checked again.
   its time.
 
 Two further weaknesses of the rules were seen while the record model was
-written, and they were not checked against a reference. A repeated one-byte
-zero-window probe of the same byte is flagged WINDOW_STALLED only the first
-time, because the first probe moves the edge although the receiver dropped it.
-A reused 5-tuple with a new initial sequence number keeps its tag, so it is
-classified against the old edge instead of creating a new record.
+written. A repeated one-byte zero-window probe of the same byte is flagged
+WINDOW_STALLED only the first time, because the first probe moves the edge
+although the receiver dropped it; the later probes are flagged RETRANSMIT. This
+stays as specified. A reused 5-tuple with a new initial sequence number kept its
+tag and was classified against the old edge; a SYN whose end differs from the
+edge now creates the record again (section Data pass). The record model does not
+distinguish SYN, so it does not cover that rule.

@@ -53,6 +53,7 @@ module tfa_slice
   logic [3:0]         pass_wscale;
   logic [31:0]        pass_base;
   logic [16:0]        pass_length;
+  logic               pass_syn;
   logic [31:0]        pass_time;
 
   tfa_slice_scheduler u_scheduler (
@@ -85,6 +86,7 @@ module tfa_slice
     .pass_wscale(pass_wscale),
     .pass_base(pass_base),
     .pass_length(pass_length),
+    .pass_syn(pass_syn),
     .pass_time(pass_time)
   );
 
@@ -135,6 +137,7 @@ module tfa_slice
   logic [3:0]         merge_wscale;
   logic [31:0]        merge_base;
   logic [16:0]        merge_length;
+  logic               merge_syn;
   logic [31:0]        merge_time;
   record_t            merge_record;
   counters_t          merge_counters;
@@ -163,6 +166,7 @@ module tfa_slice
     .pass_wscale(pass_wscale),
     .pass_base(pass_base),
     .pass_length(pass_length),
+    .pass_syn(pass_syn),
     .pass_time(pass_time),
     .fwd_record(fwd_record),
     .fwd_counters(fwd_counters),
@@ -184,6 +188,7 @@ module tfa_slice
     .merge_wscale(merge_wscale),
     .merge_base(merge_base),
     .merge_length(merge_length),
+    .merge_syn(merge_syn),
     .merge_time(merge_time),
     .merge_record(merge_record),
     .merge_counters(merge_counters),
@@ -222,6 +227,7 @@ module tfa_slice
     .merge_wscale(merge_wscale),
     .merge_base(merge_base),
     .merge_length(merge_length),
+    .merge_syn(merge_syn),
     .merge_time(merge_time),
     .merge_record(merge_record),
     .merge_counters(merge_counters),

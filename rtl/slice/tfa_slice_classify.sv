@@ -15,6 +15,7 @@ module tfa_slice_classify
   input  logic [3:0]         pass_wscale,
   input  logic [31:0]        pass_base,
   input  logic [16:0]        pass_length,
+  input  logic               pass_syn,
   input  logic [31:0]        pass_time,
 
   // record sources, youngest first
@@ -42,6 +43,7 @@ module tfa_slice_classify
   output logic [3:0]         merge_wscale,
   output logic [31:0]        merge_base,
   output logic [16:0]        merge_length,
+  output logic               merge_syn,
   output logic [31:0]        merge_time,
   output record_t            merge_record,
   output counters_t          merge_counters,
@@ -71,6 +73,7 @@ module tfa_slice_classify
   logic [3:0]         classify_wscale;
   logic [31:0]        classify_base;
   logic [16:0]        classify_length;
+  logic               classify_syn;
   logic [31:0]        classify_time;
   logic               take_fwd;
   logic               take_wb;
@@ -106,6 +109,7 @@ module tfa_slice_classify
     classify_wscale <= pass_wscale;
     classify_base <= pass_base;
     classify_length <= pass_length;
+    classify_syn <= pass_syn;
     classify_time <= pass_time;
   end
 
@@ -188,6 +192,7 @@ module tfa_slice_classify
     merge_wscale <= classify_wscale;
     merge_base <= classify_base;
     merge_length <= classify_length;
+    merge_syn <= classify_syn;
     merge_time <= classify_time;
     merge_record <= record;
     merge_counters <= counters;

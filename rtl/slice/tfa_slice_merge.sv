@@ -18,6 +18,7 @@ module tfa_slice_merge
   input  logic [3:0]         merge_wscale,
   input  logic [31:0]        merge_base,
   input  logic [16:0]        merge_length,
+  input  logic               merge_syn,
   input  logic [31:0]        merge_time,
   input  record_t            merge_record,
   input  counters_t          merge_counters,
@@ -225,12 +226,18 @@ module tfa_slice_merge
 
   assign is_data = merge_kind == KIND_DATA;
 
+  // a SYN whose end is not the edge carries another initial sequence number, so a new
+  // connection has taken the same 5-tuple
+  logic restart;
+
+  assign restart = merge_syn & (merge_advance != 32'd0);
+
   always_comb begin
     record_next = merge_record;
     counters_next = merge_counters;
     flags = 8'd0;
 
-    if (is_data && !merge_hit) begin
+    if (is_data && (!merge_hit || restart)) begin
       record_next = '0;
       record_next.w0.edge_seq = point;
       record_next.w0.highest = point;
@@ -239,7 +246,7 @@ module tfa_slice_merge
       record_next.w2.dir = merge_index[0];
       counters_next = '0;
       flags[EV_NEW_CONN] = 1'b1;
-      flags[EV_REPLACED] = merge_record.w2.valid;
+      flags[EV_REPLACED] = merge_record.w2.valid & ~merge_hit;
     end else if (is_data) begin
       if (data_advance) begin
         record_next.w0.edge_seq = rebase_edge;

@@ -42,6 +42,7 @@ module tfa_slice_scheduler
   output logic [3:0]                pass_wscale,
   output logic [31:0]               pass_base,
   output logic [16:0]               pass_length,
+  output logic                      pass_syn,
   output logic [31:0]               pass_time
 );
 
@@ -399,6 +400,7 @@ module tfa_slice_scheduler
   assign pass_info = reading_info;
   assign pass_wscale = reading_wscale;
   assign pass_length = (reading_kind == KIND_DATA) ? {1'b0, reading_info} + reading_syn + reading_fin : 17'd0;
+  assign pass_syn = (reading_kind == KIND_DATA) & reading_syn;
   assign pass_time = reading_second ? held_time : beat_time;
 
   always_comb begin
