@@ -286,10 +286,12 @@ Data pass
 ---------
 
 When the record is not valid, or its tag differs from the segment's tag, or the
-segment carries SYN and its end differs from the edge, the data pass creates the
-record. The last case is a new connection on the same 5-tuple with another
-initial sequence number; a SYN sent again with the same one ends at the edge and
-is classified as a retransmission. Creating sets:
+segment carries SYN and ends beyond ``highest``, the data pass creates the
+record. The last case is a new connection on the same 5-tuple, whose initial
+sequence number lies above everything the old one sent, as a host accepts a new
+SYN in TIME-WAIT (RFC 1122, section 4.2.2.13). A SYN sent again, or a late copy
+of the old SYN, ends at or below ``highest`` and is classified like any other
+segment, as a retransmission. Creating sets:
 
 * edge = end, highest = end, both ranges empty
 * window = 0, wscale = 0, win_valid = 0, stall_active = 0
@@ -1396,6 +1398,8 @@ written. A repeated one-byte zero-window probe of the same byte is flagged
 WINDOW_STALLED only the first time, because the first probe moves the edge
 although the receiver dropped it; the later probes are flagged RETRANSMIT. This
 stays as specified. A reused 5-tuple with a new initial sequence number kept its
-tag and was classified against the old edge; a SYN whose end differs from the
-edge now creates the record again (section Data pass). The record model does not
+tag and was classified against the old edge; a SYN that ends beyond ``highest``
+now creates the record again (section Data pass). A new connection whose initial
+sequence number lies below the old one's is still classified against the old
+record. The record model does not
 distinguish SYN, so it does not cover that rule.

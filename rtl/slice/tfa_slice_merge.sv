@@ -226,11 +226,11 @@ module tfa_slice_merge
 
   assign is_data = merge_kind == KIND_DATA;
 
-  // a SYN whose end is not the edge carries another initial sequence number, so a new
-  // connection has taken the same 5-tuple
+  // a SYN that ends beyond the highest byte seen opens a new connection on the same 5-tuple,
+  // as a new SYN is taken in time-wait; a late copy of the old SYN lies below and is a retransmission
   logic restart;
 
-  assign restart = merge_syn & (merge_advance != 32'd0);
+  assign restart = merge_syn & merge_point_after_highest;
 
   always_comb begin
     record_next = merge_record;

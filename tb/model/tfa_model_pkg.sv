@@ -415,8 +415,8 @@ package tfa_model_pkg;
       passes++;
       data_passes++;
 
-      // a SYN with another initial sequence number starts a new connection on the same 5-tuple
-      if (!r.w2.valid || r.w2.tag != s.tag || (s.flags[F_SYN] && seg_end != r.w0.edge_seq)) begin
+      // a SYN that ends beyond the highest byte seen starts a new connection on the same 5-tuple
+      if (!r.w2.valid || r.w2.tag != s.tag || (s.flags[F_SYN] && seq_gt(seg_end, r.w0.highest))) begin
         flags[EV_NEW_CONN] = 1'b1;
         flags[EV_REPLACED] = r.w2.valid && r.w2.tag != s.tag;
         r = '0;
