@@ -224,6 +224,171 @@ module tfa_model_selftest;
     void'(model.events.pop_front());
     expect_word("retransmissions saturate", model.cfg_read(addr(9'h82, 6)), 32'hffff_0002);
 
+    // ack beyond highest, no range
+    model.apply_segment(seg(8'h60, 0, 16'h0600, SYN, 32'h1000_0000, 0, 0, 0, 0, 32'h200));
+    expect_event("restart base", make_event(8'h20, 3, 9'd192, 0, 0, 32'h1000_0000, 32'h200));
+    model.apply_segment(seg(8'h60, 0, 16'h0600, ACK, 32'h1000_0001, 1000, 0, 0, 0, 32'h201));
+    model.apply_segment(seg(8'h60, 1, 16'h0600, ACK, 7, 0, 32'h1000_1771, 1000, 0, 32'h202));
+    expect_quiet("ack beyond, no range");
+    expect_word("ack beyond, no range, edge", model.cfg_read(addr(192, 0)), 32'h1000_1771);
+    expect_word("ack beyond, no range, highest", model.cfg_read(addr(192, 1)), 32'h1000_1771);
+    expect_word("ack beyond, no range, list", {model.cfg_read(addr(192, 2)), model.cfg_read(addr(192, 3))}, 64'd0);
+    model.apply_segment(seg(8'h60, 0, 16'h0600, ACK, 32'h1000_1771, 500, 0, 0, 0, 32'h203));
+    expect_quiet("in order from the ack");
+    expect_word("in order from the ack, edge", model.cfg_read(addr(192, 0)), 32'h1000_1965);
+    expect_word("in order from the ack, counters", model.cfg_read(addr(192, 6)), 32'd0);
+
+    // ack beyond highest, one range
+    model.apply_segment(seg(8'h61, 0, 16'h0610, SYN, 32'h2000_0000, 0, 0, 0, 0, 32'h210));
+    void'(model.events.pop_front());
+    model.apply_segment(seg(8'h61, 0, 16'h0610, ACK, 32'h2000_0001, 1000, 0, 0, 0, 32'h211));
+    model.apply_segment(seg(8'h61, 0, 16'h0610, ACK, 32'h2000_0bb9, 500, 0, 0, 0, 32'h212));
+    expect_event("one range", make_event(8'h02, 3, 9'd194, 500, 0, 32'h2000_0bb9, 32'h212));
+    expect_word("one range, highest", model.cfg_read(addr(194, 1)), 32'h2000_0dad);
+    expect_word("one range, r0", model.cfg_read(addr(194, 2)), {16'd2000, 16'd2500});
+    model.apply_segment(seg(8'h61, 1, 16'h0610, ACK, 7, 0, 32'h2000_0fa1, 1000, 0, 32'h213));
+    expect_quiet("ack beyond, one range");
+    expect_word("ack beyond, one range, edge", model.cfg_read(addr(194, 0)), 32'h2000_0fa1);
+    expect_word("ack beyond, one range, highest", model.cfg_read(addr(194, 1)), 32'h2000_0fa1);
+    expect_word("ack beyond, one range, list", {model.cfg_read(addr(194, 2)), model.cfg_read(addr(194, 3))}, 64'd0);
+    model.apply_segment(seg(8'h61, 0, 16'h0610, ACK, 32'h2000_0fa1, 100, 0, 0, 0, 32'h214));
+    expect_quiet("in order after one range");
+    model.apply_segment(seg(8'h61, 0, 16'h0610, ACK, 32'h2000_0bb9, 500, 0, 0, 0, 32'h215));
+    expect_event("old range data", make_event(8'h01, 3, 9'd194, 500, 0, 32'h2000_0bb9, 32'h215));
+    expect_word("one range, counters", model.cfg_read(addr(194, 6)), 32'h0001_0001);
+
+    // ack beyond highest, two ranges, over the sequence wrap, on a segment with data of its own
+    model.apply_segment(seg(8'h62, 0, 16'h0620, SYN, 32'hffff_f000, 0, 0, 0, 0, 32'h220));
+    expect_event("wrap base", make_event(8'h20, 3, 9'd196, 0, 0, 32'hffff_f000, 32'h220));
+    model.apply_segment(seg(8'h62, 1, 16'h0620, SYN, 32'h0300_0000, 0, 0, 0, 0, 32'h221));
+    expect_event("reverse base", make_event(8'h20, 3, 9'd197, 0, 0, 32'h0300_0000, 32'h221));
+    model.apply_segment(seg(8'h62, 0, 16'h0620, 0, 32'hffff_f001, 1000, 0, 0, 0, 32'h222));
+    model.apply_segment(seg(8'h62, 0, 16'h0620, 0, 32'hffff_fbb9, 500, 0, 0, 0, 32'h223));
+    expect_event("first of two", make_event(8'h02, 3, 9'd196, 500, 0, 32'hffff_fbb9, 32'h223));
+    model.apply_segment(seg(8'h62, 0, 16'h0620, 0, 32'h0000_0771, 500, 0, 0, 0, 32'h224));
+    expect_event("second of two", make_event(8'h02, 3, 9'd196, 500, 0, 32'h0000_0771, 32'h224));
+    expect_word("two ranges, edge", model.cfg_read(addr(196, 0)), 32'hffff_f3e9);
+    expect_word("two ranges, highest", model.cfg_read(addr(196, 1)), 32'h0000_0965);
+    expect_word("two ranges, list", {model.cfg_read(addr(196, 2)), model.cfg_read(addr(196, 3))},
+                {16'd2000, 16'd2500, 16'd5000, 16'd5500});
+    model.apply_segment(seg(8'h62, 1, 16'h0620, ACK, 32'h0300_0001, 200, 32'h0000_1329, 0, 4, 32'h300));
+    expect_event("ack beyond with zero window", make_event(8'h88, 3, 9'd196, 0, 0, 32'h0000_1329, 32'h300));
+    expect_word("ack beyond, two ranges, edge", model.cfg_read(addr(196, 0)), 32'h0000_1329);
+    expect_word("ack beyond, two ranges, highest", model.cfg_read(addr(196, 1)), 32'h0000_1329);
+    expect_word("ack beyond, two ranges, list", {model.cfg_read(addr(196, 2)), model.cfg_read(addr(196, 3))},
+                64'd0);
+    expect_word("ack beyond, two ranges, word 5", model.cfg_read(addr(196, 5)), 32'h0003_004e);
+    expect_word("reverse data in order", model.cfg_read(addr(197, 0)), 32'h0300_00c9);
+    model.apply_segment(seg(8'h62, 1, 16'h0620, ACK, 32'h0300_00c9, 0, 32'h0000_1329, 4096, 4, 32'h364));
+    expect_event("reopen at the new edge", make_event(8'h90, 3, 9'd196, 4096, 100, 32'h0000_1329, 32'h364));
+    model.apply_segment(seg(8'h62, 0, 16'h0620, 0, 32'h0000_1329, 1460, 0, 0, 0, 32'h365));
+    expect_quiet("in order after two ranges");
+    expect_word("in order after two ranges, edge", model.cfg_read(addr(196, 0)), 32'h0000_18dd);
+    expect_word("two ranges, counters", model.cfg_read(addr(196, 6)), 32'h0000_0002);
+    expect_word("two ranges, stall time", model.cfg_read(addr(196, 7)), 32'd100);
+
+    // ack one below highest and then at it, after a third range was dropped
+    model.apply_segment(seg(8'h63, 0, 16'h0630, SYN, 32'h3000_0000, 0, 0, 0, 0, 32'h230));
+    void'(model.events.pop_front());
+    model.apply_segment(seg(8'h63, 0, 16'h0630, 0, 32'h3000_03e9, 100, 0, 0, 0, 32'h231));
+    model.apply_segment(seg(8'h63, 0, 16'h0630, 0, 32'h3000_0bb9, 100, 0, 0, 0, 32'h232));
+    model.apply_segment(seg(8'h63, 0, 16'h0630, 0, 32'h3000_1771, 100, 0, 0, 0, 32'h233));
+    expect_event("near", make_event(8'h02, 3, 9'd198, 100, 0, 32'h3000_03e9, 32'h231));
+    expect_event("middle", make_event(8'h02, 3, 9'd198, 100, 0, 32'h3000_0bb9, 32'h232));
+    expect_event("far, dropped", make_event(8'h02, 3, 9'd198, 100, 0, 32'h3000_1771, 32'h233));
+    expect_word("dropped, highest", model.cfg_read(addr(198, 1)), 32'h3000_17d5);
+    expect_word("dropped, list", {model.cfg_read(addr(198, 2)), model.cfg_read(addr(198, 3))},
+                {16'd1000, 16'd1100, 16'd3000, 16'd3100});
+    model.apply_segment(seg(8'h63, 1, 16'h0630, ACK, 7, 0, 32'h3000_17d4, 1000, 0, 32'h234));
+    expect_quiet("ack below highest");
+    expect_word("ack below highest, edge", model.cfg_read(addr(198, 0)), 32'h3000_17d4);
+    expect_word("ack below highest, highest", model.cfg_read(addr(198, 1)), 32'h3000_17d5);
+    expect_word("ack below highest, list", {model.cfg_read(addr(198, 2)), model.cfg_read(addr(198, 3))}, 64'd0);
+    model.apply_segment(seg(8'h63, 1, 16'h0630, ACK, 7, 0, 32'h3000_17d5, 1000, 0, 32'h235));
+    expect_quiet("ack at highest");
+    expect_word("ack at highest, edge", model.cfg_read(addr(198, 0)), 32'h3000_17d5);
+    expect_word("ack at highest, highest", model.cfg_read(addr(198, 1)), 32'h3000_17d5);
+    model.apply_segment(seg(8'h63, 0, 16'h0630, 0, 32'h3000_17d5, 10, 0, 0, 0, 32'h236));
+    expect_quiet("in order after ack at highest");
+    expect_word("ack at highest, counters", model.cfg_read(addr(198, 6)), 32'h0000_0003);
+
+    // syn with another initial sequence number restarts the record
+    model.apply_segment(seg(8'h64, 0, 16'h0640, SYN, 32'h4000_0000, 0, 0, 0, 0, 32'h400));
+    expect_event("first syn", make_event(8'h20, 3, 9'd200, 0, 0, 32'h4000_0000, 32'h400));
+    model.apply_segment(seg(8'h64, 0, 16'h0640, ACK, 32'h4000_0001, 1000, 0, 0, 0, 32'h401));
+    model.apply_segment(seg(8'h64, 0, 16'h0640, ACK, 32'h4000_0001, 1000, 0, 0, 0, 32'h402));
+    expect_event("before restart, old", make_event(8'h01, 3, 9'd200, 1000, 0, 32'h4000_0001, 32'h402));
+    model.apply_segment(seg(8'h64, 0, 16'h0640, ACK, 32'h4000_0bb9, 100, 0, 0, 0, 32'h403));
+    expect_event("before restart, ahead", make_event(8'h02, 3, 9'd200, 100, 0, 32'h4000_0bb9, 32'h403));
+    model.apply_segment(seg(8'h64, 1, 16'h0640, ACK, 7, 0, 32'h4000_03e9, 5000, 3, 32'h404));
+    expect_quiet("window before restart");
+    expect_word("before restart, counters", model.cfg_read(addr(200, 6)), 32'h0001_0001);
+    expect_word("before restart, word 4", model.cfg_read(addr(200, 4)), {16'd5000, 16'h0640});
+    expect_word("before restart, word 5", model.cfg_read(addr(200, 5)), 32'h0000_003c);
+    model.apply_segment(seg(8'h64, 0, 16'h0640, SYN, 32'h9000_0000, 0, 0, 0, 0, 32'h405));
+    expect_event("restart", make_event(8'h20, 3, 9'd200, 0, 0, 32'h9000_0000, 32'h405));
+    expect_word("restart, edge", model.cfg_read(addr(200, 0)), 32'h9000_0001);
+    expect_word("restart, highest", model.cfg_read(addr(200, 1)), 32'h9000_0001);
+    expect_word("restart, list", {model.cfg_read(addr(200, 2)), model.cfg_read(addr(200, 3))}, 64'd0);
+    expect_word("restart, word 4", model.cfg_read(addr(200, 4)), {16'd0, 16'h0640});
+    expect_word("restart, word 5", model.cfg_read(addr(200, 5)), 32'h0000_0008);
+    expect_word("restart, counters", {model.cfg_read(addr(200, 6)), model.cfg_read(addr(200, 7))}, 64'd0);
+    model.apply_segment(seg(8'h64, 0, 16'h0640, ACK, 32'h9000_0001, 100, 0, 0, 0, 32'h406));
+    expect_quiet("in order after restart");
+    expect_word("in order after restart, edge", model.cfg_read(addr(200, 0)), 32'h9000_0065);
+    // a syn that ends below the highest byte is no new connection, only a retransmission
+    model.apply_segment(seg(8'h64, 0, 16'h0640, SYN, 32'h8fff_ff00, 20, 0, 0, 0, 32'h407));
+    expect_event("syn below the edge", make_event(8'h01, 3, 9'd200, 20, 0, 32'h8fff_ff00, 32'h407));
+    expect_word("syn below, edge", model.cfg_read(addr(200, 0)), 32'h9000_0065);
+    expect_word("syn below, highest", model.cfg_read(addr(200, 1)), 32'h9000_0065);
+    expect_word("syn below, counters", model.cfg_read(addr(200, 6)), 32'h0001_0000);
+
+    // syn sent again with the same initial sequence number
+    model.apply_segment(seg(8'h65, 1, 16'h0650, SYN, 32'h5000_0000, 0, 0, 0, 0, 32'h410));
+    expect_event("syn", make_event(8'h20, 3, 9'd203, 0, 0, 32'h5000_0000, 32'h410));
+    model.apply_segment(seg(8'h65, 1, 16'h0650, SYN, 32'h5000_0000, 0, 0, 0, 0, 32'h411));
+    expect_event("syn again", make_event(8'h01, 3, 9'd203, 0, 0, 32'h5000_0000, 32'h411));
+    expect_word("syn again, edge", model.cfg_read(addr(203, 0)), 32'h5000_0001);
+    expect_word("syn again, word 5", model.cfg_read(addr(203, 5)), 32'h0000_0009);
+    expect_word("syn again, counters", model.cfg_read(addr(203, 6)), 32'h0001_0000);
+    model.apply_segment(seg(8'h66, 0, 16'h0660, SYN, 32'h6000_0000, 20, 0, 0, 0, 32'h412));
+    expect_event("syn with data", make_event(8'h20, 3, 9'd204, 20, 0, 32'h6000_0000, 32'h412));
+    model.apply_segment(seg(8'h66, 0, 16'h0660, SYN, 32'h6000_0000, 20, 0, 0, 0, 32'h413));
+    expect_event("syn with data again", make_event(8'h01, 3, 9'd204, 20, 0, 32'h6000_0000, 32'h413));
+    expect_word("syn with data again, edge", model.cfg_read(addr(204, 0)), 32'h6000_0015);
+    expect_word("syn with data again, counters", model.cfg_read(addr(204, 6)), 32'h0001_0000);
+
+    // a late copy of the first syn, after data moved the edge, lies below the highest byte: a retransmission
+    model.apply_segment(seg(8'h65, 1, 16'h0650, ACK, 32'h5000_0001, 500, 0, 0, 0, 32'h414));
+    model.apply_segment(seg(8'h65, 1, 16'h0650, SYN, 32'h5000_0000, 0, 0, 0, 0, 32'h415));
+    expect_event("late syn", make_event(8'h01, 3, 9'd203, 0, 0, 32'h5000_0000, 32'h415));
+    expect_word("late syn, edge", model.cfg_read(addr(203, 0)), 32'h5000_01f5);
+    expect_word("late syn, counters", model.cfg_read(addr(203, 6)), 32'h0002_0000);
+    model.apply_segment(seg(8'h65, 1, 16'h0650, ACK, 32'h5000_01f5, 500, 0, 0, 0, 32'h416));
+    expect_quiet("data after late syn");
+    expect_word("data after late syn, edge", model.cfg_read(addr(203, 0)), 32'h5000_03e9);
+    expect_word("data after late syn, r0", model.cfg_read(addr(203, 2)), 32'd0);
+
+    // restart while a stall is open, no STALL_END
+    model.apply_segment(seg(8'h67, 0, 16'h0670, SYN, 32'h7000_0000, 0, 0, 0, 0, 32'h500));
+    expect_event("stall base", make_event(8'h20, 3, 9'd206, 0, 0, 32'h7000_0000, 32'h500));
+    model.apply_segment(seg(8'h67, 1, 16'h0670, ACK, 7, 0, 32'h7000_0001, 0, 2, 32'h510));
+    expect_event("stall before restart", make_event(8'h88, 3, 9'd206, 0, 0, 32'h7000_0001, 32'h510));
+    expect_word("stall before restart, word 5", model.cfg_read(addr(206, 5)), 32'h0005_102e);
+    model.apply_segment(seg(8'h67, 0, 16'h0670, SYN, 32'h7800_0000, 0, 0, 0, 0, 32'h520));
+    expect_event("restart in a stall", make_event(8'h20, 3, 9'd206, 0, 0, 32'h7800_0000, 32'h520));
+    expect_word("restart in a stall, word 5", model.cfg_read(addr(206, 5)), 32'h0000_0008);
+    expect_word("restart in a stall, stall time", model.cfg_read(addr(206, 7)), 32'd0);
+    model.apply_segment(seg(8'h67, 1, 16'h0670, ACK, 7, 0, 32'h7800_0001, 4096, 2, 32'h530));
+    expect_quiet("open window after restart");
+    expect_word("open window after restart, word 5", model.cfg_read(addr(206, 5)), 32'h0000_002c);
+    model.apply_segment(seg(8'h67, 1, 16'h0670, ACK, 7, 0, 32'h7800_0001, 0, 2, 32'h540));
+    expect_event("new stall", make_event(8'h88, 3, 9'd206, 0, 0, 32'h7800_0001, 32'h540));
+    model.apply_segment(seg(8'h67, 1, 16'h0670, ACK, 7, 0, 32'h7800_0001, 100, 2, 32'h5a4));
+    expect_event("new stall ends", make_event(8'h90, 3, 9'd206, 100, 100, 32'h7800_0001, 32'h5a4));
+    expect_word("new stall, stall time", model.cfg_read(addr(206, 7)), 32'd100);
+    expect_quiet("end of the restart cases");
+
     if (errors == 0) begin
       $display("MODEL SELF-TEST PASS");
     end else begin

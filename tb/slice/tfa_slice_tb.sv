@@ -303,6 +303,8 @@ module tfa_slice_tb;
   bit held_valid;
   logic [EVT_W-1:0] held_data;
   int max_outstanding;
+  bit log_events;
+  logic [EVT_W-1:0] event_log [$];
 
   always @(posedge clk) begin
     logic [EVT_W-1:0] expected;
@@ -322,6 +324,9 @@ module tfa_slice_tb;
               fail($sformatf("event %0d: got %s, expected %s", events_seen, event_text(evt_data),
                              event_text(expected)));
             end
+          end
+          if (log_events) begin
+            event_log.push_back(evt_data);
           end
           events_seen++;
         end
@@ -1482,6 +1487,370 @@ module tfa_slice_tb;
     check_touched();
   endtask
 
+  // directed cases, checked against hand-worked events and record words as well as against the model
+  logic [EVT_W-1:0] wanted [$];
+  bit case_spaced;
+
+  function automatic connection_t unused_connection(input logic [FLOW_W-1:0] first, input logic [TAG_W-1:0] tag,
+                                                    input logic [1:0] port);
+    connection_t c;
+    c.tag = tag;
+    c.port = port;
+    for (int i = 0; i < 256; i++) begin
+      c.flow = first + 8'(i);
+      if (!planner.present[record_index(c.flow, 1'b0)] && !planner.present[record_index(c.flow, 1'b1)]) begin
+        return c;
+      end
+    end
+    fail("no flow without records is left for a directed case");
+    return c;
+  endfunction
+
+  task automatic start_case(input bit spaced);
+    drain();
+    event_log.delete();
+    wanted.delete();
+    log_events = 1'b1;
+    case_spaced = spaced;
+    ready_mode = spaced ? READY_HIGH : READY_STRETCH;
+  endtask
+
+  // spaced cases leave three idle cycles before each segment and read the record between them
+  task automatic put(input segment_t s);
+    send(s, case_spaced ? 3 : 0);
+    stamp = stamp + 32'd1;
+  endtask
+
+  function automatic void want_data_event(input segment_t s, input logic [7:0] flags);
+    wanted.push_back(make_event(flags, s.port, record_index(s.flow, s.dir), s.payload_len, 24'd0, s.seq,
+                                s.timestamp));
+  endfunction
+
+  function automatic void want_receiver_event(input segment_t s, input logic [7:0] flags, input logic [23:0] duration);
+    wanted.push_back(make_event(flags, s.port, record_index(s.flow, !s.dir), s.window, duration, s.ack, s.timestamp));
+  endfunction
+
+  task automatic expect_word(input string what, input logic [INDEX_W-1:0] index, input int word,
+                             input logic [31:0] want);
+    logic [31:0] data;
+    logic [31:0] modelled;
+    int waited;
+    wait_idle();
+    modelled = model.cfg_read({index, 3'(word)});
+    cfg_read({index, 3'(word)}, 1'b0, data, waited);
+    if (data !== want) begin
+      fail($sformatf("%s: record %0d word %0d read %08h, expected %08h", what, index, word, data, want));
+    end
+    if (modelled !== want) begin
+      fail($sformatf("%s: the model gives %08h for record %0d word %0d, expected %08h", what, modelled, index, word,
+                     want));
+    end
+  endtask
+
+  task automatic expect_list(input string what, input logic [INDEX_W-1:0] index, input logic [31:0] edge_seq,
+                             input logic [31:0] highest, input logic [31:0] r0, input logic [31:0] r1);
+    expect_word(what, index, 0, edge_seq);
+    expect_word(what, index, 1, highest);
+    expect_word(what, index, 2, r0);
+    expect_word(what, index, 3, r1);
+  endtask
+
+  task automatic midway_list(input string what, input logic [INDEX_W-1:0] index, input logic [31:0] edge_seq,
+                             input logic [31:0] highest, input logic [31:0] r0, input logic [31:0] r1);
+    if (case_spaced) begin
+      expect_list(what, index, edge_seq, highest, r0, r1);
+    end
+  endtask
+
+  task automatic midway_word(input string what, input logic [INDEX_W-1:0] index, input int word,
+                             input logic [31:0] want);
+    if (case_spaced) begin
+      expect_word(what, index, word, want);
+    end
+  endtask
+
+  // the events of the case, in order, once the slice has drained
+  task automatic expect_events(input string what);
+    drain();
+    log_events = 1'b0;
+    if (event_log.size() != wanted.size()) begin
+      fail($sformatf("%s: %0d events, expected %0d", what, event_log.size(), wanted.size()));
+    end
+    foreach (wanted[i]) begin
+      if (i < event_log.size() && event_log[i] !== wanted[i]) begin
+        fail($sformatf("%s: event %0d is %s, expected %s", what, i, event_text(event_log[i]),
+                       event_text(wanted[i])));
+      end
+    end
+    event_log.delete();
+    wanted.delete();
+  endtask
+
+  // an acknowledgment beyond the highest byte seen, with no range (kind 0), one range (1), or two ranges and a
+  // zero window on a segment that carries the receiver's own data (2). Kinds 3 and 4 acknowledge exactly the
+  // highest byte and the byte below it after a third range was dropped, which moves the edge but keeps highest.
+  task automatic ack_beyond_case(input int kind, input bit spaced);
+    connection_t c;
+    logic [INDEX_W-1:0] index;
+    logic [INDEX_W-1:0] back;
+    logic [31:0] isn;
+    logic [31:0] e;
+    logic [31:0] a;
+    logic [31:0] h;
+    logic [31:0] peer;
+    logic [31:0] old_seq;
+    logic [23:0] stall_start;
+    segment_t s;
+    string what;
+
+    what = $sformatf("ack beyond highest, kind %0d, %s", kind, spaced ? "spaced" : "back to back");
+    c = unused_connection(8'hc0, 16'h5a00 + 16'(kind), 2'(kind));
+    index = record_index(c.flow, 1'b0);
+    back = record_index(c.flow, 1'b1);
+    start_case(spaced);
+    stamp = 32'h0300_0000 + 32'(kind) * 32'h1000;
+    isn = (kind == 2) ? 32'hffff_f000 : 32'h1000_0000 * 32'(kind + 1);
+    peer = 32'd0;
+
+    s = make_segment(c, 1'b0, FLAG_SYN, isn, 0, 32'd0, 16'hffff, 4'd0);
+    put(s);
+    want_data_event(s, EVENT_NEW_CONN);
+    e = isn + 32'd1;
+    if (kind == 2) begin
+      s = make_segment(c, 1'b1, FLAG_SYN, 32'h0300_0000, 0, 32'd0, 16'hffff, 4'd0);
+      put(s);
+      want_data_event(s, EVENT_NEW_CONN);
+      peer = 32'h0300_0001;
+    end
+    if (kind < 3) begin
+      put(make_segment(c, 1'b0, FLAG_ACK, e, 1000, peer, 16'hffff, 4'd0));
+      e = e + 32'd1000;
+    end
+
+    case (kind)
+      0: begin
+        midway_list(what, index, e, e, 32'd0, 32'd0);
+        a = e + 32'd5000;
+        put(make_segment(c, 1'b1, FLAG_ACK, 32'h0000_0777, 0, a, 16'd1000, 4'd0));
+        midway_list(what, index, a, a, 32'd0, 32'd0);
+        e = a;
+      end
+      1: begin
+        old_seq = e + 32'd2000;
+        s = make_segment(c, 1'b0, FLAG_ACK, old_seq, 500, peer, 16'hffff, 4'd0);
+        put(s);
+        want_data_event(s, EVENT_OUT_OF_ORDER);
+        midway_list(what, index, e, e + 32'd2500, {16'd2000, 16'd2500}, 32'd0);
+        a = e + 32'd3000;
+        put(make_segment(c, 1'b1, FLAG_ACK, 32'h0000_0777, 0, a, 16'd1000, 4'd0));
+        midway_list(what, index, a, a, 32'd0, 32'd0);
+        e = a;
+      end
+      2: begin
+        s = make_segment(c, 1'b0, FLAG_ACK, e + 32'd2000, 500, peer, 16'hffff, 4'd0);
+        put(s);
+        want_data_event(s, EVENT_OUT_OF_ORDER);
+        s = make_segment(c, 1'b0, FLAG_ACK, e + 32'd5000, 500, peer, 16'hffff, 4'd0);
+        put(s);
+        want_data_event(s, EVENT_OUT_OF_ORDER);
+        midway_list(what, index, e, e + 32'd5500, {16'd2000, 16'd2500}, {16'd5000, 16'd5500});
+        a = e + 32'd8000;
+        s = make_segment(c, 1'b1, FLAG_ACK | FLAG_PSH, peer, 200, a, 16'd0, 4'd4);
+        stall_start = s.timestamp[23:0];
+        put(s);
+        want_receiver_event(s, EVENT_RECEIVER_STALL_START, 24'd0);
+        peer = peer + 32'd200;
+        midway_list(what, index, a, a, 32'd0, 32'd0);
+        midway_word(what, index, 5, {stall_start, 4'd4, 4'b1110});
+        midway_list(what, back, peer, peer, 32'd0, 32'd0);
+        stamp = {8'd0, stall_start} + 32'd100;
+        s = make_segment(c, 1'b1, FLAG_ACK, peer, 0, a, 16'd4096, 4'd4);
+        put(s);
+        want_receiver_event(s, EVENT_RECEIVER_STALL_END, 24'd100);
+        e = a;
+      end
+      default: begin
+        for (int k = 0; k < 3; k++) begin
+          s = make_segment(c, 1'b0, 8'h00, e + 32'(1000 + 2500 * k), 100, 32'd0, 16'd0, 4'd0);
+          put(s);
+          want_data_event(s, EVENT_OUT_OF_ORDER);
+        end
+        h = e + 32'd6100;
+        midway_list(what, index, e, h, {16'd1000, 16'd1100}, {16'd3500, 16'd3600});
+        a = (kind == 3) ? h : h - 32'd1;
+        put(make_segment(c, 1'b1, FLAG_ACK, 32'h0000_0777, 0, a, 16'd1000, 4'd0));
+        midway_list(what, index, a, h, 32'd0, 32'd0);
+        e = a;
+      end
+    endcase
+
+    // data from the new edge is in order
+    put(make_segment(c, 1'b0, FLAG_ACK, e, (kind == 2) ? 1460 : 10, peer, 16'hffff, 4'd0));
+    e = e + ((kind == 2) ? 32'd1460 : 32'd10);
+    expect_list(what, index, e, e, 32'd0, 32'd0);
+    if (kind == 1) begin
+      s = make_segment(c, 1'b0, FLAG_ACK, old_seq, 500, peer, 16'hffff, 4'd0);
+      put(s);
+      want_data_event(s, EVENT_RETRANSMIT);
+    end
+    case (kind)
+      0: expect_word(what, index, 6, 32'h0000_0000);
+      1: expect_word(what, index, 6, 32'h0001_0001);
+      2: begin
+        expect_word(what, index, 6, 32'h0000_0002);
+        expect_word(what, index, 7, 32'd100);
+        expect_list(what, back, peer, peer, 32'd0, 32'd0);
+      end
+      default: expect_word(what, index, 6, 32'h0000_0003);
+    endcase
+    expect_events(what);
+  endtask
+
+  // a syn on a valid record of its own tag. Kind 0 restarts with another initial sequence number above the
+  // highest byte, 1 is a syn with data below the edge (a retransmission, no restart), 2 is the same syn sent
+  // again, 3 a late copy of the first syn after data has moved the edge (a retransmission), and 4 a restart
+  // while a stall is open.
+  task automatic syn_case(input int kind, input logic side, input bit spaced);
+    connection_t c;
+    logic [INDEX_W-1:0] index;
+    logic [31:0] isn;
+    logic [31:0] next_isn;
+    logic [31:0] e;
+    logic [31:0] h;
+    logic [3:0] low;
+    logic [23:0] stall_start;
+    int length;
+    segment_t s;
+    string what;
+
+    what = $sformatf("syn on a valid record, kind %0d, side %0d, %s", kind, side, spaced ? "spaced" : "back to back");
+    c = unused_connection(8'hd0, 16'h3c00 + 16'(kind), 2'(kind + 1));
+    index = record_index(c.flow, side);
+    low = {3'b100, side};
+    start_case(spaced);
+    stamp = 32'h0400_0000 + 32'(kind) * 32'h1000 + 32'(side) * 32'h100;
+    isn = 32'h2000_0000 + 32'(kind) * 32'h0100_0000;
+    length = (kind == 2 && side) ? 20 : 0;
+
+    s = make_segment(c, side, FLAG_SYN, isn, length, 32'd0, 16'hffff, 4'd0);
+    put(s);
+    want_data_event(s, EVENT_NEW_CONN);
+    e = isn + 32'd1 + 32'(length);
+    midway_list(what, index, e, e, 32'd0, 32'd0);
+
+    case (kind)
+      0: begin
+        put(make_segment(c, side, FLAG_ACK, e, 1000, 32'd0, 16'hffff, 4'd0));
+        s = make_segment(c, side, FLAG_ACK, e, 1000, 32'd0, 16'hffff, 4'd0);
+        put(s);
+        want_data_event(s, EVENT_RETRANSMIT);
+        e = e + 32'd1000;
+        s = make_segment(c, side, FLAG_ACK, e + 32'd2000, 100, 32'd0, 16'hffff, 4'd0);
+        put(s);
+        want_data_event(s, EVENT_OUT_OF_ORDER);
+        put(make_segment(c, !side, FLAG_ACK, 32'h0000_0555, 0, e, 16'd5000, 4'd3));
+        midway_list(what, index, e, e + 32'd2100, {16'd2000, 16'd2100}, 32'd0);
+        midway_word(what, index, 4, {16'd5000, c.tag});
+        midway_word(what, index, 5, {24'd0, 4'd3, low | 4'b0100});
+        midway_word(what, index, 6, 32'h0001_0001);
+        next_isn = isn + 32'h5000_0000;
+        s = make_segment(c, side, FLAG_SYN, next_isn, 0, 32'd0, 16'hffff, 4'd0);
+        put(s);
+        want_data_event(s, EVENT_NEW_CONN);
+        e = next_isn + 32'd1;
+        midway_list(what, index, e, e, 32'd0, 32'd0);
+        put(make_segment(c, side, FLAG_ACK, e, 100, 32'd0, 16'hffff, 4'd0));
+        e = e + 32'd100;
+        h = e;
+      end
+      1: begin
+        put(make_segment(c, side, FLAG_ACK, e, 1000, 32'd0, 16'hffff, 4'd0));
+        e = e + 32'd1000;
+        s = make_segment(c, side, FLAG_ACK, e + 32'd3000, 100, 32'd0, 16'hffff, 4'd0);
+        put(s);
+        want_data_event(s, EVENT_OUT_OF_ORDER);
+        midway_list(what, index, e, e + 32'd3100, {16'd3000, 16'd3100}, 32'd0);
+        next_isn = e - 32'h100;
+        s = make_segment(c, side, FLAG_SYN, next_isn, 20, 32'd0, 16'hffff, 4'd0);
+        put(s);
+        want_data_event(s, EVENT_RETRANSMIT);
+        midway_list(what, index, e, e + 32'd3100, {16'd3000, 16'd3100}, 32'd0);
+        put(make_segment(c, side, FLAG_ACK, e, 50, 32'd0, 16'hffff, 4'd0));
+        e = e + 32'd50;
+        h = e + 32'd3050;
+      end
+      2: begin
+        s = make_segment(c, side, FLAG_SYN, isn, length, 32'd0, 16'hffff, 4'd0);
+        put(s);
+        want_data_event(s, EVENT_RETRANSMIT);
+        midway_list(what, index, e, e, 32'd0, 32'd0);
+        midway_word(what, index, 6, 32'h0001_0000);
+        put(make_segment(c, side, FLAG_ACK, e, 100, 32'd0, 16'hffff, 4'd0));
+        e = e + 32'd100;
+        h = e;
+      end
+      3: begin
+        put(make_segment(c, side, FLAG_ACK, e, 500, 32'd0, 16'hffff, 4'd0));
+        midway_list(what, index, e + 32'd500, e + 32'd500, 32'd0, 32'd0);
+        s = make_segment(c, side, FLAG_SYN, isn, 0, 32'd0, 16'hffff, 4'd0);
+        put(s);
+        want_data_event(s, EVENT_RETRANSMIT);
+        midway_list(what, index, e + 32'd500, e + 32'd500, 32'd0, 32'd0);
+        s = make_segment(c, side, FLAG_ACK, e + 32'd500, 500, 32'd0, 16'hffff, 4'd0);
+        put(s);
+        e = e + 32'd1000;
+        h = e;
+      end
+      default: begin
+        s = make_segment(c, !side, FLAG_ACK, 32'h0000_0555, 0, e, 16'd0, 4'd2);
+        stall_start = s.timestamp[23:0];
+        put(s);
+        want_receiver_event(s, EVENT_RECEIVER_STALL_START, 24'd0);
+        midway_word(what, index, 5, {stall_start, 4'd2, low | 4'b0110});
+        next_isn = isn + 32'h1234_5678;
+        s = make_segment(c, side, FLAG_SYN, next_isn, 0, 32'd0, 16'hffff, 4'd0);
+        put(s);
+        want_data_event(s, EVENT_NEW_CONN);
+        e = next_isn + 32'd1;
+        midway_word(what, index, 5, {24'd0, 4'd0, low});
+        midway_word(what, index, 7, 32'd0);
+
+        // the dropped stall makes no STALL_END, a new one is timed from its own start
+        put(make_segment(c, !side, FLAG_ACK, 32'h0000_0555, 0, e, 16'd4096, 4'd2));
+        midway_word(what, index, 5, {24'd0, 4'd2, low | 4'b0100});
+        s = make_segment(c, !side, FLAG_ACK, 32'h0000_0555, 0, e, 16'd0, 4'd2);
+        stall_start = s.timestamp[23:0];
+        put(s);
+        want_receiver_event(s, EVENT_RECEIVER_STALL_START, 24'd0);
+        stamp = {8'd0, stall_start} + 32'd100;
+        s = make_segment(c, !side, FLAG_ACK, 32'h0000_0555, 0, e, 16'd100, 4'd2);
+        put(s);
+        want_receiver_event(s, EVENT_RECEIVER_STALL_END, 24'd100);
+        h = e;
+      end
+    endcase
+
+    if (kind == 1) begin
+      expect_list(what, index, e, h, {16'd2950, 16'd3050}, 32'd0);
+    end else begin
+      expect_list(what, index, e, h, 32'd0, 32'd0);
+    end
+    case (kind)
+      1: expect_word(what, index, 6, 32'h0001_0001);
+      2, 3: expect_word(what, index, 6, 32'h0001_0000);
+      default: expect_word(what, index, 6, 32'h0000_0000);
+    endcase
+    if (kind == 4) begin
+      expect_word(what, index, 5, {stall_start, 4'd2, low | 4'b0100});
+      expect_word(what, index, 7, 32'd100);
+    end else begin
+      expect_word(what, index, 4, {16'd0, c.tag});
+      expect_word(what, index, 5, {24'd0, 4'd0, low});
+      expect_word(what, index, 7, 32'd0);
+    end
+    expect_events(what);
+  endtask
+
   // out-of-order data beyond 64 KB, clipping and the receiver moving the edge
   task automatic test_far_ooo();
     connection_t c;
@@ -1567,6 +1936,12 @@ module tfa_slice_tb;
     send(make_segment(c, 1'b1, 8'h00, e, 1000, 32'd0, 16'd0, 4'd0));
     wait_idle();
     check_record(index);
+
+    // acknowledgments beyond the highest byte, each case spaced and back to back
+    for (int kind = 0; kind < 5; kind++) begin
+      ack_beyond_case(kind, 1'b1);
+      ack_beyond_case(kind, 1'b0);
+    end
     drain();
     check_touched();
   endtask
@@ -1799,6 +2174,13 @@ module tfa_slice_tb;
         check_record(record_index(s.flow, !s.dir));
       end
     end
+
+    // a syn on a valid record of its own tag, on both sides, spaced and back to back
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int n = 0; n < 4; n++) begin
+        syn_case(kind, 1'(n % 2), n < 2);
+      end
+    end
     drain();
     check_touched();
   endtask
@@ -1813,6 +2195,7 @@ module tfa_slice_tb;
     evt_rise_cycle = 0;
     beat0_cycle = 0;
     max_outstanding = 0;
+    log_events = 1'b0;
     cfg_reads = 0;
     cfg_wait_max = 0;
     driver_on = 1'b0;

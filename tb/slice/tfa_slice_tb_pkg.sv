@@ -63,4 +63,11 @@ package tfa_slice_tb_pkg;
   localparam logic [7:0] FLAG_PSH = 8'h08;
   localparam logic [7:0] FLAG_ACK = 8'h10;
 
+  // event flag bytes
+  localparam logic [7:0] EVENT_RETRANSMIT = 8'h01;
+  localparam logic [7:0] EVENT_OUT_OF_ORDER = 8'h02;
+  localparam logic [7:0] EVENT_NEW_CONN = 8'h20;
+  localparam logic [7:0] EVENT_RECEIVER_STALL_START = 8'h88;
+  localparam logic [7:0] EVENT_RECEIVER_STALL_END = 8'h90;
+
 endpackage
