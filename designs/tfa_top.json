@@ -79,7 +79,8 @@
    "+test=saturation",
    "+test=registers",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=ranges"
   ]
  },
  "spec": "doc/specification.rst",

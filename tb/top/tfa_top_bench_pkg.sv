@@ -68,7 +68,37 @@ package tfa_top_bench_pkg;
     logic [15:0] window [2];
     logic [3:0] wscale [2];
     bit closed [2];
+
+    // range episode on one stream, ranges as absolute [start, end)
+    int steps [$];
+    int episode_side;
+    bit near_open;
+    bit far_open;
+    logic [31:0] near_start;
+    logic [31:0] near_end;
+    logic [31:0] far_start;
+    logic [31:0] far_end;
   endclass
+
+  // steps of a range episode
+  typedef enum int {
+    STEP_OPEN,
+    STEP_NEAR,
+    STEP_FAR,
+    STEP_INSIDE_NEAR,
+    STEP_INSIDE_FAR,
+    STEP_BELOW_NEAR,
+    STEP_BELOW_FAR,
+    STEP_GROW_NEAR,
+    STEP_BETWEEN,
+    STEP_BEYOND,
+    STEP_ACK_GAP,
+    STEP_ACK_NEAR,
+    STEP_FILL_NEAR,
+    STEP_FILL_FAR,
+    STEP_BRIDGE,
+    STEP_OLD
+  } step_t;
 
   // weights of the segment kinds that the generator draws
   class traffic_profile;
@@ -84,6 +114,8 @@ package tfa_top_bench_pkg;
     int rst = 1;
     int wild = 1;
     int syn = 1;
+    int holes = 0;
+    int pair = 0;
     int server_data = 25;
     int handshake = 70;
     int min_len = 1;
@@ -96,6 +128,7 @@ package tfa_top_bench_pkg;
     bench_random rng;
     traffic_profile profile;
     connection connections [PORTS][$];
+    descriptor_t follow [PORTS][$];
     int owner [SLICES][1 << FLOW_W];
 
     function new(input bench_random source);
@@ -199,6 +232,7 @@ package tfa_top_bench_pkg;
     function void forget_connections();
       for (int p = 0; p < PORTS; p++) begin
         connections[p].delete();
+        follow[p].delete();
       end
     endfunction
 
@@ -265,6 +299,238 @@ package tfa_top_bench_pkg;
       return d;
     endfunction
 
+    // in-order data up to last, which takes in every range that it reaches
+    function descriptor_t in_order(input connection c, input int side, input logic [31:0] last);
+      descriptor_t d;
+      d = segment(c, side, 8'h18, c.next_seq[side], 16'(last - c.next_seq[side]), c.next_seq[1 - side]);
+      c.next_seq[side] = last;
+      sent(c, side, last);
+      absorb(c, side);
+      return d;
+    endfunction
+
+    function void absorb(input connection c, input int side);
+      if (c.near_open && seq_le(c.near_start, c.next_seq[side])) begin
+        if (seq_gt(c.near_end, c.next_seq[side])) begin
+          c.next_seq[side] = c.near_end;
+        end
+        c.near_open = 1'b0;
+      end
+      if (c.far_open && seq_le(c.far_start, c.next_seq[side])) begin
+        if (seq_gt(c.far_end, c.next_seq[side])) begin
+          c.next_seq[side] = c.far_end;
+        end
+        c.far_open = 1'b0;
+      end
+      if (!c.near_open && c.far_open) begin
+        c.near_start = c.far_start;
+        c.near_end = c.far_end;
+        c.near_open = 1'b1;
+        c.far_open = 1'b0;
+      end
+    endfunction
+
+    function descriptor_t out_of_order(input connection c, input int side, input logic [31:0] first,
+                                       input logic [31:0] last);
+      sent(c, side, last);
+      return segment(c, side, 8'h18, first, 16'(last - first), c.next_seq[1 - side]);
+    endfunction
+
+    // the receiver of the stream acknowledges up to point
+    function descriptor_t receiver_ack(input connection c, input int side, input logic [31:0] point);
+      c.next_seq[side] = point;
+      absorb(c, side);
+      return segment(c, 1 - side, 8'h10, c.next_seq[1 - side], 16'd0, point);
+    endfunction
+
+    // holes, ranges that fill them, retransmissions inside and around them, then fills that take them in
+    function void plan_episode(input connection c);
+      step_t extras [8];
+      step_t later [4];
+      extras = '{STEP_INSIDE_NEAR, STEP_INSIDE_FAR, STEP_BELOW_NEAR, STEP_BELOW_FAR, STEP_GROW_NEAR, STEP_BETWEEN,
+                 STEP_BEYOND, STEP_ACK_GAP};
+      later = '{STEP_INSIDE_NEAR, STEP_BELOW_NEAR, STEP_OLD, STEP_BELOW_NEAR};
+      c.steps.delete();
+      c.episode_side = int'(rng.below(2));
+      c.near_open = 1'b0;
+      c.far_open = 1'b0;
+      c.steps.push_back(STEP_OPEN);
+      c.steps.push_back(STEP_NEAR);
+      if (rng.chance(50)) begin
+        c.steps.push_back(STEP_BELOW_NEAR);
+      end
+      c.steps.push_back(STEP_FAR);
+      repeat (rng.range(0, 3)) begin
+        c.steps.push_back(extras[rng.below(8)]);
+      end
+      case (rng.below(5))
+        0: c.steps.push_back(STEP_FILL_NEAR);
+        1: c.steps.push_back(STEP_ACK_NEAR);
+        2: c.steps.push_back(STEP_BRIDGE);
+        3: c.steps.push_back(STEP_FILL_FAR);
+        default: begin
+          c.steps.push_back(STEP_ACK_GAP);
+          c.steps.push_back(STEP_FILL_NEAR);
+        end
+      endcase
+      repeat (rng.range(1, 3)) begin
+        c.steps.push_back(later[rng.below(4)]);
+      end
+      c.steps.push_back(STEP_FILL_NEAR);
+    endfunction
+
+    // one step of the episode, or nothing when the ranges do not allow it
+    function bit episode_step(input connection c, input step_t step, output descriptor_t d);
+      int side;
+      logic [31:0] edge_seq;
+      logic [31:0] first;
+      logic [31:0] last;
+      int size;
+      int room;
+
+      side = c.episode_side;
+      edge_seq = c.next_seq[side];
+      size = int'(c.near_end - c.near_start);
+      room = c.far_open ? int'(c.far_start - c.near_end) : 0;
+      d = '0;
+      case (step)
+        STEP_OPEN: begin
+          d = in_order(c, side, edge_seq + 32'(rng.range(1, 3)));
+          return 1'b1;
+        end
+        STEP_NEAR: begin
+          if (c.near_open) begin
+            return 1'b0;
+          end
+          c.near_start = edge_seq + 32'(rng.range(2, 400));
+          c.near_end = c.near_start + 32'(rng.range(1, 300));
+          c.near_open = 1'b1;
+          d = out_of_order(c, side, c.near_start, c.near_end);
+          return 1'b1;
+        end
+        STEP_FAR: begin
+          if (!c.near_open || c.far_open) begin
+            return 1'b0;
+          end
+          c.far_start = c.near_end + 32'(rng.range(2, 400));
+          c.far_end = c.far_start + 32'(rng.range(1, 300));
+          c.far_open = 1'b1;
+          d = out_of_order(c, side, c.far_start, c.far_end);
+          return 1'b1;
+        end
+        STEP_INSIDE_NEAR, STEP_INSIDE_FAR: begin
+          if (step == STEP_INSIDE_FAR && c.far_open) begin
+            first = c.far_start;
+            size = int'(c.far_end - c.far_start);
+          end else if (c.near_open) begin
+            first = c.near_start;
+          end else begin
+            return 1'b0;
+          end
+          last = first + 32'(rng.range(1, size));
+          first = first + 32'(rng.range(0, int'(last - first) - 1));
+          d = out_of_order(c, side, first, last);
+          return 1'b1;
+        end
+        STEP_BELOW_NEAR: begin
+          // starts one byte below the range and ends inside it, so it is out of order and never inside
+          if (!c.near_open || !seq_gt(c.near_start - 32'd1, edge_seq)) begin
+            return 1'b0;
+          end
+          c.near_start = c.near_start - 32'd1;
+          d = out_of_order(c, side, c.near_start, c.near_start + 32'(rng.range(1, size + 1)));
+          return 1'b1;
+        end
+        STEP_BELOW_FAR: begin
+          if (!c.far_open || room < 2) begin
+            return 1'b0;
+          end
+          size = int'(c.far_end - c.far_start);
+          c.far_start = c.far_start - 32'd1;
+          d = out_of_order(c, side, c.far_start, c.far_start + 32'(rng.range(1, size + 1)));
+          return 1'b1;
+        end
+        STEP_GROW_NEAR: begin
+          if (!c.near_open || (c.far_open && room < 2)) begin
+            return 1'b0;
+          end
+          first = c.near_end;
+          c.near_end = c.near_end + 32'(rng.range(1, c.far_open ? (room - 1 < 300 ? room - 1 : 300) : 300));
+          d = out_of_order(c, side, first, c.near_end);
+          return 1'b1;
+        end
+        STEP_BETWEEN: begin
+          // a third range between the two, so the record drops the far one
+          if (!c.far_open || room < 3) begin
+            return 1'b0;
+          end
+          first = c.near_end + 32'(rng.range(1, room - 2));
+          last = first + 32'(rng.range(1, int'(c.far_start - first) - 1));
+          c.far_start = first;
+          c.far_end = last;
+          d = out_of_order(c, side, first, last);
+          return 1'b1;
+        end
+        STEP_BEYOND: begin
+          if (!c.far_open) begin
+            return 1'b0;
+          end
+          first = c.far_end + 32'(rng.range(1, 400));
+          d = out_of_order(c, side, first, first + 32'(rng.range(1, 300)));
+          return 1'b1;
+        end
+        STEP_ACK_GAP: begin
+          if (!c.near_open || int'(c.near_start - edge_seq) < 2) begin
+            return 1'b0;
+          end
+          d = receiver_ack(c, side, edge_seq + 32'(rng.range(1, int'(c.near_start - edge_seq) - 1)));
+          return 1'b1;
+        end
+        STEP_ACK_NEAR: begin
+          if (!c.near_open) begin
+            return 1'b0;
+          end
+          d = receiver_ack(c, side, c.near_start + 32'(rng.range(0, size)));
+          return 1'b1;
+        end
+        STEP_FILL_NEAR, STEP_FILL_FAR: begin
+          if (step == STEP_FILL_FAR && c.far_open) begin
+            last = c.far_start + 32'(rng.range(0, int'(c.far_end - c.far_start)));
+          end else if (c.near_open) begin
+            last = c.near_start + 32'(rng.range(0, size));
+          end else begin
+            last = edge_seq + 32'(rng.range(1, 300));
+          end
+          d = in_order(c, side, last);
+          return 1'b1;
+        end
+        STEP_BRIDGE: begin
+          if (!c.far_open) begin
+            return 1'b0;
+          end
+          d = out_of_order(c, side, c.near_end, c.far_start);
+          c.near_end = c.far_end;
+          c.far_open = 1'b0;
+          return 1'b1;
+        end
+        default: begin
+          first = edge_seq - 32'(rng.range(1, 300));
+          d = segment(c, side, 8'h18, first, 16'(rng.range(1, int'(edge_seq - first))), c.next_seq[1 - side]);
+          return 1'b1;
+        end
+      endcase
+    endfunction
+
+    function descriptor_t next_episode_step(input connection c);
+      descriptor_t d;
+      while (c.steps.size() > 0) begin
+        if (episode_step(c, step_t'(c.steps.pop_front()), d)) begin
+          return d;
+        end
+      end
+      return in_order(c, c.episode_side, c.next_seq[c.episode_side] + 32'd1);
+    endfunction
+
     function descriptor_t next_descriptor(input int port);
       connection c;
       descriptor_t d;
@@ -274,12 +540,27 @@ package tfa_top_bench_pkg;
       logic [15:0] length;
       logic [31:0] seq;
 
+      if (follow[port].size() > 0) begin
+        return follow[port].pop_front();
+      end
       c = connections[port][rng.below(connections[port].size())];
       if (c.protocol != 8'd6) begin
         return wild(c, rng.below(2));
       end
+
+      // the synchronize and its answer back to back, so the answer's receiver pass meets the pass that creates
+      // its record, now and then with a zero window that makes an event of it
+      if (c.stage == 0 && rng.chance(profile.pair)) begin
+        d = handshake(c);
+        c.closed[1] = rng.chance(50);
+        follow[port].push_back(handshake(c));
+        return d;
+      end
       if (c.stage < 2) begin
         return handshake(c);
+      end
+      if (c.steps.size() > 0) begin
+        return next_episode_step(c);
       end
 
       side = rng.chance(profile.server_data) ? 1 : 0;
@@ -287,7 +568,13 @@ package tfa_top_bench_pkg;
       length = draw_length();
       pick = rng.below(profile.data + profile.ack + profile.retransmit + profile.out_of_order + profile.far +
                        profile.window + profile.probe + profile.ack_jump + profile.fin + profile.rst +
-                       profile.wild + profile.syn);
+                       profile.wild + profile.syn + profile.holes);
+
+      if (pick < profile.holes) begin
+        plan_episode(c);
+        return next_episode_step(c);
+      end
+      pick -= profile.holes;
 
       // in-order data, acknowledging the other stream
       if (pick < profile.data) begin
@@ -421,6 +708,9 @@ package tfa_top_bench_pkg;
         model[s] = new();
       end
       trial = new();
+      // the core leaves reset a fixed number of edges after the rst_n release, so one window serves every reset
+      offset_low = -32;
+      offset_high = 16;
       core_reset();
     endfunction
 
@@ -438,10 +728,7 @@ package tfa_top_bench_pkg;
       end
       exported = 0;
       time_known = 1'b1;
-      // the timebase starts at zero as the core leaves reset, some cycles after the rst_n pin
       divisor = 115;
-      offset_low = -32;
-      offset_high = 16;
     endfunction
 
     function void timebase_changed();

@@ -130,6 +130,10 @@ module tfa_top_tb;
   longint epoch;
   bit monitor_on;
   bit reset_checks_on;
+  bit reset_pulse;
+  bit ready_seen;
+  int ready_edges;
+  int ready_reference;
 
   logic [DESC_W-1:0] port_queue [PORTS][$];
   int port_mode;
@@ -193,14 +197,32 @@ module tfa_top_tb;
     finish_bench();
   end
 
+  // a reset pulse may fall between two edges, and the edge after it is then the first after the release
+  always @(negedge rst_n) begin
+    reset_pulse = 1'b1;
+  end
+
   // descriptor and export monitors, one place so their order within a cycle is fixed
   always @(posedge clk) begin
     logic [PORTS-1:0] taken;
     cycle = cycle + 1;
     if (!rst_n) begin
       epoch = cycle + 1;
+    end else if (reset_pulse) begin
+      epoch = cycle;
+      export_stalled = 1'b0;
     end
+    if (!rst_n || reset_pulse) begin
+      ready_seen = 1'b0;
+    end
+    reset_pulse = 1'b0;
     taken = desc_valid & desc_ready;
+
+    // edges from the rst_n release up to the first one that sees a ready port
+    if (rst_n && !ready_seen && desc_ready != '0) begin
+      ready_seen = 1'b1;
+      ready_edges = int'(cycle - epoch) + 1;
+    end
 
     if (monitor_on && reset_checks_on && !rst_n) begin
       if (desc_ready !== '0) begin
@@ -611,6 +633,24 @@ module tfa_top_tb;
       fail($sformatf("%s: STATUS reads %h once ready, expected %h", what, data, STATUS_READY));
     end
     $display("%s: core ready %0d cycles after rst_n released, %0d ERROR responses before", what, cycle - epoch, errors_seen);
+    check_ready_edges(what);
+  endtask
+
+  // every release of rst_n restarts the same synchronizer, stages and record clearing
+  task automatic check_ready_edges(input string what);
+    for (int n = 0; n < 200 && !ready_seen; n++) begin
+      @(posedge clk);
+    end
+    if (!ready_seen) begin
+      fail($sformatf("%s: no descriptor port ready after the release of rst_n", what));
+      return;
+    end
+    if (ready_reference == 0) begin
+      ready_reference = ready_edges;
+    end else if (ready_edges != ready_reference) begin
+      fail($sformatf("%s: descriptor ports ready %0d clock edges after the release of rst_n, %0d after the first release",
+                     what, ready_edges, ready_reference));
+    end
   endtask
 
   // traffic
@@ -922,6 +962,10 @@ module tfa_top_tb;
     epoch = 0;
     monitor_on = 1'b0;
     reset_checks_on = 1'b0;
+    reset_pulse = 1'b0;
+    ready_seen = 1'b0;
+    ready_edges = 0;
+    ready_reference = 0;
     rst_n = 1'b1;
     ahb_hresetn = 1'b1;
     desc_valid = '0;

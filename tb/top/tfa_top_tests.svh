@@ -104,7 +104,44 @@
     check_records(12, "workload");
   endtask
 
+  task automatic capture_clocks(input logic level);
+    scan_clk_s0 = level;
+    scan_clk_s1 = level;
+    scan_clk_s2 = level;
+    scan_clk_s3 = level;
+    scan_clk_top = level;
+  endtask
+
+  // capture: the five scan clocks in phase at 20 ns and scan_en low, entered with rst_n low
+  // edges are counted from the release to the first one that sees a ready port, as the monitor counts them
+  task automatic capture_release(output int edges);
+    repeat (3) begin
+      capture_clocks(1'b1);
+      #10.0;
+      capture_clocks(1'b0);
+      #10.0;
+    end
+    capture_clocks(1'b1);
+    #10.0;
+    capture_clocks(1'b0);
+    #5.0;
+    rst_n = 1'b1;
+    #5.0;
+    edges = 0;
+    for (int n = 1; n <= 3000; n++) begin
+      if (desc_ready != '0) begin
+        edges = n;
+        break;
+      end
+      capture_clocks(1'b1);
+      #10.0;
+      capture_clocks(1'b0);
+      #10.0;
+    end
+  endtask
+
   task automatic test_shift();
+    int edges;
     watchdog_ns = 400000.0;
     add_connections(10, -1, 1, 0);
     start_checked("shift, before");
@@ -128,12 +165,29 @@
     scan_shift(400);
     #20.0;
 
-    // the resets are held across the change back to functional mode
+    // the resets are held across each change of mode
     rst_n = 1'b0;
     ahb_reset_assert();
     board.core_reset();
     #20.0;
     scan_en = 1'b0;
+    #20.0;
+
+    // in test mode every reset tree takes the rst_n pin itself, without the two synchronizer flops and the two
+    // stages, so a release makes the ports ready four edges sooner than in functional mode
+    capture_release(edges);
+    $display("shift: ports ready %0d capture edges after the rst_n release, %0d clock edges in functional mode", edges,
+             ready_reference);
+    if (edges == 0) begin
+      fail("capture: no port ready within 3000 capture edges of the rst_n release");
+    end else if (edges != ready_reference - 4) begin
+      fail($sformatf("capture: ports ready %0d edges after the rst_n release, expected %0d, four fewer than in functional mode",
+                     edges, ready_reference - 4));
+    end
+    if (exp_valid !== 1'b0) begin
+      fail("capture: an export record offered after the records were cleared, with no traffic");
+    end
+    rst_n = 1'b0;
     #20.0;
     test_mode = 1'b0;
     scan_in = '0;
@@ -157,6 +211,9 @@
     int result;
     int during;
     realtime hold_until;
+    logic [PORTS-1:0] ready_before;
+    logic offered_before;
+    longint before_edge;
 
     watchdog_ns = 900000.0;
     add_connections(14, -1, 1, 1);
@@ -167,18 +224,45 @@
     feeding = 1'b1;
     start_background(1'b0);
 
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       wait_cycles(rng.range(2500, 5000));
       stop_background();
-      if (round == 1) begin
+
+      // later rounds close the export link first, so records wait at exp_* when the reset falls
+      if (round > 0) begin
+        export_mode = EXPORT_CLOSED;
+        wait_cycles(400);
+        export_mode = EXPORT_RANDOM;
         export_percent = 25;
       end
 
-      // rst_n alone, asynchronous to both clocks, while the ports offer descriptors
-      #(rng.range(0, 9000) / 1000.0);
+      // rst_n alone, between two clock edges, while the ports offer descriptors
+      @(posedge clk);
+      #(period_ns * real'(rng.range(15, 55)) / 100.0);
+      ready_before = desc_ready;
+      offered_before = exp_valid;
       core_reset_assert();
-      $display("core reset %0d asserted at %0.3f ns, %0d records waiting", round, $realtime, board.waiting());
-      hold_until = $realtime + real'(rng.range(150, 400));
+      $display("core reset %0d asserted at %0.3f ns, %0d records waiting, ready %b, exp_valid %b", round, $realtime,
+               board.waiting(), ready_before, offered_before);
+
+      // the assertion is asynchronous, so the handshake outputs fall before the next edge
+      before_edge = cycle;
+      #(period_ns * 0.1);
+      if (cycle != before_edge || desc_ready !== '0 || exp_valid !== 1'b0) begin
+        fail($sformatf("core reset %0d: ready %b and exp_valid %b a tenth of a cycle after rst_n fell", round,
+                       desc_ready, exp_valid));
+      end
+
+      // the middle round holds rst_n for a fifth of a cycle, with no clock edge inside the pulse
+      if (round == 1) begin
+        #(period_ns * 0.2);
+        if (cycle != before_edge) begin
+          fail("core reset 1: a clock edge fell inside the short reset pulse");
+        end
+        hold_until = $realtime;
+      end else begin
+        hold_until = $realtime + real'(rng.range(150, 400));
+      end
       during = 0;
       while ($realtime + 80.0 < hold_until) begin
         ahb_single(1'b0, ID, 32'd0, data, result);
@@ -439,6 +523,7 @@
   endtask
 
   task automatic test_backpressure();
+    localparam int DRAIN_CYCLES = 600;
     longint start;
     longint late;
     watchdog_ns = 900000.0;
@@ -465,6 +550,17 @@
     end
     $display("backpressure: %0d descriptors accepted before the ports stopped behind a closed export link",
              late - start);
+
+    // the full buffer drains with exp_ready held high, at one record every four cycles
+    export_mode = EXPORT_OPEN;
+    start = board.exported;
+    wait_cycles(DRAIN_CYCLES);
+    $display("backpressure: %0d records left the full buffer in the first %0d cycles with exp_ready high",
+             board.exported - start, DRAIN_CYCLES);
+    if (board.exported - start < DRAIN_CYCLES / 4 - 4) begin
+      fail($sformatf("%0d records left the full buffer in %0d cycles with exp_ready high, expected one every four cycles",
+                     board.exported - start, DRAIN_CYCLES));
+    end
 
     export_mode = EXPORT_RANDOM;
     export_percent = 15;
@@ -705,6 +801,7 @@
     traffic.profile.syn = 2;
     traffic.profile.server_data = 40;
     traffic.profile.odd_scale = 6;
+    traffic.profile.holes = 6;
     add_connections(10, -1, 2, 1);
     start_checked("random");
     export_mode = EXPORT_RANDOM;
@@ -728,6 +825,84 @@
     check_records(20, "random");
   endtask
 
+  // records that the model says hold a range, picked over all slices
+  task automatic check_range_records(input int count, input string what);
+    int slices [$];
+    int indices [$];
+    int pick;
+    int checked;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < RECORDS; i++) begin
+        if (board.model[s].present[i] && board.model[s].records[i].w1 != '0) begin
+          slices.push_back(s);
+          indices.push_back(i);
+        end
+      end
+    end
+    $display("%s: %0d records hold ranges, %0d of them read back", what, slices.size(),
+             slices.size() < count ? slices.size() : count);
+    if (slices.size() < count / 2) begin
+      fail($sformatf("%s: only %0d records hold ranges, the traffic should leave at least %0d", what, slices.size(),
+                     count / 2));
+    end
+    for (checked = 0; checked < count && slices.size() > 0; checked++) begin
+      pick = rng.below(slices.size());
+      check_record(slices[pick], INDEX_W'(indices[pick]), what);
+      slices.delete(pick);
+      indices.delete(pick);
+    end
+  endtask
+
+  task automatic test_ranges();
+    watchdog_ns = 900000.0;
+    traffic.profile.holes = 45;
+    traffic.profile.data = 20;
+    traffic.profile.ack = 12;
+    traffic.profile.retransmit = 2;
+    traffic.profile.out_of_order = 0;
+    traffic.profile.wild = 0;
+    traffic.profile.syn = 0;
+    traffic.profile.server_data = 40;
+    traffic.profile.big_len = 10;
+    add_connections(8, -1, 0, 0);
+    start_checked("ranges");
+    export_mode = EXPORT_RANDOM;
+    export_percent = 75;
+    set_ports(PORT_RANDOM, 30, 6);
+    fill_ports(150);
+    drain("ranges, first traffic");
+    check_counters("ranges, first traffic");
+    check_range_records(20, "ranges, first traffic");
+    freeze_records(8);
+    traffic.forget_connections();
+
+    // every port offering in every cycle, so passes of one record meet in the pipeline, beside record reads
+    traffic.profile.handshake = 100;
+    traffic.profile.pair = 100;
+    add_connections(6, -1, 0, 0);
+    fill_ports(200);
+    set_ports(PORT_FULL, 0, 1);
+    start_background(1'b1);
+    wait_ports_idle();
+    stop_background();
+    drain("ranges");
+    check_counters("ranges");
+    check_range_records(20, "ranges");
+    check_records(12, "ranges");
+
+    // connections open while the export link stalls, so segments queue in front of the slices and then follow
+    // each other without a gap, an answer right behind the synchronize that creates its record
+    traffic.forget_connections();
+    add_connections(16, -1, 0, 0);
+    fill_ports(80);
+    export_mode = EXPORT_STALLS;
+    wait_ports_idle();
+    export_mode = EXPORT_RANDOM;
+    drain("ranges, openings");
+    check_counters("ranges, openings");
+    check_records(16, "ranges, openings");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -740,6 +915,7 @@
       "saturation": test_saturation();
       "registers": test_registers();
       "random": test_random();
+      "ranges": test_ranges();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
