@@ -10,7 +10,7 @@ fix now in the specification or the reason for none, and the test or run that
 covers it. Rows TFA-R11 to
 TFA-R13 come from a second reading of the architecture. Rows TFA-R14 and TFA-R15
 are counterexamples of the record model (the specification, section Model
-checking). Later changes to the architecture are reviewed the same way and added
+checking), and row TFA-R16 was found while that model was written. Later changes to the architecture are reviewed the same way and added
 here.
 
 Runs of the slice and top testbenches are named by their ``+test`` value.
@@ -176,8 +176,9 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
        WINDOW_STALLED, whatever the window.
      - medium
      - WINDOW_STALLED also needs end > edge as a serial compare.
-     - record model run ``record-proposed``, and slice testbench runs ``random``
-       and ``passes`` checked against the reference model
+     - record model runs ``record`` (passes) and ``record-first-rules`` (fails
+       as it must), and slice testbench runs ``random`` and ``passes`` checked
+       against the reference model
    * - TFA-R15
      - The probe misses the tail of a stream but sees its acknowledgments. Every
        acknowledgment lies beyond ``highest``, so the edge stays behind. After
@@ -187,5 +188,19 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
      - An acknowledgment beyond ``highest`` sets the edge and ``highest`` to
        it and empties both ranges (specification, section Receiver pass, step
        5). The record model passes with it.
-     - record model run ``record-proposed`` (passes with the fix); slice
-       testbench runs checked against the reference model, which has the fix
+     - record model run ``record``; slice testbench run ``far_ooo`` with
+       directed cases (no, one and two ranges, and an acknowledgment at
+       ``highest``)
+   * - TFA-R16
+     - A connection closes and a new one opens on the same 5-tuple with another
+       initial sequence number. The record keeps its tag, so the new
+       connection's data is classified against the old edge and reported as
+       retransmitted or out-of-order. Restarting on any SYN that ends away from
+       the edge would instead let a late copy of the old SYN wipe a live record.
+     - medium
+     - A SYN that ends beyond ``highest`` creates the record again, as a host
+       takes a new SYN in TIME-WAIT; a SYN sent again or a late copy is a
+       retransmission (specification, section Data pass).
+     - slice testbench run ``passes`` with directed cases (restart above
+       ``highest``, SYN below the edge, the same SYN again, a late copy of the
+       first SYN, a restart during a stall)
