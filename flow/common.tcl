@@ -12,16 +12,22 @@ set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
 # corner names as the libraries spell them; the kit's fast sram views are at -55 C
+# the extraction rules have one model, so the slow and fast corners scale its
+# capacitance by the spread that sign-off gives its max and min corners
 set corners {
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
-  typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C 1.12}
+  typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C 1.0}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C 0.88}
 }
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# sign-off times every mode at every corner; each mode has a file of its own
+set modes {func shift capture}
 
 set_thread_count $::env(THREADS)
 
-proc read_libraries {corner} {
-  global platform tech_lef cell_lef sram_masters corners
+proc read_lefs {} {
+  global platform tech_lef cell_lef sram_masters
   read_lef $tech_lef
   read_lef $cell_lef
   foreach sram $sram_masters {
@@ -32,15 +38,25 @@ proc read_libraries {corner} {
       read_lef $lef
     }
   }
+}
+
+proc corner_libraries {corner} {
+  global platform sram_masters corners
   lassign [dict get $corners $corner] cell_lib sram_corner
-  read_liberty $platform/lib/$cell_lib.lib
+  set files [list $platform/lib/$cell_lib.lib]
   foreach sram $sram_masters {
-    read_liberty $platform/lib/${sram}_$sram_corner.lib
+    lappend files $platform/lib/${sram}_$sram_corner.lib
   }
   if {[info exists ::env(BLOCK_LIBS_[string toupper $corner])]} {
-    foreach lib $::env(BLOCK_LIBS_[string toupper $corner]) {
-      read_liberty $lib
-    }
+    lappend files {*}$::env(BLOCK_LIBS_[string toupper $corner])
+  }
+  return $files
+}
+
+proc read_libraries {corner} {
+  read_lefs
+  foreach file [corner_libraries $corner] {
+    read_liberty $file
   }
 }
 
@@ -58,6 +74,116 @@ proc open_stage {stage} {
   read_libraries slow
   read_db $::env(PNR_DIR)/$stage.odb
   read_constraints $::env(SDC)
+}
+
+proc mode_sdc {mode} {
+  return [regsub {_func\.sdc$} $::env(SDC) _$mode.sdc]
+}
+
+proc read_mode_constraints {} {
+  global modes platform
+  foreach mode $modes {
+    read_sdc -mode $mode [mode_sdc $mode]
+  }
+  source $platform/setRC.tcl
+}
+
+# hold into the srams keeps more in hand than elsewhere, by a larger hold
+# uncertainty on their clock pins in the flow's own constraints
+proc keep_sram_hold_margin {} {
+  global modes hold_margin sram_hold_margin sram_clock_pin
+  set names {}
+  foreach sram [macros] {
+    if {[$sram findITerm $sram_clock_pin] ne "NULL"} {
+      lappend names [$sram getName]/$sram_clock_pin
+    }
+  }
+  if {[llength $names] == 0} {
+    return
+  }
+  set pins [get_pins $names]
+  if {[llength $pins] == 0} {
+    return
+  }
+  foreach mode $modes {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {$hold_margin + $sram_hold_margin}] $pins
+  }
+}
+
+# one scene for each mode and corner, named mode_corner
+proc open_scenes {stage} {
+  global corners modes
+  read_lefs
+  foreach corner [dict keys $corners] {
+    foreach file [corner_libraries $corner] {
+      read_liberty $file
+    }
+  }
+  read_db $::env(PNR_DIR)/$stage.odb
+  read_mode_constraints
+  foreach mode $modes {
+    foreach corner [dict keys $corners] {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+    }
+  }
+}
+
+# one spef for each corner in the folder given, each read into that corner's scenes
+proc extract_corner_parasitics {folder} {
+  global corners extraction_rules modes
+  file mkdir $folder
+  extract_parasitics -ext_model_file $extraction_rules
+  set nominal $folder/nominal.spef
+  write_spef $nominal
+  set source [open $nominal]
+  set text [read $source]
+  close $source
+  file delete $nominal
+  foreach corner [dict keys $corners] {
+    set scale [lindex [dict get $corners $corner] 2]
+    set spef $folder/$corner.spef
+    set channel [open $spef w]
+    puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $channel
+    if {[llength [scene_names]] > 1} {
+      foreach mode $modes {
+        read_spef -corner ${mode}_$corner $spef
+      }
+    }
+  }
+}
+
+proc scene_names {} {
+  return [lmap scene [sta::get_scenes *] {$scene name}]
+}
+
+# setup and hold by scene; the worst of each goes first
+proc report_scene_timing {stage} {
+  global reports
+  set lines {}
+  set worst_setup Inf
+  set worst_hold Inf
+  foreach scene [scene_names] {
+    set setup [sta::worst_slack -max -scene $scene]
+    set hold [sta::worst_slack -min -scene $scene]
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+    lappend lines [format "%-16s setup_wns_ns %7.3f setup_tns_ns %9.3f hold_wns_ns %7.3f hold_tns_ns %9.3f" $scene \
+      $setup [sta::total_negative_slack -max -scene $scene] $hold [sta::total_negative_slack -min -scene $scene]]
+  }
+  set channel [open $reports/${stage}_timing.txt w]
+  puts $channel "stage $stage"
+  puts $channel [format "worst_slack_ns %.3f" $worst_setup]
+  puts $channel [format "worst_hold_slack_ns %.3f" $worst_hold]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [format "timing %s: worst setup slack %.3f ns, worst hold slack %.3f ns" $stage $worst_setup $worst_hold]
+  puts [join $lines \n]
+  report_checks -path_delay max -group_path_count 30 -format end > $reports/${stage}_endpoints.rpt
+  report_checks -path_delay min -group_path_count 30 -format end > $reports/${stage}_hold_endpoints.rpt
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/${stage}_paths.rpt
+  report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/${stage}_hold_paths.rpt
 }
 
 proc save_stage {stage} {
@@ -127,6 +253,9 @@ proc report_timing_summary {stage} {
 proc apply_routing_settings {} {
   global min_routing_layer max_routing_layer layer_adjustments
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  if {[info exists ::clock_trunk_layers]} {
+    set_routing_layers -clock $::clock_trunk_layers
+  }
   foreach {layer adjustment} $layer_adjustments {
     if {[[ord::get_db_tech] findLayer $layer] ne "NULL"} {
       set_global_routing_layer_adjustment $layer $adjustment
@@ -184,4 +313,58 @@ proc adopt_into_regions {} {
     incr adopted
   }
   puts "regions: $adopted cells moved into the region they stand in or the nearest"
+}
+
+# clock arrival at each rising-edge register of a clock in one scene, midway
+# between early and late; blocks and clock gates are no registers here
+proc register_insertion {clock scene} {
+  set head "($clock ^) r "
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [[ord::get_db_block] findInst [file dirname [get_full_name $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      lappend times [expr {($early + $late) / 2}]
+    }
+  }
+  return $times
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# new cells join a region first where the top has them
+proc legalize {} {
+  if {[llength [[ord::get_db_block] getRegions]] > 0} {
+    adopt_into_regions
+  }
+  detailed_placement
+}
+
+# port budgets follow the tree from here on, then setup and hold are repaired
+proc repair_after_tree {stage} {
+  global modes hold_margin reports
+  set ::clock_tree_built 1
+  read_mode_constraints
+  keep_sram_hold_margin
+  estimate_parasitics -placement
+  report_scene_timing ${stage}_before_repair
+
+  repair_design
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  legalize
+  check_placement -verbose -report_file_name $reports/${stage}_placement.rpt
+
+  estimate_parasitics -placement
+  report_scene_timing $stage
+  report_design_area
 }

@@ -104,9 +104,46 @@ proc port_y {name} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# top flops on a slice's clock (that slice's reset stages) shift on the slice's
+# phase, so they go on the links into that slice, not among the top's own
+set slice_flops [dict create]
+set top_flops {}
+set slice_clocks [dict create]
+if {$level eq "top"} {
+  foreach inst [macros] {
+    if {[[$inst getMaster] getName] eq $slice_master} {
+      dict set slice_clocks [[$inst findITerm $scan_clock] getNet] [$inst getName]
+    }
+  }
+}
+foreach flop [scan_flops] {
+  set clock [[$flop findITerm CLK] getNet]
+  if {[dict exists $slice_clocks $clock]} {
+    dict lappend slice_flops [dict get $slice_clocks $clock] $flop
+  } else {
+    lappend top_flops $flop
+  }
+}
+
+# slice n's flops in turn on chains 2n, 2n+1 and so on, each between the link's
+# source (scan_in or the previous slice's lockup latch) and the slice's scan_in
+set link_flops 0
+dict for {slice flops_of_slice} $slice_flops {
+  regexp {(\d+)$} $slice -> slice_index
+  set chain [expr {(2 * $slice_index) % $scan_chains}]
+  foreach flop $flops_of_slice {
+    set slice_pin [[$block findInst $slice] findITerm scan_in\[$chain\]]
+    link [$flop findITerm SCD] [$slice_pin getNet]
+    set q [net_of [$flop findITerm Q] scan_q_[$flop getId]]
+    link $slice_pin $q
+    incr link_flops
+    set chain [expr {($chain + 1) % $scan_chains}]
+  }
+}
+
 # every chain gets an equal share of the flops in horizontal bands, so the
 # band nearest a scan output goes to that chain and each runs along its band
-set flops [lsort -command by_y [scan_flops]]
+set flops [lsort -command by_y $top_flops]
 set chains $scan_chains
 set bands {}
 set size [expr {double([llength $flops]) / $chains}]
@@ -173,6 +210,7 @@ puts $channel "chains $chains"
 puts $channel "flops [llength $flops]"
 puts $channel "lengths $lengths"
 puts $channel "lockup_latches $latches"
+puts $channel "slice_link_flops $link_flops"
 close $channel
 puts "scan stitch: [llength $flops] flops in $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $latches lockup latches"
 

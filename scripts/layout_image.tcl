@@ -5,8 +5,13 @@ read_def $::env(IMAGE_DEF)
 
 gui::set_display_controls "*" visible true
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal1" visible true
-gui::set_display_controls "Layers/TopMetal1" visible true
+set layers {Metal1 TopMetal1}
+if {[info exists ::env(IMAGE_LAYERS)]} {
+  set layers $::env(IMAGE_LAYERS)
+}
+foreach layer $layers {
+  gui::set_display_controls "Layers/$layer" visible true
+}
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true

@@ -1,4 +1,5 @@
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set port_buffer sg13g2_buf_4
 set scan_twin_pattern {^sg13g2_(df\w+)$}
 set scan_twin_replacement {sg13g2_s\1}
 
@@ -10,6 +11,7 @@ set lockup_latch sg13g2_dllrq_1
 set tie_high {sg13g2_tiehi L_HI}
 set scan_clock clk
 set last_slice u_slice3
+set slice_master tfa_slice
 
 # reset and crossing synchronizers name their first flop stage1
 set synchronizer_first_stage {stage1(_n)?\$}
