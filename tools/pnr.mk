@@ -14,9 +14,11 @@ PNR_DESIGN_top := tfa_top
 PNR_CORNERS := slow typ fast
 PNR_SLICE_LEF := $(PNR_DIR)/slice/views/tfa_slice.lef
 PNR_SLICE_LIB = $(PNR_DIR)/slice/views/tfa_slice_$(1).lib
-PNR_VIEWS_top := $(PNR_SLICE_LEF) $(call PNR_SLICE_LIB,slow)
+PNR_SLICE_INSERTION := $(PNR_DIR)/slice/reports/12_final_insertion.txt
+PNR_VIEWS_top := $(PNR_SLICE_LEF) $(foreach corner,$(PNR_CORNERS),$(call PNR_SLICE_LIB,$(corner))) $(PNR_SLICE_INSERTION)
 
-PNR_STAGES := 1_floorplan 2_pins 3_scan_swap 4_power 5_place_global 6_scan_stitch 7_place_detail 8_route_global
+PNR_STAGES := 1_floorplan 2_pins 3_scan_swap 4_power 5_place_global 6_scan_stitch 7_place_detail 8_route_global \
+  9_cts 10_route 11_eco 12_final
 PNR_SCRIPT_1_floorplan = flow/$(1)/floorplan.tcl
 PNR_SCRIPT_2_pins = flow/$(1)/pins.tcl
 PNR_SCRIPT_3_scan_swap = flow/scan_swap.tcl
@@ -25,6 +27,10 @@ PNR_SCRIPT_5_place_global = flow/place_global.tcl
 PNR_SCRIPT_6_scan_stitch = flow/scan_stitch.tcl
 PNR_SCRIPT_7_place_detail = flow/place_detail.tcl
 PNR_SCRIPT_8_route_global = flow/route_global.tcl
+PNR_SCRIPT_9_cts = flow/$(1)/cts.tcl
+PNR_SCRIPT_10_route = flow/route.tcl
+PNR_SCRIPT_11_eco = flow/eco.tcl
+PNR_SCRIPT_12_final = flow/final.tcl
 PNR_SETTINGS_1_floorplan := floorplan place
 PNR_SETTINGS_2_pins := pins
 PNR_SETTINGS_3_scan_swap := place
@@ -33,10 +39,20 @@ PNR_SETTINGS_5_place_global := place route
 PNR_SETTINGS_6_scan_stitch := place
 PNR_SETTINGS_7_place_detail := place route
 PNR_SETTINGS_8_route_global := route
+PNR_SETTINGS_9_cts := place route cts
+PNR_SETTINGS_10_route := place route cts
+PNR_SETTINGS_11_eco := place route cts
+PNR_SETTINGS_12_final := route cts
+
+# files that a stage script sources besides common.tcl and its settings
+PNR_SOURCES_9_cts_top := flow/top/clock_balance.tcl
+PNR_SOURCES_12_final_top := flow/top/clock_balance.tcl
 
 pnr_env = LEVEL=$(1) DESIGN=$(PNR_DESIGN_$(1)) PNR_DIR=$(PNR_DIR)/$(1) REPORTS=$(PNR_DIR)/$(1)/reports \
   THREADS=$(PNR_THREADS) NETLIST=$(PNR_NETLIST_$(1)) SDC=$(PNR_SDC_$(1)) FLOW_HOME=$(FLOW_HOME) \
-  $(if $(filter top,$(1)),BLOCK_LEFS="$(PNR_SLICE_LEF)" BLOCK_LIBS_SLOW="$(call PNR_SLICE_LIB,slow)")
+  $(if $(filter top,$(1)),BLOCK_LEFS="$(PNR_SLICE_LEF)" BLOCK_LIBS_SLOW="$(call PNR_SLICE_LIB,slow)" \
+  BLOCK_LIBS_TYP="$(call PNR_SLICE_LIB,typ)" BLOCK_LIBS_FAST="$(call PNR_SLICE_LIB,fast)" \
+  SLICE_INSERTION=$(PNR_SLICE_INSERTION))
 
 # a stage reruns when the content of its inputs or the tool changes, not their dates
 pnr_stamp = { $(PNR) -version; sha256sum $(2); } > $(1).new && \
@@ -49,7 +65,8 @@ pnr-always:
 
 # level, stage, input checkpoint or netlist
 define pnr_stage
-$(PNR_DIR)/$(1)/$(2).sum: $(call PNR_SCRIPT_$(2),$(1)) $(addprefix flow/settings/,$(addsuffix .tcl,$(PNR_SETTINGS_$(2)))) \
+$(PNR_DIR)/$(1)/$(2).sum: $(call PNR_SCRIPT_$(2),$(1)) $(PNR_SOURCES_$(2)_$(1)) \
+    $(addprefix flow/settings/,$(addsuffix .tcl,$(PNR_SETTINGS_$(2)))) \
     flow/common.tcl $(PNR_SDC_$(1)) $(PNR_SDC_SOURCES) $(3) $(PNR_VIEWS_$(1)) pnr-always
 	@mkdir -p $$(@D)
 	@$$(call pnr_stamp,$$@,$$(filter-out pnr-always,$$^))
@@ -66,25 +83,94 @@ PNR_INPUT_5_place_global = $(PNR_DIR)/$(1)/4_power.odb
 PNR_INPUT_6_scan_stitch = $(PNR_DIR)/$(1)/5_place_global.odb
 PNR_INPUT_7_place_detail = $(PNR_DIR)/$(1)/6_scan_stitch.odb
 PNR_INPUT_8_route_global = $(PNR_DIR)/$(1)/7_place_detail.odb
+PNR_INPUT_9_cts = $(PNR_DIR)/$(1)/7_place_detail.odb
+PNR_INPUT_10_route = $(PNR_DIR)/$(1)/9_cts.odb
+PNR_INPUT_11_eco = $(PNR_DIR)/$(1)/10_route.odb
+PNR_INPUT_12_final = $(PNR_DIR)/$(1)/11_eco.odb
 
 $(foreach level,slice top,$(foreach stage,$(PNR_STAGES), \
   $(eval $(call pnr_stage,$(level),$(stage),$(call PNR_INPUT_$(stage),$(level))))))
 
-# timing views of the placed slice, each corner in a session of its own
+# timing views of the routed level, each corner in a session of its own
+PNR_VIEW_LEF = $(PNR_DIR)/$(1)/views/$(PNR_DESIGN_$(1)).lef
+PNR_VIEW_LIB = $(PNR_DIR)/$(1)/views/$(PNR_DESIGN_$(1))_$(2).lib
+
 define pnr_view
-$(PNR_DIR)/slice/abstract_$(1).sum: flow/slice/abstract.tcl flow/common.tcl $(PNR_SDC_slice) $(PNR_SDC_SOURCES) \
-    $(PNR_DIR)/slice/7_place_detail.odb pnr-always
+$(PNR_DIR)/$(1)/abstract_$(2).sum: flow/abstract.tcl flow/common.tcl $(PNR_SDC_$(1)) $(PNR_SDC_SOURCES) \
+    $(PNR_DIR)/$(1)/12_final.odb pnr-always
 	@$$(call pnr_stamp,$$@,$$(filter-out pnr-always,$$^))
 
-$(call PNR_SLICE_LIB,$(1)) $(if $(filter slow,$(1)),$(PNR_SLICE_LEF)) &: $(PNR_DIR)/slice/abstract_$(1).sum
-	CORNER=$(1) $$(call pnr_run,slice,flow/slice/abstract.tcl,$(PNR_DIR)/slice/abstract_$(1))
+$(call PNR_VIEW_LIB,$(1),$(2)) $(if $(filter slow,$(2)),$(call PNR_VIEW_LEF,$(1))) &: $(PNR_DIR)/$(1)/abstract_$(2).sum
+	CORNER=$(2) $$(call pnr_run,$(1),flow/abstract.tcl,$(PNR_DIR)/$(1)/abstract_$(2))
 endef
-$(foreach corner,$(PNR_CORNERS),$(eval $(call pnr_view,$(corner))))
+$(foreach level,slice top,$(foreach corner,$(PNR_CORNERS),$(eval $(call pnr_view,$(level),$(corner)))))
 
-.PHONY: place-slice groute-slice abstract-slice place-top groute-top clean-pnr
+# the layout merged with the cells' own, by KLayout with the flow platform's layer map
+KLAYOUT ?= klayout
+OPENROAD ?= openroad
+PNR_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+PNR_LEFS_slice := $(addprefix $(PNR_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+PNR_LEFS_top := $(addprefix $(PNR_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef) \
+  $(PNR_SLICE_LEF)
+PNR_GDS_CELLS_slice = $(addprefix $(PNR_PLATFORM)/gds/,sg13g2_stdcell.gds RM_IHPSG13_1P_512x64_c2_bm_bist.gds)
+PNR_GDS_CELLS_top = $(addprefix $(PNR_PLATFORM)/gds/,sg13g2_stdcell.gds RM_IHPSG13_1P_256x64_c2_bm_bist.gds) \
+  $(PNR_DIR)/slice/final.gds
+
+define pnr_gds
+$(PNR_DIR)/$(1)/final_gds.sum: flow/gds_merge.py $(PNR_DIR)/$(1)/12_final.odb $(PNR_GDS_CELLS_$(1)) pnr-always
+	@$$(call pnr_stamp,$$@,$$(filter-out pnr-always,$$^) $(PNR_LEFS_$(1)))
+
+$(PNR_DIR)/$(1)/final.gds: $(PNR_DIR)/$(1)/final_gds.sum
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd design=$(PNR_DESIGN_$(1)) -rd def_file=$(PNR_DIR)/$(1)/final.def \
+	  -rd out_file=$$@ -rd tech_file=$(PNR_PLATFORM)/sg13g2.lyt -rd map_file=$(PNR_PLATFORM)/sg13g2.map \
+	  -rd lef_files="$(PNR_LEFS_$(1))" -rd gds_files="$(PNR_GDS_CELLS_$(1))" \
+	  > $(PNR_DIR)/$(1)/final_gds.log 2>&1 && test -s $$@ || { rm -f $$@; tail -20 $(PNR_DIR)/$(1)/final_gds.log; exit 1; }
+endef
+$(foreach level,slice top,$(eval $(call pnr_gds,$(level))))
+
+# pictures of the routed levels, from their DEF
+define pnr_image
+$(PNR_DIR)/$(1)_routed.png: $(PNR_DIR)/$(1)/12_final.odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(PNR_LEFS_$(1))" IMAGE_DEF=$(PNR_DIR)/$(1)/final.def \
+	  IMAGE_FILE=$$@ IMAGE_WIDTH=$(2) IMAGE_LAYERS="Metal2 Metal3 Metal4 Metal5 TopMetal1" \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(PNR_DIR)/$(1)_routed_image.log 2>&1
+endef
+$(eval $(call pnr_image,slice,1400))
+$(eval $(call pnr_image,top,2400))
+
+# hand-off views of each level
+HANDOFF_DIR := $(BUILD)/handoff
+PNR_MODES := func shift capture
+
+define pnr_handoff
+.PHONY: handoff-$(1)
+handoff-$(1): $(PNR_DIR)/$(1)/final.gds $(call PNR_VIEW_LEF,$(1)) \
+    $(foreach corner,$(PNR_CORNERS),$(call PNR_VIEW_LIB,$(1),$(corner)))
+	rm -rf $(HANDOFF_DIR)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1)/lib $(HANDOFF_DIR)/$(1)/spef $(HANDOFF_DIR)/$(1)/sdc
+	cp $(PNR_DIR)/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).gds
+	cp $(PNR_DIR)/$(1)/final.def $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).def
+	cp $(PNR_DIR)/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).v
+	cp $(call PNR_VIEW_LEF,$(1)) $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).lef
+	$(foreach corner,$(PNR_CORNERS),cp $(call PNR_VIEW_LIB,$(1),$(corner)) $(HANDOFF_DIR)/$(1)/lib/ && \
+	  cp $(PNR_DIR)/$(1)/spef/$(corner).spef $(HANDOFF_DIR)/$(1)/spef/$(PNR_DESIGN_$(1))_$(corner).spef &&) true
+	cp $(foreach mode,$(PNR_MODES),sdc/$(PNR_DESIGN_$(1))_$(mode).sdc) sdc/tfa_environment.sdc $(HANDOFF_DIR)/$(1)/sdc/
+	cd $(HANDOFF_DIR)/$(1) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+endef
+$(foreach level,slice top,$(eval $(call pnr_handoff,$(level))))
+
+.PHONY: route-slice route-top gds-slice gds-top handoff
+route-slice: $(PNR_DIR)/slice/12_final.odb
+gds-slice: $(PNR_DIR)/slice/final.gds $(PNR_DIR)/slice_routed.png
+route-top: abstract-slice $(PNR_DIR)/top/12_final.odb
+gds-top: gds-slice $(PNR_DIR)/top/final.gds $(PNR_DIR)/top_routed.png
+handoff: handoff-slice handoff-top
+
+.PHONY: place-slice groute-slice abstract-slice place-top groute-top abstract-top clean-pnr
 place-slice: $(PNR_DIR)/slice/7_place_detail.odb
 groute-slice: $(PNR_DIR)/slice/8_route_global.odb
 abstract-slice: $(PNR_SLICE_LEF) $(foreach corner,$(PNR_CORNERS),$(call PNR_SLICE_LIB,$(corner)))
+abstract-top: $(call PNR_VIEW_LEF,top) $(foreach corner,$(PNR_CORNERS),$(call PNR_VIEW_LIB,top,$(corner)))
 place-top: abstract-slice $(PNR_DIR)/top/7_place_detail.odb
 groute-top: abstract-slice $(PNR_DIR)/top/8_route_global.odb
 
