@@ -58,3 +58,21 @@ Runs
      - not run
      - not run
      - 5,717,135 (slices and SRAM included)
+   * - Slice clock tree, routing and ECO (``slice_backend``)
+     - slice
+     - GDS and views
+     - +0.649 (sign-off)
+     - 0
+     - +0.057 (sign-off, fast); 1,194 hold buffers
+     - 1,305
+     - 0 router markers
+     - 309,513
+   * - Top clock tree, routing and ECO (``top_backend``)
+     - top
+     - GDS and views
+     - +0.929 (sign-off)
+     - 0
+     - +0.054 (sign-off, fast); 2,840 hold buffers
+     - 1,302
+     - 0 router markers
+     - 794,092
