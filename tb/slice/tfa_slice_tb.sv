@@ -1039,10 +1039,16 @@ module tfa_slice_tb;
     shift_clock = 1'b1;
     test_mode = 1'b1;
     scan_en = 1'b1;
+    // the chains (about 180 flops) fill with random data first, then a window of random-fill shift gives the
+    // activity for the shift workload's power
     for (int i = 0; i < 600; i++) begin
       @(negedge clk);
       scan_in = 16'(idle_rng.word());
+      if (i == 200) begin
+        $display("FIGURE shift_start_ns %0d", longint'($realtime));
+      end
     end
+    $display("FIGURE shift_end_ns %0d", longint'($realtime));
     @(negedge clk);
     scan_en = 1'b0;
     test_mode = 1'b0;

@@ -162,7 +162,12 @@
     test_mode = 1'b1;
     scan_en = 1'b1;
     #20.0;
+    // the chains (about 1,240 flops) fill with random data first, then a window of random-fill shift gives the
+    // activity for the shift workload's power
+    scan_shift(1300);
+    $display("FIGURE shift_start_ns %0d", longint'($realtime));
     scan_shift(400);
+    $display("FIGURE shift_end_ns %0d", longint'($realtime));
     #20.0;
 
     // the resets are held across each change of mode
