@@ -1,4 +1,4 @@
-include = "signoff/tfa_slice.limits.toml"
+include = ["signoff/tfa_slice.limits.toml", "signoff/power_$workload.toml"]
 design = "designs/tfa_slice.json"
 
 [files]
@@ -50,3 +50,7 @@ output_ns = [-0.25, 8.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# the workload that gives power and drop: func (the default) or shift
+[vars]
+workload = "func"

@@ -1,4 +1,4 @@
-include = "signoff/tfa_top.limits.toml"
+include = ["signoff/tfa_top.limits.toml", "signoff/power_$workload.toml"]
 design = "designs/tfa_top.json"
 patience = 3
 
@@ -36,3 +36,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL declares the ports and ties scan_out low"
+
+# the workload that gives power and drop: func (the default) or shift
+[vars]
+workload = "func"

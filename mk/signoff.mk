@@ -1,0 +1,3 @@
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh

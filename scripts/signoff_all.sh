@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# every level from the sources to GDS, the sign-off command whole at the slice and then at the top,
+# the drop in the shift workload at both levels, and the project's own checks on the final netlists
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/signoff
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log=$out/$name.log
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    echo "PASS $name" | tee -a "$summary"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name, see $log" | tee -a "$summary"
+    tail -n 20 "$log"
+  fi
+  grep -h '^SIGNOFF ' "$log" | tail -n 1 | sed "s/^/     $name: /" | tee -a "$summary"
+}
+
+step build-slice make gds-slice handoff-slice
+step signoff-slice signoff run signoff/tfa_slice.toml
+step drop-slice-shift signoff run signoff/tfa_slice.toml -D workload=shift --only power,ir --out $out/tfa_slice-shift
+step build-top make gds-top handoff-top
+step signoff-top signoff run signoff/tfa_top.toml
+step drop-top-shift signoff run signoff/tfa_top.toml -D workload=shift --only power,ir --out $out/tfa_top-shift
+step netlist-checks make test-scripts TEST_STAGE=final TEST_CLOCKS=propagated
+
+echo
+cat "$summary"
+echo "$failed steps failed"
+[ "$failed" -eq 0 ]
