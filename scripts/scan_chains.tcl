@@ -364,18 +364,35 @@ foreach chain $scan_outputs {
     if {$order ne $slices} {
       fault "chain $chain passes the slices as {[lmap inst $order {$inst getName}]}, not west to east"
     }
-    set own [lmap item [lreverse $items] {
-      if {[lindex $item 1] eq "block"} continue
-      lindex $item 0
-    }]
+    # a top flop on a slice's clock (that slice's reset stages) shifts on the slice's
+    # phase, so it stands on the link into that slice and not among the top's own
+    set slice_of_clock [dict create]
+    foreach inst $slices {
+      if {[info exists clock_of($inst)]} {
+        dict set slice_of_clock $clock_of($inst) $inst
+      }
+    }
+    set own {}
     set seen_slice 0
     foreach item [lreverse $items] {
+      set inst [lindex $item 0]
       if {[lindex $item 1] eq "block"} {
         incr seen_slice
-      } elseif {$seen_slice < [llength $slices]} {
-        fault "chain $chain: [plain [[lindex $item 0] getName]] comes before the last slice"
+        continue
+      }
+      if {[info exists clock_of($inst)] && [dict exists $slice_of_clock $clock_of($inst)]} {
+        set owner [dict get $slice_of_clock $clock_of($inst)]
+        if {[lsearch $slices $owner] != $seen_slice} {
+          fault "chain $chain: [plain [$inst getName]] on the clock of [$owner getName] is not on the link into it"
+          break
+        }
+        continue
+      }
+      if {$seen_slice < [llength $slices]} {
+        fault "chain $chain: [plain [$inst getName]] comes before the last slice"
         break
       }
+      lappend own $inst
     }
     if {[llength $own] > 1} {
       set first_x [lindex [[lindex $own 0] getLocation] 0]

@@ -31,7 +31,8 @@ step drop-slice-shift signoff run signoff/tfa_slice.toml -D workload=shift --onl
 step build-top make gds-top handoff-top
 step signoff-top signoff run signoff/tfa_top.toml
 step drop-top-shift signoff run signoff/tfa_top.toml -D workload=shift --only power,ir --out $out/tfa_top-shift
-step netlist-checks make test-scripts TEST_STAGE=final TEST_CLOCKS=propagated
+step netlist-checks make test-scripts TEST_STAGE=final TEST_CLOCKS=propagated \
+  TEST_SPEF_slice=build/pnr/slice/spef/CORNER.spef TEST_SPEF_top=build/pnr/top/spef/CORNER.spef
 
 echo
 cat "$summary"
