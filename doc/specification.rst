@@ -1053,15 +1053,22 @@ Rates
        every segment has two passes
      - 5.95 M segments/s when every flow hashes to one slice
    * - Crossbar path to one slice
-     - one segment every four cycles, 28.75 M segments/s
-     - 5.95 M segments/s (ratio 4.8)
+     - one segment every four cycles while a gearbox slot is free; 181 segments
+       per 1000 cycles (20.8 M segments/s) with all four ports offering to one
+       slice (top testbench run ``saturation``)
+     - 5.95 M segments/s (ratio 3.5)
    * - Merge chain and export buffer
      - one record every four cycles, 28.75 M records/s
      - at most 11.9 M events/s at the workload, with two events per segment
        (ratio 2.4)
 
 The demand is four ports of minimum frames at 1 Gb/s, 1.488 M segments/s each
-and 5.95 M segments/s in all. Back-pressure travels from ``exp_ready`` through the
+and 5.95 M segments/s in all. A crossbar path holds two credits, one for each
+gearbox slot, and a credit comes back about eleven cycles after its grant (four
+beats, the registers at both ends of the link, the gearbox and the slice port),
+so a saturated path carries two segments in about eleven cycles rather than one
+in four. A third slot would reach one in four, for about 1,500 more cells over
+the four gearboxes; the demand does not need it. Back-pressure travels from ``exp_ready`` through the
 export buffer, the merge chain and the slices' event queues to ``seg_ready`` and
 ``descP_ready``, and nothing is dropped on the way.
 
