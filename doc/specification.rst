@@ -1064,10 +1064,11 @@ Rates
 
 The demand is four ports of minimum frames at 1 Gb/s, 1.488 M segments/s each
 and 5.95 M segments/s in all. A crossbar path holds two credits, one for each
-gearbox slot, and a credit comes back about eleven cycles after its grant (four
-beats, the registers at both ends of the link, the gearbox and the slice port),
-so a saturated path carries two segments in about eleven cycles rather than one
-in four. A third slot would reach one in four, for about 1,500 more cells over
+gearbox slot. The measured rate implies that a credit comes back about eleven
+cycles after its grant (four beats, the registers at both ends of the link, the
+gearbox and the slice port), so a saturated path carries two segments in about
+eleven cycles rather than one in four. The round trip was inferred from the rate
+and the RTL's structure, not traced in simulation. A third slot would reach one in four, for about 1,500 more cells over
 the four gearboxes; the demand does not need it. Back-pressure travels from ``exp_ready`` through the
 export buffer, the merge chain and the slices' event queues to ``seg_ready`` and
 ``descP_ready``, and nothing is dropped on the way.
