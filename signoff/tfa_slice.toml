@@ -40,6 +40,13 @@ modes = ["func"]
 input_ns = [-0.25, 2.6085]
 output_ns = [-0.25, 2.6085]
 
+# scan_en reaches a slice through the top's trunk after the tester's 40% at the top pin: 2.0 ns of trunk and
+# the 0.25 ns insertion allowance on top of 8.0 ns
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [-0.25, 10.25]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift", "capture"]
@@ -54,3 +61,24 @@ load_ff = 20.0
 # the workload that gives power and drop: func (the default) or shift
 [vars]
 workload = "func"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain segment ends in a lockup latch, open while the slice clock is low, so the next phase takes the old bit"
+
+[[allow]]
+what = "constant_output"
+names = ["evt_data[104]", "evt_data[105]", "evt_data[106]", "evt_data[118]", "evt_data[119]"]
+reason = "bits 106 to 104 of the event record are zero, and the slice field (119 to 118) is 0 at the slice and filled in by the top's merge node"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no test-mode logic of its own; the top's clock muxes and reset roots take test_mode, and the port keeps the slice's pins those of the plan"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "in capture the tester drives rst_n through the top's reset roots with the scan clocks stopped, so its release needs no synchronizer; in func the top releases it on the slice clock"
