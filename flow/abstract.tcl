@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings/place.tcl
 
 set corner $::env(CORNER)
 read_libraries $corner
@@ -8,7 +9,11 @@ read_db $::env(PNR_DIR)/12_final.odb
 # cell (it would be counted into every arc) and no derate (the parent applies
 # its own); files that the constraints source from their own folder are
 # written in, since those hold both
+# one view serves every mode of the parent, so scan_en is left free and the
+# view keeps its arcs for capture, where the parent times it; the parent's
+# func and shift hold it constant
 proc constraint_lines {file} {
+  global scan_enable_port
   set channel [open $file]
   set text [regsub -all {\\\n} [read $channel] " "]
   close $channel
@@ -16,7 +21,8 @@ proc constraint_lines {file} {
   foreach line [split $text \n] {
     if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\]\s+(\S+)\]\s*$} $line -> name]} {
       lappend lines {*}[constraint_lines [file join [file dirname $file] $name]]
-    } elseif {![regexp {^\s*(set_driving_cell|set_timing_derate)\M} $line]} {
+    } elseif {![regexp {^\s*(set_driving_cell|set_timing_derate)\M} $line]
+        && ![regexp [format {^\s*set_case_analysis\s+\S+\s+\[get_ports %s\]} $scan_enable_port] $line]} {
       lappend lines $line
     }
   }
@@ -26,7 +32,8 @@ proc constraint_lines {file} {
 set sdc [file normalize $::env(SDC)]
 set view_sdc $::env(PNR_DIR)/abstract_$corner.sdc
 set channel [open $view_sdc w]
-puts $channel "# written by flow/abstract.tcl from $::env(SDC), without set_driving_cell and set_timing_derate"
+puts $channel "# written by flow/abstract.tcl from $::env(SDC), without set_driving_cell, set_timing_derate and the\
+  case analysis of $scan_enable_port"
 puts $channel [join [constraint_lines $sdc] \n]
 close $channel
 

@@ -261,6 +261,10 @@ proc apply_routing_settings {} {
       set_global_routing_layer_adjustment $layer $adjustment
     }
   }
+  set scan_tree_nets [get_nets -quiet {scan_en_root_* scan_en_trunk_* scan_en_tap_* scan_en_branch_*}]
+  if {[info exists ::scan_tree_layers] && [llength $scan_tree_nets] > 0} {
+    set_net_routing -layers $::scan_tree_layers $scan_tree_nets
+  }
 }
 
 proc inside_group {inst group} {

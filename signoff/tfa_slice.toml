@@ -40,12 +40,12 @@ modes = ["func"]
 input_ns = [-0.25, 2.6085]
 output_ns = [-0.25, 2.6085]
 
-# scan_en reaches a slice through the top's trunk after the tester's 40% at the top pin: 2.0 ns of trunk and
-# the 0.25 ns insertion allowance on top of 8.0 ns
+# scan_en crosses the top's trunk after the tester's 40% at the top pin, which adds 2.5 ns of trunk and the
+# 0.25 ns insertion allowance to its capture budget
 [[timing.port]]
 name = ["scan_en"]
 modes = ["capture"]
-input_ns = [-0.25, 10.25]
+input_ns = [-0.25, 10.75]
 
 [[timing.port]]
 name = ["*"]

@@ -16,11 +16,22 @@ set slice_master tfa_slice
 # reset and crossing synchronizers name their first flop stage1
 set synchronizer_first_stage {stage1(_n)?\$}
 
+# scan_en tree, cells from the leaves up within the libraries' fanout of 8
+set scan_tree_fanout 8
+set scan_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_trunk_cell sg13g2_buf_16
+
 switch $level {
   slice {
     set place_density 0.60
   }
   top {
     set place_density 0.62
+
+    # scan_en trunks run from the root in the west column along the slice
+    # row's side of both bands
+    set scan_trunk_bands {north_band south_band}
+    set scan_trunk_ends {east_column}
+    set scan_trunk_inset 5.0
   }
 }

@@ -5,6 +5,9 @@ set min_routing_layer Metal2
 set clock_trunk_layers Metal4-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
+# the scan_en tree above its leaves, long wires on the thick layers
+set scan_tree_layers Metal4-Metal5
+
 switch $level {
   slice {
     set max_routing_layer Metal5
@@ -12,6 +15,7 @@ switch $level {
   top {
     set max_routing_layer TopMetal1
     set clock_trunk_layers Metal4-TopMetal1
+    set scan_tree_layers Metal4-TopMetal1
   }
 }
 
