@@ -26,6 +26,22 @@ set modes {func shift capture}
 
 set_thread_count $::env(THREADS)
 
+# the frozen outline's rows as outline(level,item) {width height}
+proc read_outline {file} {
+  global outline
+  array unset outline
+  if {![file exists $file]} {
+    return
+  }
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(slice|top) (\S+) ([\d.]+) ([\d.]+) } $line -> owner item width height]} {
+      set outline($owner,$item) [list $width $height]
+    }
+  }
+  close $channel
+}
+
 proc read_lefs {} {
   global platform tech_lef cell_lef sram_masters
   read_lef $tech_lef

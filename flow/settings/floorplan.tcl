@@ -2,6 +2,10 @@ set site CoreSite
 set die_margin 10.0
 set tie_ports {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
 
+# the outline fixed at RTL freeze, from the final databases at the utilization
+# targets; the regions are sized from the cell area only where it has no entry
+set outline_file [file join [file dirname [info script]] outline.txt]
+
 switch $level {
   slice {
     set utilization 0.52

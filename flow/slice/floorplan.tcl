@@ -68,6 +68,13 @@ foreach placement $offsets {
 set blocked_area [expr {$column_width * $blocked_height}]
 
 set core_width [snap [expr {($cell_area / $utilization + $blocked_area) / $core_height}] $site_width]
+read_outline $outline_file
+if {[info exists outline(slice,core)]} {
+  lassign $outline(slice,core) core_width frozen_height
+  if {abs($frozen_height - $core_height) > 0.01} {
+    error "the frozen outline's core is $frozen_height um high, the sram column gives $core_height um"
+  }
+}
 set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [expr {$core_height + 2 * $core_y}]
 puts [format "slice floorplan: %d cells, %d flops to swap, cell area %.0f um2, blocked %.0f um2" \

@@ -182,6 +182,13 @@ set export_blocked [expr {($export_width + 2 * $macro_halo) * ($export_height + 
 set west_width [snap [expr {$region_area(west_column) / $utilization / $row_span}] $site_width]
 set east_width [snap [expr {max(($region_area(east_column) / $utilization + $export_blocked) / $row_span, \
   $export_width + 2 * $macro_halo)}] $site_width]
+read_outline $outline_file
+if {[info exists outline(top,west_column)]} {
+  set west_width [lindex $outline(top,west_column) 0]
+}
+if {[info exists outline(top,east_column)]} {
+  set east_width [lindex $outline(top,east_column) 0]
+}
 set slice_row_width [expr {4 * $slice_width + 3 * $channel_width + 2 * $macro_halo}]
 set core_width [snap [expr {$west_width + $slice_row_width + $east_width}] $site_width]
 set east_width [expr {$core_width - $west_width - $slice_row_width}]
@@ -191,6 +198,9 @@ set band_height(south_band) 0.0
 foreach {name patterns least reason} $regions {
   if {[info exists band_height($name)]} {
     set band_height($name) [snap [expr {max($region_area($name) / $utilization / $core_width, $least)}] $row_height]
+    if {[info exists outline(top,$name)]} {
+      set band_height($name) [lindex $outline(top,$name) 1]
+    }
   }
 }
 set core_height [expr {$band_height(south_band) + $row_span + $band_height(north_band)}]
