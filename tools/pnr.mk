@@ -35,7 +35,7 @@ PNR_SETTINGS_1_floorplan := floorplan place
 PNR_SETTINGS_2_pins := pins
 PNR_SETTINGS_3_scan_swap := place
 PNR_SETTINGS_4_power := floorplan power
-PNR_SETTINGS_5_place_global := place route
+PNR_SETTINGS_5_place_global := floorplan place route
 PNR_SETTINGS_6_scan_stitch := place
 PNR_SETTINGS_7_place_detail := place route
 PNR_SETTINGS_8_route_global := route
@@ -45,6 +45,10 @@ PNR_SETTINGS_11_eco := place route cts
 PNR_SETTINGS_12_final := route cts
 
 # files that a stage script sources besides common.tcl and its settings
+PNR_SOURCES_1_floorplan_slice := flow/settings/outline.txt
+PNR_SOURCES_1_floorplan_top := flow/settings/outline.txt
+PNR_SOURCES_5_place_global_slice := flow/scan_tree.tcl
+PNR_SOURCES_5_place_global_top := flow/scan_tree.tcl
 PNR_SOURCES_9_cts_top := flow/top/clock_balance.tcl
 PNR_SOURCES_12_final_top := flow/top/clock_balance.tcl
 
@@ -96,7 +100,8 @@ PNR_VIEW_LEF = $(PNR_DIR)/$(1)/views/$(PNR_DESIGN_$(1)).lef
 PNR_VIEW_LIB = $(PNR_DIR)/$(1)/views/$(PNR_DESIGN_$(1))_$(2).lib
 
 define pnr_view
-$(PNR_DIR)/$(1)/abstract_$(2).sum: flow/abstract.tcl flow/common.tcl $(PNR_SDC_$(1)) $(PNR_SDC_SOURCES) \
+$(PNR_DIR)/$(1)/abstract_$(2).sum: flow/abstract.tcl flow/common.tcl flow/settings/place.tcl $(PNR_SDC_$(1)) \
+    $(PNR_SDC_SOURCES) \
     $(PNR_DIR)/$(1)/12_final.odb pnr-always
 	@$$(call pnr_stamp,$$@,$$(filter-out pnr-always,$$^))
 
