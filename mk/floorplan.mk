@@ -41,8 +41,18 @@ pnr-images: $(BUILD)/pnr/slice/7_place_detail.odb $(BUILD)/pnr/top/7_place_detai
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(FLOORPLAN_LEFS_top)" IMAGE_DEF=$(BUILD)/pnr/top/7_place_detail.def \
 	  IMAGE_FILE=$(BUILD)/pnr/top_placed.png IMAGE_WIDTH=2400 $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
 
-# the picture in the README, made by this rule from the placed top
+# the pictures in the README and the run records, made by this rule from the
+# placed top and the routed levels
 .PHONY: doc-images
-doc-images: $(BUILD)/pnr/top/7_place_detail.odb
+doc-images: $(BUILD)/pnr/top/7_place_detail.odb $(BUILD)/pnr/top/12_final.odb $(BUILD)/pnr/slice/12_final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(FLOORPLAN_LEFS_top)" IMAGE_DEF=$(BUILD)/pnr/top/7_place_detail.def \
 	  IMAGE_FILE=doc/images/top_placed.png IMAGE_WIDTH=1200 $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(PNR_LEFS_top)" IMAGE_DEF=$(BUILD)/pnr/top/final.def \
+	  IMAGE_FILE=doc/images/top_routed.png IMAGE_WIDTH=1200 IMAGE_LAYERS="Metal2 Metal3 Metal4 Metal5 TopMetal1" \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(PNR_LEFS_slice)" IMAGE_DEF=$(BUILD)/pnr/slice/final.def \
+	  IMAGE_FILE=doc/images/slice_routed.png IMAGE_WIDTH=700 IMAGE_LAYERS="Metal2 Metal3 Metal4 Metal5 TopMetal1" \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
+	for image in top_placed top_routed slice_routed; do \
+	  convert doc/images/$$image.png -colors 64 PNG8:doc/images/$$image.png; \
+	done
