@@ -608,8 +608,11 @@ derived in the specification, section Slice port budgets.
 from the top's last reset stage after the ``test_mode`` mux. It is asserted
 asynchronously and released on ``clk``, and in the test modes it is the
 ``rst_n`` pin of the top, bounded by 12.0 ns. ``scan_out`` is tied low in the
-RTL. ``init_done`` rises once the slice has cleared its 512 records and counters
-after reset and stays 1 until the next reset.
+RTL. ``init_done`` rises on exactly the 1,023rd rising ``clk`` edge after the
+release of ``rst_n``, whether or not the clock ran during the reset. By then the
+slice has cleared its 512 records and counters but for the last write, which takes
+the next edge, before any pass can read (specification, section Record clearing).
+It stays 1 until the next reset.
 
 Slice beats
 -----------

@@ -536,9 +536,16 @@ Record clearing
 ---------------
 
 After reset the slice writes an all-zero record and all-zero counters to every
-index from 0 to 511, one index per write slot, which takes about 1,024 cycles.
-It then raises ``init_done``. ``seg_ready`` stays low until then, so no pass meets
-the clearing.
+index from 0 to 511, one index per write slot, in 1,024 cycles. Counting the
+rising ``clk`` edges after the release of ``rst_n``, the first edge starts the
+clearing and ``init_done`` rises on exactly the 1,023rd, whether or not the clock
+ran during the reset. After a release on a clock edge, as in ``func``,
+``init_done`` is therefore 1 from the 1,023rd cycle after the release. The cycle
+that edge starts is an even cycle of the slot schedule (section Slice pipeline),
+so a first beat valid at once takes its read slot without waiting. The last
+clearing write, to index 511, takes the next edge, and that beat's read comes one
+edge later still. ``seg_ready`` stays low until ``init_done`` rises, so no pass
+meets the clearing.
 
 
 Top units
@@ -777,6 +784,16 @@ after the last stage, a ``tfa_reset_root`` mux selects ``rst_n`` itself when
 ``test_mode`` is 1. The tester therefore controls every reset in test, and
 shifting data through a reset stage never resets a domain. Each slice's reset is
 released on its own clock.
+
+In the test modes the tester applies and releases ``rst_n`` with the clocks
+stopped, so a slice's reset may see no clock edge at all. Every slice flop that
+holds control state (valid bits, the slot toggle, the clearing count, credits,
+queue pointers and fill, present bits) therefore resets asynchronously, and a
+reset with the clock stopped must leave all of them cleared, as one with the
+clock running does. When the clock runs again the slice offers no event from
+before the reset, clears its records and raises ``init_done`` on the count of
+section Record clearing, and classifies the segments that follow as after any
+other reset.
 
 ``ahb_hresetn`` resets the AHB domain directly, with asynchronous assertion and
 release. The master releases it on an ``ahb_hclk`` edge, so it is timed as an

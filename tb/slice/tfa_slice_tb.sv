@@ -73,7 +73,10 @@ module tfa_slice_tb;
   bench_rng ready_rng;
   bench_rng idle_rng;
 
-  // clock
+  // clock; while clock_stopped is set it stays low from its next falling edge on, as the tester holds the slice's
+  // scan clock in the test modes
+  bit clock_stopped;
+
   initial begin
     clk = 1'b0;
     shift_clock = 1'b0;
@@ -83,7 +86,9 @@ module tfa_slice_tb;
     end
     forever begin
       #((shift_clock ? SHIFT_PERIOD_NS : period_ns) / 2.0);
-      clk = ~clk;
+      if (clk || !clock_stopped) begin
+        clk = ~clk;
+      end
     end
   end
 
@@ -361,6 +366,10 @@ module tfa_slice_tb;
       if (init_done !== 1'b1 && seg_ready === 1'b1) begin
         fail("seg_ready while init_done is low");
       end
+      // no pass runs before init_done, and a reset loses every event in flight
+      if (init_done !== 1'b1 && evt_valid === 1'b1) begin
+        fail($sformatf("evt_valid while init_done is low: %s", event_text(evt_data)));
+      end
       if (cfg_ack === 1'b1 && cfg_req !== 1'b1) begin
         fail("cfg_ack without a request");
       end
@@ -381,6 +390,33 @@ module tfa_slice_tb;
     end else begin
       cfg_ack_before = 1'b0;
       init_seen = 1'b0;
+    end
+  end
+
+  // record clearing: init_done is 0 through a reset and rises on exactly the 1,023rd rising clk edge after the
+  // release of rst_n (specification, section Record clearing), whether the clock ran during the reset or not; checked
+  // after every reset, on each edge from the value that the edges before it left
+  localparam int INIT_EDGES = 1023;
+
+  longint release_edges;
+  bit init_count_on;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_edges <= 0;
+      init_count_on <= 1'b1;
+      if (clk === 1'b1 && init_done !== 1'b0) begin
+        fail($sformatf("init_done is %b during reset", init_done));
+      end
+    end else if (scan_en !== 1'b0) begin
+      // a shift loads the flops with scan data, so the count is judged again after the next reset
+      init_count_on <= 1'b0;
+    end else begin
+      if (init_count_on && init_done !== (release_edges >= INIT_EDGES)) begin
+        fail($sformatf("init_done %b after %0d rising clk edges since the release of rst_n, to rise on edge %0d",
+                       init_done, release_edges, INIT_EDGES));
+      end
+      release_edges <= release_edges + 1;
     end
   end
 
@@ -648,6 +684,47 @@ module tfa_slice_tb;
     for (int i = 0; i < 12 && i < written.size(); i++) begin
       check_read(written[stimulus_rng.below(written.size())], int'(stimulus_rng.below(8)));
     end
+  endtask
+
+  // the tester's reset in the test modes: called just after a falling edge, it holds the slice clock low, takes
+  // rst_n low and high again with no clock edge, and lets the clock run again; the bench's own port state is cleared
+  // here, because no edge reaches the processes that would clear it
+  task automatic reset_stopped_clock();
+    longint stopped_at;
+    clock_stopped = 1'b1;
+    stopped_at = cycle;
+    driver_on = 1'b0;
+    monitor_on = 1'b0;
+    jobs.delete();
+    drive_state = DRIVE_IDLE;
+    cfg_post = 1'b0;
+    cfg_phase = 0;
+    read_open = 1'b0;
+    seg_valid = 1'b0;
+    cfg_req = 1'b0;
+    evt_valid_before = 1'b0;
+    held_valid = 1'b0;
+    cfg_ack_before = 1'b0;
+    init_seen = 1'b0;
+    test_mode = 1'b1;
+    #(period_ns * 1.3);
+    rst_n = 1'b0;
+    #(period_ns * 2.1);
+    model.clear();
+    planner.clear();
+    for (int i = 0; i < RECORDS; i++) begin
+      touched[i] = 1'b0;
+    end
+    rst_n = 1'b1;
+    #(period_ns * 2.4);
+    test_mode = 1'b0;
+    if (cycle != stopped_at) begin
+      fail("the slice clock ran during a reset meant to have it stopped");
+    end
+    reset_release_cycle = cycle;
+    monitor_on = 1'b1;
+    driver_on = 1'b1;
+    clock_stopped = 1'b0;
   endtask
 
   task automatic start_up();
@@ -1072,6 +1149,102 @@ module tfa_slice_tb;
       check_record(index);
     end
     random_traffic(connections, 400, 1'b1, 1);
+    drain();
+    check_touched();
+
+    // the tester's resets with the clock stopped, then checked traffic
+    stopped_clock_resets(connections);
+  endtask
+
+  // resets with the slice clock stopped: one in each cycle of a lone pass that makes an event, from its first beat
+  // at the port to its event at the port, in both slot parities, so that the reset meets the pass and its event in
+  // every register of the pipeline; then two in a stream of events under back-pressure. After each, the slice must
+  // offer no event, clear its records on the exact count and classify the same segment afresh
+  task automatic stopped_clock_resets(input connection_t connections [$]);
+    connection_t c;
+    segment_t s;
+    longint seen;
+    longint start;
+    longint launch;
+    int latency [2];
+    int stops;
+
+    stops = 0;
+    for (int parity = 0; parity < 2; parity++) begin
+      // the first run measures the pass's latency with the clock running
+      latency[parity] = -1;
+      for (int stop = -1; stop <= latency[parity]; stop++) begin
+        c = new_connection(8'(8'h60 + 16 * parity + stop + 1));
+        stamp = stamp + 32'd5;
+        s = make_segment(c, 1'(stop + 1), FLAG_SYN, stimulus_rng.word(), 0, 32'd0, 16'hffff, 4'd0);
+        drain();
+        wait_cycles(4);
+
+        // first beat valid in a cycle of this parity, counted from the release of rst_n
+        @(negedge clk);
+        while (((cycle + 1 - reset_release_cycle) % 2) != parity) begin
+          @(negedge clk);
+        end
+        seen = events_seen;
+        launch = cycle + 1;
+        send(s);
+        if (stop < 0) begin
+          start = cycle;
+          while (events_seen == seen) begin
+            @(posedge clk);
+            if (cycle - start > 200) begin
+              fail($sformatf("no event for a lone segment: %s", segment_text(s)));
+              finish_bench();
+            end
+          end
+          if (beat0_cycle != launch) begin
+            fail($sformatf("lone segment's first beat in cycle %0d, meant for %0d", beat0_cycle, launch));
+          end
+          latency[parity] = int'(evt_rise_cycle - beat0_cycle);
+          $display("note: stopped-clock resets, slot parity %0d: lone pass latency %0d cycles", parity,
+                   latency[parity]);
+        end else begin
+          while (cycle != launch + stop) begin
+            @(negedge clk);
+          end
+          if (beat0_cycle != launch) begin
+            fail($sformatf("lone segment's first beat in cycle %0d, meant for %0d", beat0_cycle, launch));
+          end
+          reset_stopped_clock();
+          stops++;
+          ready_mode = READY_HIGH;
+          wait_init();
+          check_record(record_index(c.flow, s.dir));
+          send(s);
+          drain();
+          check_record(record_index(c.flow, s.dir));
+        end
+      end
+    end
+
+    // a stream of retransmissions with the queue filling under back-pressure, stopped at two adjacent cycles
+    c = new_connection(8'h7e);
+    for (int k = 0; k < 2; k++) begin
+      send(make_segment(c, 1'b0, FLAG_SYN, 32'h4000_0000, 0, 32'd0, 16'hffff, 4'd0));
+      send_bulk(c, 1'b0, 4, 1000);
+      drain();
+      ready_mode = READY_RANDOM;
+      ready_percent = 40;
+      for (int i = 0; i < 40; i++) begin
+        send(make_segment(c, 1'b0, FLAG_ACK, 32'h4000_0001 + 32'(i % 4) * 32'd1000, 1000, 32'd0, 16'hffff, 4'd7));
+      end
+      wait_segments(accepted + 12);
+      wait_cycles(k);
+      @(negedge clk);
+      reset_stopped_clock();
+      stops++;
+      ready_mode = READY_HIGH;
+      wait_init();
+      check_record(record_index(c.flow, 1'b0));
+    end
+    $display("note: %0d resets with the slice clock stopped", stops);
+
+    random_traffic(connections, 300, 1'b1);
     drain();
     check_touched();
   endtask
