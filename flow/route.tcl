@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/place.tcl
 source $flow_dir/settings/route.tcl
 source $flow_dir/settings/cts.tcl
@@ -9,6 +10,42 @@ keep_sram_hold_margin
 set_dont_use $dont_use_cells
 apply_routing_settings
 set block [ord::get_db_block]
+
+# a hardened slice's abstract has no gate area on its inputs, so antenna repair
+# can't see the gates behind them; each net into a slice gets a diode just
+# outside the slice edge next to its pin
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set clearance [dbu [expr {$macro_halo + 1.0}]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set gaps [list [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $clearance}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $clearance}]] \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $clearance}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $clearance}] $y]]
+    lassign [lindex [lsort -integer -index 0 $gaps] 0] gap x y
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_cell] slice_diode_[incr diodes]]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
+  }
+}
+if {$diodes > 0} {
+  global_connect
+  legalize
+  puts "slice inputs: $diodes antenna diodes"
+}
 
 set congestion_report $reports/10_route_congestion.rpt
 file delete $congestion_report
