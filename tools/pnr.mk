@@ -40,7 +40,7 @@ PNR_SETTINGS_6_scan_stitch := place
 PNR_SETTINGS_7_place_detail := place route
 PNR_SETTINGS_8_route_global := route
 PNR_SETTINGS_9_cts := place route cts
-PNR_SETTINGS_10_route := place route cts
+PNR_SETTINGS_10_route := floorplan place route cts
 PNR_SETTINGS_11_eco := place route cts
 PNR_SETTINGS_12_final := route cts
 
