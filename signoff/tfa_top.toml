@@ -35,10 +35,10 @@ name = "capture"
 sdc = ["sdc/tfa_top_capture.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement; the RTL declares the ports and ties scan_out low"
+reason = "scan chains are stitched after global placement; the RTL declares the ports and ties scan_out low. A slice reads its scan_in pins only while scan_en is 1, and the stitching puts each slice's two reset stages on the links into that slice, so those pins are held at 0 in the comparison"
 
 # the workload that gives power and drop: func (the default) or shift
 [vars]
