@@ -32,8 +32,9 @@ signoff_step() {
   step "$name" signoff run "$@"
 }
 
-signoff_step slice-function signoff/tfa_slice.toml --only lock,design,bench,mutants
-signoff_step top-function signoff/tfa_top.toml --only lock,design,bench,mutants
+# coverage from RTL freeze on
+signoff_step slice-function signoff/tfa_slice.toml --only lock,design,bench,mutants,coverage
+signoff_step top-function signoff/tfa_top.toml --only lock,design,bench,mutants,coverage
 step slice-place make place-slice place-check-slice
 step slice-place-check-selftest make place-check-selftest
 step slice-equiv make equiv-slice-placed
