@@ -1,3 +1,3 @@
 .PHONY: signoff
 signoff:
-	bash scripts/signoff_all.sh
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff_all.sh

@@ -5,6 +5,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 out=build/signoff
+# SIGNOFF_ARGS goes to the two whole runs, for example --record after a change that moves the figures
+read -r -a whole_args <<< "${SIGNOFF_ARGS:-}"
 mkdir -p "$out"
 summary=$out/summary.txt
 : > "$summary"
@@ -26,10 +28,10 @@ step() {
 }
 
 step build-slice make gds-slice handoff-slice
-step signoff-slice signoff run signoff/tfa_slice.toml
+step signoff-slice signoff run signoff/tfa_slice.toml "${whole_args[@]}"
 step drop-slice-shift signoff run signoff/tfa_slice.toml -D workload=shift --only power,ir --out $out/tfa_slice-shift
 step build-top make gds-top handoff-top
-step signoff-top signoff run signoff/tfa_top.toml
+step signoff-top signoff run signoff/tfa_top.toml "${whole_args[@]}"
 step drop-top-shift signoff run signoff/tfa_top.toml -D workload=shift --only power,ir --out $out/tfa_top-shift
 step netlist-checks make test-scripts TEST_STAGE=final TEST_CLOCKS=propagated \
   TEST_SPEF_slice=build/pnr/slice/spef/CORNER.spef TEST_SPEF_top=build/pnr/top/spef/CORNER.spef
