@@ -102,6 +102,8 @@ foreach net [list $power_net $ground_net] {
 set die [$block getDieArea]
 set layer [[ord::get_db_tech] findLayer $supply_pin_layer]
 set half [expr {[dbu $supply_strap_width] / 2}]
+# tap centres on the manufacturing grid, so that the pin shapes' edges are too
+set grid [[ord::get_db_tech] getManufacturingGrid]
 foreach net [list $power_net $ground_net] {
   set strap [dict get $topmost $net]
   set bterm [odb::dbBTerm_create [$block findNet $net] $net]
@@ -109,6 +111,7 @@ foreach net [list $power_net $ground_net] {
   $bterm setIoType INOUT
   for {set tap 0} {$tap < $taps_per_rail} {incr tap} {
     set x [expr {[$die xMin] + ([$die dx] * (2 * $tap + 1)) / (2 * $taps_per_rail)}]
+    set x [expr {$x / $grid * $grid}]
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin $layer [expr {$x - $half}] [$strap yMin] [expr {$x + $half}] [$strap yMax]
     $pin setPlacementStatus FIRM
