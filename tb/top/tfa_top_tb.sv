@@ -128,6 +128,7 @@ module tfa_top_tb;
 
   longint cycle;
   longint epoch;
+  bit clock_held;
   bit monitor_on;
   bit reset_checks_on;
   bit reset_pulse;
@@ -169,7 +170,9 @@ module tfa_top_tb;
     clk = 1'b0;
     forever begin
       #(period_ns / 2.0);
-      clk = 1'b1;
+      if (!clock_held) begin
+        clk = 1'b1;
+      end
       #(period_ns - period_ns / 2.0);
       clk = 1'b0;
     end
@@ -960,6 +963,7 @@ module tfa_top_tb;
   initial begin
     cycle = 0;
     epoch = 0;
+    clock_held = 1'b0;
     monitor_on = 1'b0;
     reset_checks_on = 1'b0;
     reset_pulse = 1'b0;

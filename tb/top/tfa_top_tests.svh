@@ -127,6 +127,10 @@
     #5.0;
     rst_n = 1'b1;
     #5.0;
+    capture_count(edges);
+  endtask
+
+  task automatic capture_count(output int edges);
     edges = 0;
     for (int n = 1; n <= 3000; n++) begin
       if (desc_ready != '0) begin
@@ -192,6 +196,27 @@
     if (exp_valid !== 1'b0) begin
       fail("capture: an export record offered after the records were cleared, with no traffic");
     end
+
+    // again with the scan clocks stopped from before the assertion to after the release, as the tester applies
+    // rst_n, so the slices see no clock edge at all during the reset
+    rst_n = 1'b0;
+    #10.0;
+    if (desc_ready !== '0 || exp_valid !== 1'b0) begin
+      fail($sformatf("capture: ready %b and exp_valid %b with rst_n low and the scan clocks stopped", desc_ready,
+                     exp_valid));
+    end
+    rst_n = 1'b1;
+    #10.0;
+    capture_count(edges);
+    $display("shift: ports ready %0d capture edges after a release with the scan clocks stopped through the reset",
+             edges);
+    if (edges != ready_reference - 4) begin
+      fail($sformatf("capture: ports ready %0d edges after a reset with the scan clocks stopped, expected %0d as after a reset with them running",
+                     edges, ready_reference - 4));
+    end
+    if (exp_valid !== 1'b0) begin
+      fail("capture: an export record offered after a reset with the scan clocks stopped, with no traffic");
+    end
     rst_n = 1'b0;
     #20.0;
     test_mode = 1'b0;
@@ -208,6 +233,31 @@
     check_records(10, "shift, after");
   endtask
 
+  // up to two records of each slice that the model has seen written, or one never written where a slice has none
+  function automatic void pick_written_records(ref int slices [$], ref logic [INDEX_W-1:0] indices [$]);
+    int written [$];
+    int pick;
+    slices.delete();
+    indices.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      written.delete();
+      for (int i = 0; i < RECORDS; i++) begin
+        if (board.model[s].present[i]) begin
+          written.push_back(i);
+        end
+      end
+      if (written.size() == 0) begin
+        written.push_back(int'(rng.below(RECORDS)));
+      end
+      for (int n = 0; n < 2 && written.size() > 0; n++) begin
+        pick = int'(rng.below(written.size()));
+        slices.push_back(s);
+        indices.push_back(INDEX_W'(written[pick]));
+        written.delete(pick);
+      end
+    end
+  endfunction
+
   task automatic test_core_reset();
     logic [31:0] value;
     logic [31:0] data;
@@ -219,6 +269,9 @@
     logic [PORTS-1:0] ready_before;
     logic offered_before;
     longint before_edge;
+    realtime held_from;
+    int cleared_slice [$];
+    logic [INDEX_W-1:0] cleared_index [$];
 
     watchdog_ns = 900000.0;
     add_connections(14, -1, 1, 1);
@@ -229,7 +282,7 @@
     feeding = 1'b1;
     start_background(1'b0);
 
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       wait_cycles(rng.range(2500, 5000));
       stop_background();
 
@@ -242,8 +295,21 @@
       end
 
       // rst_n alone, between two clock edges, while the ports offer descriptors
-      @(posedge clk);
-      #(period_ns * real'(rng.range(15, 55)) / 100.0);
+      if (round < 3) begin
+        @(posedge clk);
+        #(period_ns * real'(rng.range(15, 55)) / 100.0);
+      end else begin
+        // the last round stops clk before the reset and starts it again well after the release, and the ports
+        // withdraw their offers so that no segment reaches a slice before its records are read back
+        @(negedge clk);
+        clock_held = 1'b1;
+        held_from = $realtime;
+        #(period_ns * 2.0);
+        set_ports(PORT_OFF, 0, 1);
+        desc_valid = '0;
+        pick_written_records(cleared_slice, cleared_index);
+        #(period_ns * real'(rng.range(15, 55)) / 100.0);
+      end
       ready_before = desc_ready;
       offered_before = exp_valid;
       core_reset_assert();
@@ -280,6 +346,12 @@
         #(hold_until - $realtime);
       end
       rst_n = 1'b1;
+      if (round == 3) begin
+        #(period_ns * real'(rng.range(200, 500)) / 100.0);
+        $display("core reset 3: clk held from %0.3f to %0.3f ns, rst_n released at %0.3f ns", held_from, $realtime,
+                 hold_until);
+        clock_held = 1'b0;
+      end
 
       // a write and a read in the first cycle after the release: the core is still clearing records
       value = draw_selection();
@@ -292,6 +364,13 @@
                result_text(write_result), result_text(read_result));
       wait_core_ready($sformatf("core reset %0d", round));
       check_reset_values($sformatf("after core reset %0d, the write that ended ERROR must not land", round));
+      if (round == 3) begin
+        foreach (cleared_slice[i]) begin
+          check_record(cleared_slice[i], cleared_index[i], "core reset 3 with clk stopped, record written before the reset");
+        end
+        $display("core reset 3: %0d records of the four slices read back after the reset", cleared_slice.size());
+        set_ports(PORT_RANDOM, 70, 12);
+      end
       value = draw_selection();
       reg_write(REC_SEL, value);
       reg_check(REC_SEL, value, "REC_SEL after the core is ready");
