@@ -608,8 +608,13 @@ The request fields are loaded in the cycle in which ``req`` rises.
 
 The core side passes ``req`` through a two-flop synchronizer (``tfa_sync2``) and
 acts only on its rising edge. The register that holds the previous value of the
-synchronized ``req`` resets to 1, so a ``req`` that was already high before a
-core reset is never taken. The core performs the access, loads the read data
+synchronized ``req`` resets to 1, but the synchronizer resets to 0, so the first
+edge after a core reset clears it, and a ``req`` that stayed high across the reset
+can be taken once it has passed the synchronizer. Such a request performs
+nothing, because the core makes no write and no record read while
+``core_ready`` is low, which it is from the reset until every slice has raised
+``init_done``, and it is answered with the error bit set. Otherwise the core
+performs the access, loads the read data
 holding register and an error bit, and raises the level ``ack``. It drops ``ack``
 when the synchronized ``req`` is low.
 
@@ -841,9 +846,10 @@ The outcome of each reset alone at each step of the handshake is as follows.
      - Later transfers get ERROR until ``core_ready`` is seen.
      - Nothing is lost.
    * - ``req`` raised, not yet taken by the core
-     - The access is never performed, because the core's previous-value
-       register resets to 1 and hides the high ``req``. The AHB side sees
-       ``core_ready`` low and answers ERROR.
+     - The access is never performed, because the core makes no write and no
+       record read while ``core_ready`` is low, and answers a request that it
+       takes then with the error bit. The AHB side sees ``core_ready`` low and
+       answers ERROR.
      - The transfer is abandoned on the bus. If the rising ``req`` has already
        reached the core's synchronizer, the core performs the access with its own
        address and data from the holding registers. Otherwise it is not performed.
