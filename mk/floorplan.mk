@@ -31,6 +31,9 @@ check-floorplan-selftest: $(BUILD)/pnr/slice/7_place_detail.odb
 	sed -i '/^  slice {/,/^  }/s/set max_routing_layer .*/set max_routing_layer TopMetal1/' \
 	  $(FLOORPLAN_SELFTEST)/wrong_layer/route.tcl
 	@$(call floorplan_must_fail,$(call floorplan_check,slice,$(BUILD)/pnr/slice/7_place_detail.def,$(FLOORPLAN_SELFTEST)/wrong_layer),$(FLOORPLAN_SELFTEST)/wrong_layer,routing_layers)
+	cp -r flow/settings $(FLOORPLAN_SELFTEST)/wrong_outline
+	sed -i -E 's/^slice die [0-9.]+ /slice die 999.84 /' $(FLOORPLAN_SELFTEST)/wrong_outline/outline.txt
+	@$(call floorplan_must_fail,$(call floorplan_check,slice,$(BUILD)/pnr/slice/7_place_detail.def,$(FLOORPLAN_SELFTEST)/wrong_outline),$(FLOORPLAN_SELFTEST)/wrong_outline,outline)
 	BAD_LEFS="$(FLOORPLAN_LEFS_slice)" BAD_DEF=$(BUILD)/pnr/slice/7_place_detail.def BAD_OUT=$(FLOORPLAN_SELFTEST)/plain_flop.def \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/unswap_one_flop.tcl > $(FLOORPLAN_SELFTEST)/plain_flop.log 2>&1
 	@$(call floorplan_must_fail,$(call floorplan_check,slice,$(FLOORPLAN_SELFTEST)/plain_flop.def,flow/settings),$(FLOORPLAN_SELFTEST)/plain_flop,scan_flops)

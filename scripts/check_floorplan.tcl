@@ -119,6 +119,27 @@ foreach inst $cells {
 result settings_utilization [expr {abs($utilization * 100 - $targets($level,utilization)) < 0.01}] \
   [format "flow sizes at %.1f%%, target %.1f%%" [expr {$utilization * 100}] $targets($level,utilization)]
 
+# from RTL freeze the die is the frozen outline's, and the utilization target is
+# judged on the final databases by the outline script; the placed design then
+# lies below it by what the trees and repairs add, so only its upper side is held
+set frozen 0
+if {[info exists outline_file] && [file exists $outline_file]} {
+  set frozen 1
+  set frozen_die {}
+  set channel [open $outline_file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp "^$level die (\[\\d.\]+) (\[\\d.\]+) " $line -> width height]} {
+      set frozen_die [list $width $height]
+    }
+  }
+  close $channel
+  need outline [expr {[llength $frozen_die] == 2}] "no $level die in $outline_file"
+  lassign [corners [$block getDieArea]] x1 y1 x2 y2
+  lassign $frozen_die width height
+  result outline [expr {abs($x2 - $x1 - $width) < 0.011 && abs($y2 - $y1 - $height) < 0.011}] \
+    [format "die %.2f x %.2f um, frozen outline %.2f x %.2f um" [expr {$x2 - $x1}] [expr {$y2 - $y1}] $width $height]
+}
+
 # routing layers
 set signal_ok [expr {$max_routing_layer eq $limit_top_layer}]
 result routing_layers $signal_ok "signals up to $max_routing_layer, limit $limit_top_layer"
@@ -263,9 +284,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set latch 0
   set last ""
   set start ""
+  set crossed 0
   for {set step 0} {$step < 100000} {incr step} {
-    if {$level eq "slice" && "scan_in\[$chain\]" in [lmap bterm [$net getBTerms] {$bterm getName}]} {
-      set start port
+    if {"scan_in\[$chain\]" in [lmap bterm [$net getBTerms] {$bterm getName}]} {
+      if {$level eq "slice" || $crossed == 4} {
+        set start port
+      }
       break
     }
     set driver [driver_of $net]
@@ -274,9 +298,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {$level eq "top" && [$inst getName] eq $last_slice && [[$driver getMTerm] getName] eq "scan_out\[$chain\]"} {
-      set start slice
-      break
+    # at the top a chain passes through each slice, and a slice's reset stages
+    # lie on the link into it
+    if {$level eq "top" && [[$inst getMaster] getName] eq $slice_master} {
+      if {[[$driver getMTerm] getName] ne "scan_out\[$chain\]"} {
+        break
+      }
+      incr crossed
+      set net [[$inst findITerm scan_in\[$chain\]] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+      continue
     }
     if {[$inst findITerm SCD] ne "NULL"} {
       incr length
@@ -548,9 +581,15 @@ proc utilization {box_list} {
 
 if {$level eq "slice"} {
   lassign [utilization [list [corners [$block getCoreArea]]]] percent used free
-  result utilization [expr {abs($percent - $targets(slice,utilization)) <= $tolerance}] \
-    [format "%.1f%% (%.0f of %.0f um2), target %.0f%% within %.1f points" $percent $used $free \
-      $targets(slice,utilization) $tolerance]
+  if {$frozen} {
+    result utilization [expr {$percent <= $targets(slice,utilization) + $tolerance}] \
+      [format "%.1f%% (%.0f of %.0f um2) in the frozen outline, at most %.0f%% and %.1f points" $percent $used \
+        $free $targets(slice,utilization) $tolerance]
+  } else {
+    result utilization [expr {abs($percent - $targets(slice,utilization)) <= $tolerance}] \
+      [format "%.1f%% (%.0f of %.0f um2), target %.0f%% within %.1f points" $percent $used $free \
+        $targets(slice,utilization) $tolerance]
+  }
 } else {
   need regions [expr {[llength [$block getRegions]] == [llength $regions] / 4}] \
     "[llength [$block getRegions]] regions in the DEF, [expr {[llength $regions] / 4}] in the settings"
@@ -564,6 +603,10 @@ if {$level eq "slice"} {
     if {$least > 0 && $size < $least + $row_height} {
       result utilization_$name [expr {$percent <= $targets(top,utilization) + $tolerance && $size >= $least - 0.01}] \
         [format "%.1f%%, sized by its least size of %.0f um (%s), %.1f um" $percent $least $reason $size]
+    } elseif {$frozen} {
+      result utilization_$name [expr {$percent <= $targets(top,utilization) + $tolerance}] \
+        [format "%.1f%% (%.0f of %.0f um2) in the frozen outline, at most %.0f%% and %.1f points" $percent $used \
+          $free $targets(top,utilization) $tolerance]
     } else {
       result utilization_$name [expr {abs($percent - $targets(top,utilization)) <= $tolerance}] \
         [format "%.1f%% (%.0f of %.0f um2), target %.0f%% within %.1f points" $percent $used $free \
