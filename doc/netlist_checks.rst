@@ -210,12 +210,12 @@ Each check must fail on one planted fault, and for that fault's reason.
      - four slices and the export buffer not found
 
 
-Results on the placed layouts
-=============================
+Results on the final layouts
+============================
 
-These are the results of ``make test-scripts`` on the ``7_place_detail``
-databases and netlists of both levels, with parasitics estimated from the
-placement and no clock tree. Every timing figure is therefore an estimate.
+These are the results of ``make test-scripts`` within ``make signoff``, on the final databases and
+netlists of both levels with propagated clocks and the extracted parasitics of each corner (run
+record ``rtl_freeze_signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -223,42 +223,24 @@ placement and no clock tree. Every timing figure is therefore an estimate.
    * - Check
      - Result
    * - Chain definitions
-     - written; slice chains of 181 to 182 flops, top chains of 1,237 to 1,241 flops, 4 lockup latches each
+     - written; slice chains of 181 to 182 flops, top chains of 1,236 to 1,242 flops, 4 lockup
+       latches each
    * - Shift simulation
-     - fails on chain 12; the other 15 chains pass every pattern and the capture-mode reset
+     - 16 of 16 chains pass every pattern (random, zeros, ones, alternating) and the capture-mode
+       reset, 9,936 shifts, no structure fault
    * - Four-state runs
      - pass at both levels; ``init_done`` rises 1,023 cycles after reset
    * - Hold-buffer share
-     - 0.00% at both levels, before hold repair
+     - slice 4.36% (1,149 cells), top 2.78% (1,584 cells)
    * - Flat timing
-     - setup met in func and shift; hold fails in func and capture at the SRAM data inputs (-0.705 ns
-       slow); setup fails in capture at the slow corner through ``scan_en`` (-3.435 ns); the insertion
-       checks fail for lack of a clock tree
+     - met in every mode and corner; worst setup +0.494 ns (func, slow), worst hold +0.079 ns
+       (fast); the five shift phases within 0.495 ns at slow, 0.309 ns at typ and 0.234 ns at fast;
+       the slices' mean insertion from -0.155 to +0.017 ns of the top core's
    * - Outline
-     - slice die 1,279.68 x 956.34 um, top die 5,541.60 x 1,228.50 um (4.5:1)
+     - slice at 51.8%; at 52% and 55% the outline comes out at 1,330.08 x 956.34 um (slice) and
+       5,769.60 x 1,239.84 um (top), within 0.2% of the frozen outline
 
-Chain 12 fails because the eight reset-stage flops of the slice trees
-(``u_clock_ctrl.u_sliceN_reset.stage1_n`` and ``stage2_n``) are clocked by the
-slice phases but stitched among the top's own flops. Five of their hops go to a
-later phase without a lockup latch, and the chain unloads as 1,232 flops where
-it holds 1,237::
+Each slice's two reset-stage flops lie on the link into that slice, between the previous slice's
+lockup latch and the slice's ``scan_in``, where they share its phase.
 
-  FAIL chain 12 position 1217: scan_clk_s2 to scan_clk_s3 without a lockup latch
-  FAIL chain 12 position 1218: scan_clk_s3 to scan_clk_top without a lockup latch
-  FAIL chain 12: 1237 flops in the chain file, the unload matches a chain of 1232
-
-Each slice's two reset-stage flops can instead go on the link into that slice,
-between the previous slice's lockup latch and the slice's ``scan_in``, where
-they share its phase. The stitch has not been changed yet.
-
-The capture setup failure starts at ``scan_en``, which reaches the SRAM enables
-of slice 3 through about twenty buffers in series that the repair left, after
-the 8 ns input budget of the test modes.
-
-The routed slice (``final.odb`` and ``final.v``) was also checked with the
-placed top. Its hold buffers take 6.37% of its cell area (1,438 cells), its
-four-state run passes, and the shift simulation gives the same result as
-above.
-
-Not run yet: any check on the routed top, flat timing with the top's clock
-tree and extracted parasitics, and a shift simulation with delays.
+The shift simulation runs without cell delays; no shift simulation with delays was run.

@@ -76,3 +76,21 @@ Runs
      - 1,302
      - 0 router markers
      - 794,092
+   * - RTL freeze and whole sign-off (``rtl_freeze_signoff``)
+     - slice
+     - GDS, views, SIGNOFF PASS
+     - +0.603 (sign-off)
+     - 0
+     - +0.047 (sign-off, fast); 1,149 hold buffers
+     - 1,429
+     - 0
+     - 308,744
+   * - RTL freeze and whole sign-off (``rtl_freeze_signoff``)
+     - top
+     - GDS, views, SIGNOFF PASS
+     - +0.436 (sign-off)
+     - 0
+     - +0.022 (sign-off, fast); 1,584 hold buffers
+     - 90 (north band 40, south band 7)
+     - 0
+     - 788,063
