@@ -1,0 +1,159 @@
+# Menkalinan-TFA
+
+Menkalinan-TFA is a TCP retransmission and zero-window analyzer for a four-port
+1 Gb/s network probe, in IHP SG13G2 at 115 MHz. Four port parsers deliver
+212-bit segment descriptors. The top hashes each descriptor to a flow with a
+direction-symmetric CRC-32 and dispatches it through a 4x4 crossbar to one of
+four identical slices. A slice keeps 512 one-way connection records in four
+512x64 SRAMs, classifies every data segment as new, retransmitted, out-of-order
+or window-stalled, tracks the receiver's window and the zero-window stall time,
+and reports anomalies as 128-bit event records. The top merges the events into
+a 256x64 export buffer that drains on a valid/ready link. Configuration,
+statistics and indirect record reads sit behind a 32-bit AHB-Lite slave. The
+slice is a hardened block placed four times under the top, with full scan on
+five staggered shift clocks, and both levels are signed off in the modes
+`func`, `shift` and `capture`.
+
+![Routed top: north band, four slices, south band, west and east columns](doc/images/top_routed.png)
+
+The picture shows the routed top (5,777.76 x 1,236.06 um), drawn by
+`make doc-images`.
+
+## Targets and results
+
+Figures are from `make signoff` on a clean checkout of commit `9f196cd` (run
+record `rtl_freeze_signoff`, recorded in `runs/signoff.csv`). After a change of
+the top testbench, the top's bench, coverage, mutants, gate-level simulation,
+power and drop checks were run again at commit `c5d92c3` and gave the same
+figures. Sign-off figures are the `signoff` command's, on the routed layouts
+with extracted parasitics and 5% OCV.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at the slow corner with 5% OCV | 115 MHz | worst slack slice +0.603 ns, top +0.436 ns, over every mode | sign-off `slack` |
+| Hold at every corner and mode | met | worst slack slice +0.047 ns, top +0.022 ns (fast corner) | sign-off `slack` |
+| Flat timing across the hierarchy | met in every mode and corner | worst setup +0.494 ns (func, slow), hold +0.079 ns (fast) | flat-timing script |
+| Slice rate, back-to-back segments of one connection | at least 500 per 1000 cycles | 500 | slice bench, run `workload` |
+| Slice port to slice event, worst slot parity | at most 8 cycles | 7 | slice bench, run `workload` |
+| Four ports of minimum frames, sustained | at least 5.95 M segments/s | 5.95 (offered rate, all accepted) | top bench, run `workload` |
+| Static IR drop, functional workload | slice 0.3%, top 1.3% | slice 0.055%, top 0.250% | sign-off `ir` |
+| Static IR drop, random-fill shift | slice 0.3%, top 1.3% | slice 0.036%, top 0.541% (estimate: the slices count with the 20.9 mW of their own shift run) | sign-off `ir`, workload `shift` |
+| Five shift phases' insertion | within 0.8 ns | 0.495 ns (slow), 0.309 (typ), 0.234 (fast) | flat-timing script |
+| Slice mean insertion against the top core | within 0.25 ns | -0.155 to +0.017 ns over the corners | flat-timing script |
+| Hold buffers | under 10% of cell area | slice 4.36%, top 2.78% | hold-share script |
+| Chains balanced, lockup latch at every phase crossing | within 10% | 16 chains of 1,236 to 1,242 flops, 4 latches each; shift simulation passes every chain | shift simulation on the final netlists |
+| No control output unknown after reset | none | none at either level | four-state simulation |
+| Utilization at RTL freeze | 52% slices, 55% top regions | slice 51.8%; north band 55.2%, west column 54.7%, east column 55.6%; south band 27.2%, held at 60 um for its wiring | outline script, floorplan check |
+| Channels between slices | at most 30 um | 30 um | floorplan check |
+| Line and branch coverage | at least 90% | slice 100% / 100%; top 98.5% / 97.5% | sign-off `coverage` |
+| Placed cells over all levels | about 75,000 | 81,627 after placement (4 x 13,545 + 27,447); 92,715 routed (4 x 15,359 + 31,279), fill aside | cell count of the databases |
+| DRC, LVS, antennas, routing | clean | clean at both levels, the kit's main and extra rules | sign-off `drc`, `lvs`, `antenna`, `routing` |
+
+## RTL freeze and outline
+
+The RTL is frozen at commit `b8cd5dd`; its last change was commit `61c7801`. Later RTL changes carry a reason
+from a report, a review or a failing test in their commit message. The outline
+that 52% utilization in the slices and 55% in the top's own regions gives, from
+the outline script (`make outline`) on the final databases of that RTL, is kept
+in `flow/settings/outline.txt`, and both floorplans take it from there.
+
+| Item | Width (um) | Height (um) | Area (mm2) |
+|---|---|---|---|
+| Slice die | 1,332.48 | 956.34 | 1.274 |
+| Top die | 5,777.76 | 1,236.06 | 7.142 |
+| North band | 5,757.60 | 181.44 | 1.045 |
+| South band | 5,757.60 | 60.48 | 0.348 |
+| West column | 108.00 | 971.46 | 0.105 |
+| East column | 217.44 | 971.46 | 0.211 |
+
+## Status
+
+Closed: the specification, interface and review table; the reference model and
+the Murphi models (`make model`); the RTL of both levels at full size with
+`EVENT_QUEUE_DEPTH` = 4; the slice and top testbenches with coverage and
+mutants; constraints for `func`, `shift` and `capture` at both levels;
+synthesis, floorplan, power grid, scan insertion and stitching, placement, clock
+trees, routing, the ECO stage, GDS and the hand-off views of both levels; the
+project's checks on the final netlists (shift simulation, four-state
+simulation, flat timing, hold-buffer share, outline); RTL freeze.
+
+Sign-off: `make signoff` on a clean checkout of commit `9f196cd` gave SIGNOFF PASS
+at `tfa_slice` and at `tfa_top`, passed the drop checks in the shift workload at
+both levels and passed every project check on the final netlists. The design is
+signed off; one target of the design review stays open (below).
+
+Open:
+
+- The global route of the placed top overflows its derated capacity by 40
+  tracks in the north band and 7 in the south band (33 in the east column),
+  where the design review (rows TFA-R1 and TFA-R3) asks for none. Detailed
+  routing of both levels leaves no marker. Listed in `signoff/pending`.
+- Placed cells: 81,627 after placement against about 75,000, with
+  `EVENT_QUEUE_DEPTH` at its floor of 4; the specification's planned sizes were
+  corrected rather than the function cut.
+- One slice fed from all four ports takes 181 segments per 1000 cycles, below
+  the plan's 250 and 3.5 times the required rate.
+- Mutants that survive and were worked through as not visible at the ports:
+  one of the slice (the read stage's second-beat flag) and seven of the top
+  (listed in the history of the top testbench).
+- Known weaknesses of the rules, kept as specified: a repeated zero-window probe
+  of the same byte is flagged WINDOW_STALLED only the first time, and a record
+  replaced during an open stall drops its stall time.
+- Figures at the typical corner rest on the kit's typical SRAM views, and the
+  top's shift-workload drop on the slices' stated shift power: both are
+  estimates. The RTL check's 104 ingress hash registers rest on random cycles.
+
+## Build and test
+
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
+runs, with a count of passed and failed steps at the end:
+
+- `signoff run` with `lock,design,bench,mutants,coverage` at both levels;
+- the slice flow through detailed placement (`make place-slice`) with the stage
+  check that fails on an unconstrained endpoint, a constraint that matches
+  nothing, an illegal macro or an unconnected supply (`make place-check-slice`),
+  and its self-test;
+- the equivalence proof of the placed slice netlist against the RTL
+  (`make equiv-slice-placed`);
+- `signoff run --early` on the placed slice and the synthesized top;
+- the floorplan and scan check with its self-test.
+
+`make signoff` rebuilds both levels from the sources to GDS and the hand-off
+views, runs `signoff run` whole at `tfa_slice` and then at `tfa_top`, runs
+sign-off's power and drop checks in the shift workload at both levels, and runs
+the project's checks on the final netlists (`make test-scripts`). It takes
+about 86 minutes on 4 threads. The hand-off views (GDS, LEF, Liberty per corner,
+netlist, SPEF per corner, SDC per mode and the chain definitions) are written to
+`build/handoff/` by `make handoff`.
+
+Other targets: `make synth`, `make gds-slice`, `make gds-top`,
+`make sim-slice`, `make sim-top`, `make model` (outside CI), `make doc-images`.
+
+The build folder `build/` is created by the first run; a link to a cache folder
+works too.
+
+## Tools
+
+The `signoff` command (version 1.6d) is required: it is the project's sign-off,
+configured in `signoff/` for each level, and only SIGNOFF PASS counts as signed
+off. Synthesis, layout, simulation and the equivalence check use the team's
+tools, whose versions, options and steps are in [tools/README.rst](tools/README.rst).
+OpenROAD draws the pictures and runs the floorplan check; KLayout merges the
+GDS; ImageMagick reduces the pictures. The kit is IHP SG13G2 as installed under
+`$PDK_ROOT`.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, design review table, netlist checks |
+| `rtl/` | package, wrappers, slice and top RTL |
+| `tb/` | reference model, slice and top testbenches |
+| `model/` | Murphi models of the record and the slice pipeline |
+| `sdc/` | constraints by level and mode |
+| `flow/` | layout scripts by stage, settings by stage, the frozen outline |
+| `scripts/` | floorplan, chain, shift, four-state, flat-timing, hold-share and outline checks, CI and sign-off drivers |
+| `signoff/` | sign-off configurations, the specification's limits, open items |
+| `runs/` | run table, run records and the recorded sign-off figures |
+| `tests/` | inputs of the project's own checks |
+| `tools/` | everything that names the team's tools |
