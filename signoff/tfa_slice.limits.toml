@@ -44,3 +44,8 @@ min = 500
 [[goal]]
 figure = "bench_slice_latency_cycles"
 max = 8
+
+# outline fixed at RTL freeze: 1,332.48 x 956.34 um, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1274400

@@ -82,3 +82,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_top_msps"
 min = 5.95
+
+# outline fixed at RTL freeze: 5,777.76 x 1,236.06 um
+[[goal]]
+figure = "die_area_um2"
+max = 7141700
