@@ -427,14 +427,15 @@ if {$level eq "slice"} {
     "[llength $far] control pins outside [format %.0f $column_east] to [format %.0f [expr {$column_east + $control_span}]] um [lrange $far 0 3]"
 } else {
   set ports {}
-  foreach pattern $port_groups {
-    check_side [string trim $pattern *_] $pattern north
+  foreach prefix $port_groups {
+    check_side $prefix ${prefix}_* north
   }
 
   # port order west to east
   set order_ok 1
   set previous_east -Inf
-  foreach pattern $port_groups {
+  foreach prefix $port_groups {
+    set pattern ${prefix}_*
     set west Inf
     set east -Inf
     foreach bterm [$block getBTerms] {

@@ -222,6 +222,26 @@ foreach name $region_names {
   }
 }
 
+# utilization as placed, each region and the top's logic as a whole, the
+# export buffer and its halo taken out of the east column
+set placed_export [union_area [list [grow [corners [$export getBBox]] $macro_halo $core]]]
+set placed_cells 0.0
+set placed_room 0.0
+foreach box $boxes {
+  lassign $box name bx1 by1 bx2 by2
+  if {$name ni $region_names} {
+    continue
+  }
+  set room [expr {($bx2 - $bx1) * ($by2 - $by1)}]
+  if {$name eq "east_column"} {
+    set room [expr {$room - $placed_export}]
+  }
+  set placed_utilization($name) [expr {$area($name) / $room}]
+  set placed_cells [expr {$placed_cells + $area($name)}]
+  set placed_room [expr {$placed_room + $room}]
+}
+set placed_utilization(logic) [expr {$placed_cells / $placed_room}]
+
 set row_span [snap [expr {$slice_height + 2 * $macro_halo}] $row_height]
 set export_blocked [expr {($export_width + 2 * $macro_halo) * ($export_height + 2 * $macro_halo)}]
 set west_width [snap [expr {$area(west_column) / $target / $row_span}] $site_width]
@@ -249,11 +269,17 @@ puts $channel [format "top die %.2f %.2f %.0f" $die_width $die_height [expr {$di
 foreach name $region_names {
   puts $channel [format "top cells_%s - - %.0f" $name $area($name)]
 }
+foreach name [concat $region_names logic] {
+  puts $channel [format "top utilization_placed_%s - - %.3f" $name $placed_utilization($name)]
+}
 close $channel
 
 foreach name $region_names {
-  puts [format "region %s: %d cells, %.0f um2" $name [llength $members($name)] $area($name)]
+  puts [format "region %s: %d cells, %.0f um2, %.1f%% as placed" $name [llength $members($name)] $area($name) \
+    [expr {100 * $placed_utilization($name)}]]
 }
+puts [format "top logic: %.0f um2 of cells in %.0f um2 of its regions, %.1f%% as placed" \
+  $placed_cells $placed_room [expr {100 * $placed_utilization(logic)}]]
 puts [format "top outline at %.0f%%: slices %.2f x %.2f um, core %.2f x %.2f um, die %.2f x %.2f um, %.0f um2 (%.1f:1)" \
   [expr {100 * $target}] $slice_width $slice_height $width $height $die_width $die_height \
   [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]

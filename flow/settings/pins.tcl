@@ -17,7 +17,8 @@ switch $level {
   top {
     set pin_layer_horizontal Metal3
     set pin_layer_vertical Metal4
-    set port_groups {desc0_* desc1_* desc2_* desc3_*}
+    set port_groups {desc0 desc1 desc2 desc3}
+    set desc_pin_size {0.2 0.72}
     set south_pins {exp_*}
     set west_pins {clk rst_n ahb_* test_mode scan_*}
   }

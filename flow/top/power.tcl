@@ -31,10 +31,13 @@ set channel_left [expr {[um [$first xMax]] - $core_left}]
 set channel [expr {[um [$second xMin]] - [um [$first xMax]]}]
 
 # one vdd and one vss strap fill each channel, clear of the slices by the
-# spacing; the offsets below place strap centres
+# spacing; the offsets below place strap centres, and the count stops the
+# pattern at the channels, since a copy of it in the west or east column only
+# takes the logic's routing tracks with its via stacks
 set channel_strap [expr {floor(($channel - 3 * $channel_stripe_spacing) / 2 * 100) / 100}]
-set vdd_offset [expr {fmod($channel_left + $channel_stripe_spacing + $channel_strap / 2, $slice_pitch)}]
+set vdd_offset [expr {$channel_left + $channel_stripe_spacing + $channel_strap / 2}]
 set vss_offset [expr {$vdd_offset + $channel_strap + $channel_stripe_spacing}]
+set channel_count [expr {[llength $slices] - 1}]
 
 # region stripes at a whole fraction of the slice pitch, centred between
 # channels; the fraction nearest the set pitch that lands on the grid is taken
@@ -66,9 +69,9 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $region_stripe_layer -width $region_stripe_width \
   -spacing $channel_stripe_spacing -pitch $stripe_pitch -offset $stripe_offset
 add_pdn_stripe -grid core -layer $region_stripe_layer -width $channel_strap -pitch $slice_pitch \
-  -offset $vdd_offset -nets $power_net
+  -offset $vdd_offset -number_of_straps $channel_count -nets $power_net
 add_pdn_stripe -grid core -layer $region_stripe_layer -width $channel_strap -pitch $slice_pitch \
-  -offset $vss_offset -nets $ground_net
+  -offset $vss_offset -number_of_straps $channel_count -nets $ground_net
 add_pdn_stripe -grid core -layer $supply_pin_layer -width $supply_strap_width -pitch $supply_strap_pitch \
   -offset [expr {$supply_strap_pitch / 4}]
 add_pdn_connect -grid core -layers [list Metal1 $region_stripe_layer]
