@@ -127,6 +127,57 @@ proc keep_sram_hold_margin {} {
   }
 }
 
+# registers that take an input port keep more hold in hand, by a larger hold
+# uncertainty on their clock pins in the flow's own constraints; the port
+# budgets count from the register nearest the mean clock arrival, which the
+# flow picks over all its corners at once and sign-off at each corner alone,
+# and the two picks differ by up to 0.1 ns at the fast corner
+proc keep_port_hold_margin {} {
+  global modes port_hold_ports port_hold_uncertainty
+  if {![info exists port_hold_ports]} {
+    return
+  }
+  # forward from each port through buffers and logic to the first registers
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port [get_ports $port_hold_ports] {
+    lappend nets [[$block findBTerm [get_full_name $port]] getNet]
+  }
+  set names {}
+  set seen [dict create]
+  for {set level 0} {$level < 8 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $seen $inst] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        dict set seen $inst 1
+        if {[$inst findITerm CLK] ne "NULL"} {
+          lappend names [$inst getName]/CLK
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[llength $names] == 0} {
+    error "no register takes the ports $port_hold_ports"
+  }
+  set pins [get_pins [lsort -unique $names]]
+  foreach mode $modes {
+    set_mode $mode
+    set_clock_uncertainty -hold $port_hold_uncertainty $pins
+  }
+  puts "port hold margin on [llength $pins] registers"
+}
+
 # one scene for each mode and corner, named mode_corner
 proc open_scenes {stage} {
   global corners modes
@@ -375,6 +426,7 @@ proc repair_after_tree {stage} {
   set ::clock_tree_built 1
   read_mode_constraints
   keep_sram_hold_margin
+  keep_port_hold_margin
   estimate_parasitics -placement
   report_scene_timing ${stage}_before_repair
 

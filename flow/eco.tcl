@@ -6,6 +6,7 @@ source $flow_dir/settings/cts.tcl
 set ::clock_tree_built 1
 open_scenes 10_route
 keep_sram_hold_margin
+keep_port_hold_margin
 set_dont_use $dont_use_cells
 apply_routing_settings
 set block [ord::get_db_block]

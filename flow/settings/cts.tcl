@@ -25,6 +25,12 @@ switch $level {
     set hold_margin 0.08
     set eco_hold_floor 0.08
 
+    # the functional input ports; their registers take the constraints' 50 ps
+    # of hold uncertainty and 0.1 ns more
+    set port_hold_ports {desc*_valid desc*_data* exp_ready ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite
+      ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata*}
+    set port_hold_uncertainty 0.15
+
     # each domain leaves the west column through its own clock mux
     set clock_mux_pattern {u_clock_ctrl.u_*_clock_mux.u_mux}
     set core_clock_mux u_clock_ctrl.u_core_clock_mux.u_mux
