@@ -525,12 +525,26 @@ def power_tables(layouts, reports, arguments, label):
             currents.append([f"``{layouts[level]['design']}``", WORKLOAD_NAMES[workload], f"{power:.1f}",
                              f"{supply:.2f}", f"{amps:.1f} ({1.25 * amps:.1f})",
                              taps if level == "top" else f"{taps} shapes", per_tap])
+    added = []
+    for workload in WORKLOADS:
+        worst, limits = {}, {}
+        for level in LEVELS:
+            path, report = reports[(level, workload)]
+            found = drops(report, path).values()
+            worst[level] = max(value[0] for value in found)
+            limits[level] = max(value[1] for value in found)
+        total = worst["slice"] + worst["top"]
+        added.append([WORKLOAD_NAMES[workload], f"{worst['top']:.3f}", f"{worst['slice']:.3f}", f"{total:.3f}",
+                      f"{1.25 * total:.3f}", f"{1.25 * (limits['slice'] + limits['top']):.1f}"])
     text = table(f"Power and static drop, sign-off at the typical corner ({label})",
                  ["Level", "Workload", "Power (mW)", "Rail", "Worst drop (%)", "At 1.25 x power (%)",
                   "Limit (%)", "Worst point and region"], rows, [10, 9, 8, 6, 14, 9, 7, 37])
     text += "\n" + table(f"Supply current at the block's pins, at the workload's power and at 1.25 times it ({label})",
                          ["Level", "Workload", "Power (mW)", "Supply (V)", "Current per rail (mA)",
                           "Pins per rail", "Current per tap (mA)"], currents)
+    text += "\n" + table(f"Drop of both levels added, worse rail of each ({label})",
+                         ["Workload", "Top (%)", "Slice (%)", "Both (%)", "Both at 1.25 x power (%)",
+                          "Limit at 1.25 x power (%)"], added)
     return text
 
 
