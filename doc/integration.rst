@@ -1,0 +1,451 @@
+==============================
+Menkalinan-TFA integration
+==============================
+
+Menkalinan-TFA is delivered as the hardened block ``tfa_top``, a strip of four
+``tfa_slice`` instances (``u_slice0`` to ``u_slice3``) between a north band, a
+south band and two columns, with the export SRAM in the east column. The chip
+connects to it through signal pins on three edges and five supply taps per rail
+on TopMetal2 along the north edge. The slice is also delivered on its own, with
+the same set of views. Both levels are signed off in the modes ``func``,
+``shift`` and ``capture`` at the slow, typical and fast corners of IHP SG13G2.
+
+Every table in this manual is generated from the final databases, the final
+netlists with their parasitics, the chain definitions and the sign-off reports
+of one build, and its title names the run. The figures below come from the
+build of commit ``9f196cd`` (run record ``rtl_freeze_signoff``). A later layout
+changes them, so the tables are written again after every layout change and
+are never edited by hand.
+
+
+Views
+=====
+
+``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``
+(``LEVEL`` is ``slice`` or ``top``) and ends with a manifest of their sums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - Layout
+     - ``tfa_LEVEL.gds``
+     - merged with the kit's cell and SRAM layouts
+   * - Abstract
+     - ``tfa_LEVEL.lef``
+     - outline, pins, obstructions and antenna data for the chip's router
+   * - Timing
+     - ``lib/tfa_LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the level as one cell at each corner
+   * - Netlist
+     - ``tfa_LEVEL.v``
+     - final netlist with scan stitched and the clock trees in
+   * - Parasitics
+     - ``spef/tfa_LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted from the final layout at each corner
+   * - Constraints
+     - ``sdc/tfa_LEVEL_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - copies of the level's constraints with the clock reference pins of the
+       port budgets written out, so that they read in a plain timing session
+   * - Chain definitions
+     - ``chains.txt``
+     - every element of the 16 chains in shift order
+   * - Database
+     - ``tfa_LEVEL.odb``, ``tfa_LEVEL.def``
+     - the router's final database and its DEF
+   * - Manifest
+     - ``MANIFEST.sha256``
+     - SHA-256 of every file above
+
+The chain definition format is given in the netlist checks, section Chain
+definitions.
+
+``make integration-tables`` writes the tables of this manual into
+``doc/integration/``, and ``make integration-drop-map`` draws the picture of
+section Power. Their inputs are make variables, in which ``LEVEL`` and
+``CORNER`` stand for each level and corner. A missing input, a line that cannot
+be parsed, a sign-off report without its power or drop check, or a report made
+from another DEF than the one read fails the run, and no table is written.
+``make integration-selftest`` shows the last case and a missing voltage report
+each failing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Read for
+   * - ``INTEG_DB``
+     - ``build/pnr/LEVEL/12_final.odb``
+     - outline, pins, supply wiring, blocks
+   * - ``INTEG_DEF``
+     - ``build/pnr/LEVEL/final.def``
+     - matched against the DEF named in each sign-off report
+   * - ``INTEG_LEF``
+     - ``build/pnr/LEVEL/views/tfa_LEVEL.lef``
+     - obstructions
+   * - ``INTEG_NETLIST``, ``INTEG_SPEF``
+     - ``build/pnr/LEVEL/final.v``, ``build/pnr/LEVEL/spef/CORNER.spef``
+     - insertion delay, one corner in each timing session
+   * - ``INTEG_CHAINS``
+     - ``build/handoff/LEVEL/chains.txt``
+     - chain table
+   * - ``INTEG_SIGNOFF_FUNC``, ``INTEG_SIGNOFF_SHIFT``
+     - ``build/signoff/tfa_LEVEL``, ``build/signoff/tfa_LEVEL-shift``
+     - power, drop, signal wire by layer, the drop map
+   * - ``INTEG_COMMIT``, ``INTEG_RUN``
+     - the checked-out commit, none
+     - the source line of every table
+
+After ``make signoff`` the defaults name the right files::
+
+  make integration-tables integration-drop-map INTEG_RUN=NAME
+
+
+Outline and pins
+================
+
+Both outlines are fixed at RTL freeze. The slices sit in one row, all R0, with
+channels between them.
+
+.. include:: integration/outline.rst
+
+The top's descriptor links enter on the north edge in port order from west to
+east, the export link leaves on the south edge at the east end, and the clocks,
+resets, AHB, test and scan pins are on the west edge. Positions are the pin
+centres along the edge, from the die origin at the lower left.
+
+.. include:: integration/pins.rst
+
+Supply
+------
+
+The top is fed only at its TopMetal2 taps. Inside, TopMetal2 straps run east to
+west over the whole die, TopMetal1 straps run in the channels and columns, and
+the slices take their supply on full-height TopMetal1 stripes.
+
+.. include:: integration/supply.rst
+
+Routing over the blocks
+-----------------------
+
+The top's LEF obstructs every layer from Metal1 to TopMetal2 over the whole die,
+so the chip routes nothing over ``tfa_top`` and meets it only at the edge pins
+and the taps. The slice's LEF obstructs Metal1 to TopMetal1, which leaves
+TopMetal2 to the parent. The top uses it for its supply straps. Signal wire
+lengths are those that sign-off measured in the functional run.
+
+.. include:: integration/layers.rst
+
+
+Clocks
+======
+
+Each clock is defined at its pin without source latency, so the chip's own
+tree up to the pin is outside these figures. One clock mux per domain in the
+west column selects the functional clock when ``test_mode`` is 0 and the
+domain's scan clock when it is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Domains
+     - func
+     - shift (20 ns)
+     - capture (20 ns)
+   * - ``clk``
+     - top core and the four slices
+     - 8.695 ns (115 MHz), rises at 0
+     - not used
+     - not used
+   * - ``ahb_hclk``
+     - AHB, asynchronous to ``clk``
+     - 10.0 ns (100 MHz), rises at 0
+     - not used
+     - not used
+   * - ``scan_clk_s0``
+     - slice 0
+     - not used
+     - rises at 0 ns, falls at 10 ns
+     - rises at 0 ns, falls at 10 ns
+   * - ``scan_clk_s1``
+     - slice 1
+     - not used
+     - rises at 4 ns, falls at 14 ns
+     - rises at 0 ns, falls at 10 ns
+   * - ``scan_clk_s2``
+     - slice 2
+     - not used
+     - rises at 8 ns, falls at 18 ns
+     - rises at 0 ns, falls at 10 ns
+   * - ``scan_clk_s3``
+     - slice 3
+     - not used
+     - rises at 12 ns, falls at 22 ns
+     - rises at 0 ns, falls at 10 ns
+   * - ``scan_clk_top``
+     - top core and AHB
+     - not used
+     - rises at 16 ns, falls at 26 ns
+     - rises at 0 ns, falls at 10 ns
+
+The top takes the last shift phase so that every chain hop from slice 3 into
+the top goes forward by 4 ns within the cycle (specification, section Scan
+phases).
+
+The insertion delay below is taken from each clock pin to the clock pin of every
+rising-edge flop, midway between its early and late arrival so that the 5%
+derate cancels. SRAMs, clock gates and lockup latches are left out. Each corner
+is a timing session of its own on the final netlists of both levels, linked
+with the slice hierarchy kept and each instance annotated with the slice's
+parasitics. The top's own registers on ``scan_clk_s0`` to ``scan_clk_s3`` are
+the two reset-stage flops on the link into each slice, which the stitching puts
+on that slice's phase.
+
+.. include:: integration/insertion.rst
+
+Two matching rules hold inside the top and are met in the table above. The five
+shift phases must lie within one 0.8 ns window, and each slice's mean insertion
+on ``clk`` must lie within 0.25 ns of the top core's. The constraints take the
+five scan clock pins as ideal, so any skew that the chip adds between them comes
+on top of the phase spread and must keep the sum within 0.8 ns. In capture the
+constraints take the five pins in phase with no skew between them, so a chip
+that skews them must time the paths between the domains in capture again with
+its own skew. A chip that places
+``tfa_slice`` directly must hold the slice's mean insertion from its ``clk``
+pin, given above, within 0.25 ns of the registers at the far end of its links.
+
+
+Port budgets
+============
+
+A budget is the largest delay that the logic outside may take, counted from the
+mean arrival of the clock at the registers of the level, as an input delay for
+inputs and an output delay for outputs. The insertion tables give that mean. The
+smallest delay is 0 on every top port. Every input is driven by
+``sg13g2_buf_4`` and every output is loaded with 20 fF at both levels.
+
+.. list-table:: ``tfa_top``
+   :header-rows: 1
+
+   * - Ports
+     - func
+     - shift
+     - capture
+   * - ``descP_valid``, ``descP_data``, ``descP_ready``
+     - 3.1 ns, ``clk``
+     - 8.0 ns, ``scan_clk_top``
+     - 8.0 ns, ``scan_clk_top``
+   * - ``exp_valid``, ``exp_data``, ``exp_ready``
+     - 3.9 ns, ``clk``
+     - 8.0 ns, ``scan_clk_top``
+     - 8.0 ns, ``scan_clk_top``
+   * - AHB inputs and outputs, ``ahb_hresetn`` among them
+     - 4.0 ns, ``ahb_hclk``
+     - 8.0 ns, ``scan_clk_top``
+     - 8.0 ns, ``scan_clk_top``
+   * - ``scan_in``
+     - 3.478 ns, ``clk``
+     - 8.0 ns, ``scan_clk_s0``
+     - 8.0 ns, ``scan_clk_s0``
+   * - ``scan_out``
+     - 3.478 ns, ``clk``
+     - 8.0 ns, ``scan_clk_top``
+     - 8.0 ns, ``scan_clk_top``
+   * - ``scan_en``
+     - held at 0
+     - held at 1
+     - 8.0 ns, ``scan_clk_top``
+   * - ``test_mode``
+     - held at 0
+     - held at 1
+     - held at 1
+   * - ``rst_n``
+     - at most 8.695 ns to every flop that it clears, no removal check
+     - at most 12.0 ns, no removal check
+     - at most 12.0 ns, no removal check
+
+``scan_in`` counts from ``scan_clk_s0`` in the test modes because the chains
+enter slice 0 first. ``ahb_hresetn`` is released on an ``ahb_hclk`` edge and is
+timed as an AHB input.
+
+.. list-table:: ``tfa_slice``
+   :header-rows: 1
+
+   * - Ports
+     - func
+     - shift
+     - capture
+   * - ``seg_*``, ``evt_*``, ``cfg_*``, ``init_done``, ``scan_in``, ``scan_out``
+     - 2.6 ns
+     - 8.0 ns
+     - 8.0 ns
+   * - ``rst_n``
+     - 2.6 ns
+     - at most 12.0 ns, no removal check
+     - at most 12.0 ns, no removal check
+   * - ``scan_en``
+     - held at 0
+     - held at 1
+     - 10.75 ns
+   * - ``test_mode``
+     - held at 0
+     - held at 1
+     - held at 1
+
+Every slice budget counts from the slice's ``clk`` and has a smallest delay of
+-0.25 ns, the insertion allowance between the levels. The slice's ``scan_en``
+budget in capture is the tester's 8.0 ns, 2.5 ns for the top's ``scan_en`` trunk
+and the 0.25 ns allowance.
+
+
+Test
+====
+
+``test_mode`` is static within a mode. At 1 it selects the scan clock at every
+clock mux and the ``rst_n`` pin at every reset root, so the tester controls
+every clock and every reset. ``scan_en`` at 1 holds every flop on its scan input,
+opens every clock gate (``sg13g2_slgcp_1``, test enable on ``scan_en``) and holds
+the SRAM enables low, so a shift never operates an SRAM. The SRAMs are in no
+chain.
+
+``scan_en`` reaches its loads through a buffer tree built after global
+placement (``flow/scan_tree.tcl``). At the top it has a root beside the west pin,
+a trunk of ``sg13g2_buf_16`` along each band with a station over every slice
+pin, and ``sg13g2_buf_4`` leaves of fanout 8, routed on Metal4 to TopMetal1. At
+the slow corner the trunk reached ``u_slice3/scan_en`` 1.79 ns after the top pin
+(run record ``rtl_freeze_signoff``), within the slice's 2.5 ns trunk allowance.
+In capture ``scan_en`` is timed against 8.0 ns from ``scan_clk_top``.
+
+Chains
+------
+
+Each of the 16 chains runs from ``scan_in[i]`` through slices 0 to 3 and the
+top's own flops to ``scan_out[i]``. Every slice segment ends in a lockup latch
+(``sg13g2_dllrq_1``, transparent while its launching clock is low), so a chain
+has four latches, and a latch adds no bit in shift. The last column gives
+whether the data leaves a chain inverted.
+
+.. include:: integration/chains.rst
+
+Shift and capture
+-----------------
+
+A shift cycle lasts 20 ns with ``test_mode`` and ``scan_en`` at 1. The tester
+drives ``scan_in`` and strobes ``scan_out`` at the start of the cycle, and the
+five scan clocks then rise 4 ns apart in the order ``scan_clk_s0`` to
+``scan_clk_s3`` and ``scan_clk_top``, each high for 10 ns. A load or unload
+takes as many cycles as the longest chain has flops. For capture, ``scan_en``
+falls, the five clocks pulse once in phase, and ``scan_en`` rises again before
+the unload. The shift simulation runs exactly this sequence on the final
+netlists (netlist checks, section Shift simulation).
+
+In the test modes the tester applies and releases ``rst_n`` with every clock
+stopped. For a capture-mode reset, the clocks are held low, ``scan_en`` falls,
+``rst_n`` is pulsed, and ``scan_en`` rises again. The reset roots pass ``rst_n``
+straight to every tree, so every flop whose reset comes from ``rst_n`` then
+unloads 0. ``rst_n`` has 12.0 ns to reach every flop and no removal check, which
+is why the clocks must stay stopped around its release.
+
+
+Resets
+======
+
+``rst_n`` resets the core domain and the four slices. It is asserted
+asynchronously, and its release passes a two-flop synchronizer in the west
+column and then two registered stages to each slice and to the top core, each
+slice's release on its own clock. ``ahb_hresetn`` resets the AHB domain
+directly, with asynchronous assertion and release, and the master releases it
+on an ``ahb_hclk`` edge. The two resets are independent, and either may be
+applied alone at any time in ``func``.
+
+After the release of ``rst_n`` every slice writes all 512 records, and its
+``init_done`` rises on exactly the 1,023rd rising ``clk`` edge after the release
+of the slice's own reset. STATUS.INIT_DONE reads 1 once every slice has raised
+it. Until then, and until ``core_ready`` has passed its synchronizer into the
+AHB domain, every AHB access completes with ERROR, so a successful read of
+STATUS returns 0x000000F1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Core reset, until every ``init_done``
+     - AHB reset
+   * - ``descP_ready``
+     - 0, and also while CTRL.INGRESS_EN is 0
+     - unchanged
+   * - ``exp_valid``
+     - 0
+     - unchanged
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - every transfer completes with ERROR, ``ahb_hresp`` 1 for two cycles and
+       ``ahb_hreadyout`` 0 in the first
+     - ``ahb_hreadyout`` 1 and ``ahb_hresp`` OKAY; after the release, wait
+       states until the side is ready
+   * - slice ``seg_ready``
+     - 0
+     - unchanged
+   * - slice ``init_done``
+     - 0
+     - unchanged
+
+A core reset loses the descriptors and events in flight and returns CTRL,
+TB_DIV and REC_SEL to their reset values. An AHB reset changes no register. The
+outcome of each reset during an AHB access is given in the specification,
+section Resets during an access.
+
+
+Power
+=====
+
+Power is sign-off's figure at the typical corner from the activity of two
+workloads: the top testbench's sustained minimum-frame run in ``func``, and a
+random-fill shift through every chain at 20 ns in ``shift``. The drop is
+sign-off's static analysis with the block's supply pins taken as ideal sources.
+The specification allows 2% per rail at 1.25 times each workload's power, which
+is 1.6% at the workload's own power, shared as 1.3% for the top (from the taps
+to the slice pins and the top's cells) and 0.3% for a slice.
+
+.. include:: integration/power.rst
+
+The last column of the first table gives where the worst drop lies. The top's
+drop grows from the north taps towards the south band, because TopMetal2 runs
+east to west and the current reaches the south only through the TopMetal1
+straps in the channels and columns.
+
+.. figure:: images/top_shift_drop.png
+   :width: 100%
+
+   Static drop of ``tfa_top`` in the shift workload, VDD above and VSS below,
+   drawn by ``make integration-drop-map`` from sign-off's voltage reports of run
+   record ``rtl_freeze_signoff``. The slices and the export SRAM are drawn as
+   outlines, each reported at one node.
+
+The chip grid must deliver the rail currents of the table at the taps at 1.2 V,
+the supply that sign-off uses, with the shift workload the larger. Sign-off
+takes the taps as ideal, so any drop of the chip grid up to the taps is outside
+these figures, and the specification's 2% is shared between the two levels
+alone. The current per tap is an even share of the rail current over the five
+taps, an estimate, because the real share depends on the chip grid.
+
+
+Not checked and estimates
+=========================
+
+The following were not checked, or rest on estimates.
+
+* Power, drop and the typical-corner insertion delays rest on the kit's typical
+  SRAM views, and are estimates.
+* The top's shift power and drop count each slice at the power of the slice's
+  own shift run, not from the slice's cells in the top's run, and are estimates.
+* The drop is static, with ideal taps. No dynamic drop and no limit on
+  electromigration were checked.
+* Power is taken from activity of a simulation without cell delays, so glitch
+  power is left out.
+* The shift simulation ran without cell delays.
+* The insertion tables leave out SRAMs, clock gates and lockup latches.
+* Nothing was checked with a chip netlist, a chip grid or a chip clock tree.

@@ -127,7 +127,8 @@ netlist, SPEF per corner, SDC per mode and the chain definitions) are written to
 `build/handoff/` by `make handoff`.
 
 Other targets: `make synth`, `make gds-slice`, `make gds-top`,
-`make sim-slice`, `make sim-top`, `make model` (outside CI), `make doc-images`.
+`make sim-slice`, `make sim-top`, `make model` (outside CI), `make doc-images`,
+`make integration-tables` and `make integration-drop-map` (the integration manual's tables and drop map).
 
 The build folder `build/` is created by the first run; a link to a cache folder
 works too.
@@ -146,7 +147,7 @@ GDS; ImageMagick reduces the pictures. The kit is IHP SG13G2 as installed under
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review table, netlist checks |
+| `doc/` | specification, interface, design review table, netlist checks, integration manual with its generated tables |
 | `rtl/` | package, wrappers, slice and top RTL |
 | `tb/` | reference model, slice and top testbenches |
 | `model/` | Murphi models of the record and the slice pipeline |
