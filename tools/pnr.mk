@@ -143,24 +143,51 @@ endef
 $(eval $(call pnr_image,slice,1400))
 $(eval $(call pnr_image,top,2400))
 
-# hand-off views of each level
-HANDOFF_DIR := $(BUILD)/handoff
+# the final netlist, definition and parasitics are written with the final checkpoint
+$(foreach level,slice top,$(eval $(PNR_DIR)/$(level)/final.v $(PNR_DIR)/$(level)/final.def \
+  $(foreach corner,$(PNR_CORNERS),$(PNR_DIR)/$(level)/spef/$(corner).spef): $(PNR_DIR)/$(level)/12_final.odb ;))
+
+# hand-off constraints with their clock references written out, from the final
+# database with every corner's parasitics, one router session a mode
 PNR_MODES := func shift capture
+PNR_HANDOFF_SDC = $(PNR_DIR)/$(1)/handoff/$(PNR_DESIGN_$(1))_$(2).sdc
+PNR_COMMIT = $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unknown)$(shell \
+  git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo +changes)
+
+define pnr_handoff_sdc
+$(PNR_DIR)/$(1)/handoff_$(2).sum: flow/handoff_sdc.tcl flow/common.tcl $(PNR_SDC_SOURCES) $(PNR_DIR)/$(1)/12_final.odb \
+    $(foreach corner,$(PNR_CORNERS),$(PNR_DIR)/$(1)/spef/$(corner).spef) $(PNR_VIEWS_$(1)) pnr-always
+	@$$(call pnr_stamp,$$@,$$(filter-out pnr-always,$$^))
+
+$(call PNR_HANDOFF_SDC,$(1),$(2)): $(PNR_DIR)/$(1)/handoff_$(2).sum
+	@mkdir -p $$(@D)
+	MODE=$(2) HANDOFF_SDC=$$@ HANDOFF_COMMIT=$$(PNR_COMMIT) \
+	  $$(call pnr_run,$(1),flow/handoff_sdc.tcl,$(PNR_DIR)/$(1)/handoff_$(2))
+endef
+$(foreach level,slice top,$(foreach mode,$(PNR_MODES),$(eval $(call pnr_handoff_sdc,$(level),$(mode)))))
+
+# hand-off views of each level, the chain definitions written from the copied
+# database, and a manifest of every file; the top's chains expand the slice's
+HANDOFF_DIR := $(BUILD)/handoff
 
 define pnr_handoff
 .PHONY: handoff-$(1)
-handoff-$(1): $(PNR_DIR)/$(1)/final.gds $(call PNR_VIEW_LEF,$(1)) \
-    $(foreach corner,$(PNR_CORNERS),$(call PNR_VIEW_LIB,$(1),$(corner)))
+handoff-$(1): $(if $(filter top,$(1)),handoff-slice) $(PNR_DIR)/$(1)/final.gds $(PNR_DIR)/$(1)/final.def \
+    $(PNR_DIR)/$(1)/final.v $(call PNR_VIEW_LEF,$(1)) \
+    $(foreach corner,$(PNR_CORNERS),$(call PNR_VIEW_LIB,$(1),$(corner)) $(PNR_DIR)/$(1)/spef/$(corner).spef) \
+    $(foreach mode,$(PNR_MODES),$(call PNR_HANDOFF_SDC,$(1),$(mode)))
 	rm -rf $(HANDOFF_DIR)/$(1)
 	mkdir -p $(HANDOFF_DIR)/$(1)/lib $(HANDOFF_DIR)/$(1)/spef $(HANDOFF_DIR)/$(1)/sdc
 	cp $(PNR_DIR)/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).gds
+	cp $(PNR_DIR)/$(1)/12_final.odb $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).odb
 	cp $(PNR_DIR)/$(1)/final.def $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).def
 	cp $(PNR_DIR)/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).v
 	cp $(call PNR_VIEW_LEF,$(1)) $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).lef
 	$(foreach corner,$(PNR_CORNERS),cp $(call PNR_VIEW_LIB,$(1),$(corner)) $(HANDOFF_DIR)/$(1)/lib/ && \
 	  cp $(PNR_DIR)/$(1)/spef/$(corner).spef $(HANDOFF_DIR)/$(1)/spef/$(PNR_DESIGN_$(1))_$(corner).spef &&) true
-	cp $(foreach mode,$(PNR_MODES),sdc/$(PNR_DESIGN_$(1))_$(mode).sdc) sdc/tfa_environment.sdc $(HANDOFF_DIR)/$(1)/sdc/
-	cd $(HANDOFF_DIR)/$(1) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	cp $(foreach mode,$(PNR_MODES),$(call PNR_HANDOFF_SDC,$(1),$(mode))) $(HANDOFF_DIR)/$(1)/sdc/
+	$(MAKE) --no-print-directory TEST_STAGE=final scan-chains-$(1)
+	cd $(HANDOFF_DIR)/$(1) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
 endef
 $(foreach level,slice top,$(eval $(call pnr_handoff,$(level))))
 
