@@ -6,6 +6,20 @@ HANDOFF_DIR := $(BUILD)/handoff
 
 # layouts under test, placed until the final databases, netlists and parasitics exist
 TEST_STAGE ?= 7_place_detail
+
+# the final layout is checked through its hand-off views, the files that the integrator receives
+ifeq ($(TEST_STAGE),final)
+TEST_DB_slice ?= $(HANDOFF_DIR)/slice/tfa_slice.odb
+TEST_DB_top ?= $(HANDOFF_DIR)/top/tfa_top.odb
+TEST_NETLIST_slice ?= $(HANDOFF_DIR)/slice/tfa_slice.v
+TEST_NETLIST_top ?= $(HANDOFF_DIR)/top/tfa_top.v
+TEST_SLICE_VIEW ?= $(HANDOFF_DIR)/slice/lib/tfa_slice_slow.lib
+TEST_SPEF_slice ?= $(HANDOFF_DIR)/slice/spef/tfa_slice_CORNER.spef
+TEST_SPEF_top ?= $(HANDOFF_DIR)/top/spef/tfa_top_CORNER.spef
+TEST_SDC_top ?= $(HANDOFF_DIR)/top/sdc/tfa_top_MODE.sdc
+TEST_CLOCKS ?= propagated
+endif
+
 TEST_DB_slice ?= $(BUILD)/pnr/slice/$(TEST_STAGE).odb
 TEST_DB_top ?= $(BUILD)/pnr/top/$(TEST_STAGE).odb
 TEST_NETLIST_slice ?= $(BUILD)/pnr/slice/$(TEST_STAGE).v
@@ -16,6 +30,8 @@ TEST_SLICE_VIEW ?= $(BUILD)/pnr/slice/views/tfa_slice_slow.lib
 TEST_SPEF_slice ?= $(TEST_DIR)/slice/estimated.spef
 TEST_SPEF_top ?= $(TEST_DIR)/top/estimated.spef
 test_spef = $(foreach corner,slow typ fast,$(subst CORNER,$(corner),$(1)))
+# MODE in a name stands for func, shift and capture in turn
+TEST_SDC_top ?= sdc/tfa_top_MODE.sdc
 # ideal until the databases hold a clock tree
 TEST_CLOCKS ?= ideal
 TEST_SEED ?= 1
@@ -59,20 +75,23 @@ chain_run = $(call test_router,scripts/scan_chains.tcl,$(4),CHAIN_LEVEL=$(1) CHA
   CHAIN_SDC=sdc/tfa_$(1)_shift.sdc CHAIN_LIBS="$(TEST_LIBS_slow) $(if $(filter top,$(1)),$(TEST_SLICE_VIEW))" \
   CHAIN_SLICE=$(HANDOFF_DIR)/slice/chains.txt)
 
-.PHONY: scan-chains scan-chains-selftest
-scan-chains: $(HANDOFF_DIR)/slice/chains.txt $(HANDOFF_DIR)/top/chains.txt
+.PHONY: scan-chains scan-chains-slice scan-chains-top scan-chains-selftest
+# the top's table expands the slice's, so the slice goes first
+scan-chains:
+	@$(MAKE) --no-print-directory scan-chains-slice
+	@$(MAKE) --no-print-directory scan-chains-top
 
-$(HANDOFF_DIR)/slice/chains.txt: test-always
+scan-chains-slice:
 	@$(call test_need,$(TEST_DB_slice) $(TEST_LIBS_slow))
-	@mkdir -p $(@D) $(TEST_DIR)/slice
-	@rm -f $@
-	@$(call chain_run,slice,$(TEST_DB_slice),$@,$(TEST_DIR)/slice/chains.log)
+	@mkdir -p $(HANDOFF_DIR)/slice $(TEST_DIR)/slice
+	@rm -f $(HANDOFF_DIR)/slice/chains.txt
+	@$(call chain_run,slice,$(TEST_DB_slice),$(HANDOFF_DIR)/slice/chains.txt,$(TEST_DIR)/slice/chains.log)
 
-$(HANDOFF_DIR)/top/chains.txt: $(HANDOFF_DIR)/slice/chains.txt
-	@$(call test_need,$(TEST_DB_top) $(TEST_LIBS_slow) $(TEST_SLICE_VIEW))
-	@mkdir -p $(@D) $(TEST_DIR)/top
-	@rm -f $@
-	@$(call chain_run,top,$(TEST_DB_top),$@,$(TEST_DIR)/top/chains.log)
+scan-chains-top:
+	@$(call test_need,$(TEST_DB_top) $(TEST_LIBS_slow) $(TEST_SLICE_VIEW) $(HANDOFF_DIR)/slice/chains.txt)
+	@mkdir -p $(HANDOFF_DIR)/top $(TEST_DIR)/top
+	@rm -f $(HANDOFF_DIR)/top/chains.txt
+	@$(call chain_run,top,$(TEST_DB_top),$(HANDOFF_DIR)/top/chains.txt,$(TEST_DIR)/top/chains.log)
 
 # a slice whose first flop of chain 7 takes its scan data from scan_in[3]
 scan-chains-selftest:
@@ -94,7 +113,7 @@ shift_verdict = grep '^FAIL' $(1) | head -40; sed -n '/^chain  flops/,/ shifts, 
   grep -q '^SHIFT PASS$$' $(1) && ! grep -q '^FAIL' $(1) && [ "$$(cat $(1).rc)" = 0 ]
 
 .PHONY: scan-shift scan-shift-selftest
-scan-shift: $(HANDOFF_DIR)/top/chains.txt
+scan-shift: scan-chains
 	@$(call test_need,$(TEST_NETLIST_top) $(TEST_NETLIST_slice) $(CELL_MODELS) $(SRAM_MODELS))
 	@mkdir -p $(SHIFT_DIR)
 	@echo "shift simulation of $(TEST_NETLIST_top) with four copies of $(TEST_NETLIST_slice)"
@@ -103,7 +122,7 @@ scan-shift: $(HANDOFF_DIR)/top/chains.txt
 	@$(call shift_verdict,$(SHIFT_DIR)/shift.log)
 
 # the slice's lockup latch of chain 5 replaced by a buffer loses a bit at every slice crossing
-scan-shift-selftest: $(HANDOFF_DIR)/top/chains.txt
+scan-shift-selftest: scan-chains
 	@mkdir -p $(SELFTEST_DIR)
 	@python3 tests/cases/netlist_fault.py bypass scan_lockup_5 $(TEST_NETLIST_slice) $(SELFTEST_DIR)/bypassed.v
 	@$(call test_must_fail,scan-shift-selftest,{ $(call test_simulate,tfa_scan_tb,\
@@ -177,7 +196,7 @@ $(TEST_DIR)/%/estimated.spef: test-always
 	  SPEF_OUT=$@) > /dev/null
 	@echo "parasitics of $(TEST_DB_$*) estimated from the placement into $@"
 
-flat_run = $(call test_router,scripts/flat_timing.tcl,$(3).log,FLAT_MODE=$(1) FLAT_SDC=sdc/tfa_top_$(1).sdc \
+flat_run = $(call test_router,scripts/flat_timing.tcl,$(3).log,FLAT_MODE=$(1) FLAT_SDC=$(subst MODE,$(1),$(TEST_SDC_top)) \
   FLAT_CLOCKS=$(TEST_CLOCKS) FLAT_LIBS_slow="$(TEST_LIBS_slow)" FLAT_LIBS_typ="$(TEST_LIBS_typ)" \
   FLAT_LIBS_fast="$(TEST_LIBS_fast)" FLAT_TOP_NETLIST=$(TEST_NETLIST_top) FLAT_SLICE_NETLIST=$(TEST_NETLIST_slice) \
   $(foreach corner,slow typ fast,FLAT_SPEF_top_$(corner)=$(subst CORNER,$(corner),$(TEST_SPEF_top)) \
@@ -185,9 +204,11 @@ flat_run = $(call test_router,scripts/flat_timing.tcl,$(3).log,FLAT_MODE=$(1) FL
 
 .PHONY: flat-timing flat-timing-selftest
 flat-timing: $(filter $(TEST_DIR)/%/estimated.spef,$(TEST_SPEF_slice) $(TEST_SPEF_top))
-	@$(call test_need,$(TEST_NETLIST_top) $(TEST_NETLIST_slice) $(call test_spef,$(TEST_SPEF_top) $(TEST_SPEF_slice)))
+	@$(call test_need,$(TEST_NETLIST_top) $(TEST_NETLIST_slice) $(call test_spef,$(TEST_SPEF_top) $(TEST_SPEF_slice)) \
+	  $(foreach mode,$(FLAT_MODES),$(subst MODE,$(mode),$(TEST_SDC_top))))
 	@mkdir -p $(FLAT_DIR)
-	@echo "flat timing of $(TEST_NETLIST_top) and $(TEST_NETLIST_slice) with $(TEST_SPEF_top) and $(TEST_SPEF_slice), $(TEST_CLOCKS) clocks"
+	@echo "flat timing of $(TEST_NETLIST_top) and $(TEST_NETLIST_slice) with $(TEST_SPEF_top), $(TEST_SPEF_slice)"
+	@echo "and $(TEST_SDC_top), $(TEST_CLOCKS) clocks"
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
 	  rm -f $(FLAT_DIR)/$$mode.txt; \

@@ -23,6 +23,9 @@ proc finish {} {
   global results faults mode clocks
   set channel [open $::env(FLAT_REPORT) w]
   puts $channel "# flat timing of tfa_top in $mode with $clocks clocks, written by scripts/flat_timing.tcl"
+  puts $channel "# netlists $::env(FLAT_TOP_NETLIST) $::env(FLAT_SLICE_NETLIST)"
+  puts $channel "# parasitics [lsort -unique [lmap name [array names ::env FLAT_SPEF_*] {set ::env($name)}]]"
+  puts $channel "# constraints $::env(FLAT_SDC)"
   foreach line $results {
     puts $channel $line
   }
@@ -67,7 +70,8 @@ foreach entry $spef_corners(slice) {
   }
 }
 
-# with a clock tree the port budgets count from the mean register clock arrival
+# with a clock tree the project's constraints count the port budgets from the mean
+# register clock arrival, and the hand-off constraints name that register themselves
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
