@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # every level from the sources to GDS, the sign-off command whole at the slice and then at the top,
-# the drop in the shift workload at both levels, and the project's own checks on the final netlists
+# the drop in the shift workload at both levels, and the project's own checks on the hand-off views
 set -u
 cd "$(dirname "$0")/.."
 
@@ -33,8 +33,8 @@ step drop-slice-shift signoff run signoff/tfa_slice.toml -D workload=shift --onl
 step build-top make gds-top handoff-top
 step signoff-top signoff run signoff/tfa_top.toml "${whole_args[@]}"
 step drop-top-shift signoff run signoff/tfa_top.toml -D workload=shift --only power,ir --out $out/tfa_top-shift
-step netlist-checks make test-scripts TEST_STAGE=final TEST_CLOCKS=propagated \
-  TEST_SPEF_slice=build/pnr/slice/spef/CORNER.spef TEST_SPEF_top=build/pnr/top/spef/CORNER.spef
+step handoff-check make handoff-check
+step netlist-checks make test-scripts TEST_STAGE=final
 
 echo
 cat "$summary"
