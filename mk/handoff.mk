@@ -41,4 +41,4 @@ handoff-check-selftest:
 	@$(call test_must_fail,handoff-check-selftest,\
 	  { $(call handoff_timing,slice,func,$(SELFTEST_DIR)/unmatched.sdc,$(SELFTEST_DIR)/handoff); \
 	  $(call handoff_verdict,$(SELFTEST_DIR)/handoff.log); } > /dev/null,\
-	  $(SELFTEST_DIR)/handoff.log,no_such_port)
+	  $(SELFTEST_DIR)/handoff.log,no_such_port. not found)
