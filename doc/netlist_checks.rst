@@ -5,7 +5,8 @@ Netlist checks
 The scan chains, the timing across the hierarchy and the targets that sign-off
 does not measure are checked by the project's own scripts. They read the
 databases, netlists and parasitics that the layout flow writes, so they run
-unchanged on the placed layouts now and on the final ones later. ``make
+unchanged on the placed layouts and on the final ones. The final layout is read
+through its hand-off views, the files that the integrator receives. ``make
 test-scripts`` runs all of them, and ``make test-scripts-selftest`` shows each
 one failing on a bad input. Results are written to ``build/test_scripts/``, and
 the chain definitions to ``build/handoff/``.
@@ -14,41 +15,53 @@ the chain definitions to ``build/handoff/``.
 Inputs
 ======
 
-Every input is a make variable, so the final files can be named on the command
-line. A missing input fails the check.
+Every input is a make variable, so other files can be named on the command
+line. A missing input fails the check. With ``TEST_STAGE=final`` the defaults
+name the hand-off tree of ``make handoff`` instead of the layout's own files.
 
 .. list-table::
    :header-rows: 1
 
    * - Variable
      - Default
+     - Default with ``TEST_STAGE=final``
      - Use
    * - ``TEST_STAGE``
      - ``7_place_detail``
+     -
      - layout stage whose files the defaults below name
    * - ``TEST_DB_slice``, ``TEST_DB_top``
      - ``build/pnr/LEVEL/TEST_STAGE.odb``
+     - ``build/handoff/LEVEL/DESIGN.odb``
      - chains, hold-buffer share, outline, estimated parasitics
    * - ``TEST_NETLIST_slice``, ``TEST_NETLIST_top``
      - ``build/pnr/LEVEL/TEST_STAGE.v``
+     - ``build/handoff/LEVEL/DESIGN.v``
      - simulations and flat timing
    * - ``TEST_SPEF_slice``, ``TEST_SPEF_top``
      - estimate from the placement of each database
-     - flat timing; name the extracted files once the layout is routed
+     - ``build/handoff/LEVEL/spef/DESIGN_CORNER.spef``
+     - flat timing, one file for each corner (``CORNER`` stands for ``slow``, ``typ`` and ``fast``)
+   * - ``TEST_SDC_top``
+     - ``sdc/tfa_top_MODE.sdc``
+     - ``build/handoff/top/sdc/tfa_top_MODE.sdc``
+     - flat timing, one file for each mode (``MODE`` stands for ``func``, ``shift`` and ``capture``)
    * - ``TEST_SLICE_VIEW``
      - ``build/pnr/slice/views/tfa_slice_slow.lib``
-     - the slice pins that the top's constraints name
+     - ``build/handoff/slice/lib/tfa_slice_slow.lib``
+     - the slice pins that the top's chain extraction reads
    * - ``TEST_CLOCKS``
      - ``ideal``
-     - clocks of the flat timing; ``propagated`` once a clock tree exists
+     - ``propagated``
+     - clocks of the flat timing
    * - ``TEST_SEED``
+     - 1
      - 1
      - random data of the simulations
 
-For the final layout, for example::
+For the final layout, after ``make handoff``::
 
-  make test-scripts TEST_STAGE=final TEST_CLOCKS=propagated \
-    TEST_SPEF_slice=build/pnr/slice/final.spef TEST_SPEF_top=build/pnr/top/final.spef
+  make test-scripts TEST_STAGE=final
 
 
 Chain definitions
@@ -154,8 +167,11 @@ Flat timing
 ``make flat-timing`` reads the top netlist and the slice netlist, links them
 with the slice hierarchy kept, reads the top's parasitics and the slice's for
 each of the four instances, and times each mode with the top's constraints at
-the slow, typical and fast corners. Every worst setup and hold slack must be 0
-or more.
+the slow, typical and fast corners. On the final layout all of these are the
+hand-off files, the constraints included, so the port budgets count from the
+reference pins written in them. Before that the project's own constraints are
+read. Every worst setup and hold slack must be 0 or more. The report names the
+netlists, parasitics and constraints that it timed.
 
 Insertion delay is taken at every rising-edge flop, midway between its early
 and late clock arrival, so the derates do not count. SRAMs and clock gates are
@@ -178,6 +194,118 @@ around a slice row of four slices of that outline with their channels. The
 table (``build/test_scripts/outline.txt``) gives the core and die of both
 levels and the size of each region.
 
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``
+(``DESIGN`` is ``tfa_slice`` or ``tfa_top``). ``MANIFEST.sha256`` holds the
+SHA-256 sum of every other file in the tree. The top's hand-off runs the slice's
+first, because the top's chain table expands the slice's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``DESIGN.gds``
+     - layout merged with the cells and SRAMs
+   * - ``DESIGN.odb``, ``DESIGN.def``
+     - final routed database and its DEF
+   * - ``DESIGN.v``
+     - final netlist
+   * - ``DESIGN.lef``
+     - abstract of the level
+   * - ``lib/DESIGN_CORNER.lib``
+     - timing view at the slow, typ and fast corners
+   * - ``spef/DESIGN_CORNER.spef``
+     - extracted parasitics at each corner
+   * - ``sdc/DESIGN_MODE.sdc``
+     - constraints of ``func``, ``shift`` and ``capture``
+   * - ``chains.txt``
+     - chain definitions, written from ``DESIGN.odb`` as described above
+
+The project's constraints place the port budgets at the mean clock arrival
+through a helper of the sign-off installation, which an integrator does not
+have. The hand-off constraints are the same constraints written out as plain
+SDC by ``flow/handoff_sdc.tcl``. It reads the final database with the slow, typ
+and fast parasitics loaded together, and for every clock that a budget refers
+to it picks the rising-edge register whose propagated arrival lies nearest the
+mean at every corner at once. Macros and clock gates are left out. That
+register's clock pin is written as ``-reference_pin`` of every input and output
+delay, and a comment beside it gives the register count, the mean at each
+corner, the pin's offset from it, the database and the commit. The files read
+in a plain session of OpenSTA or of the router, with no file of their own
+sourced. Variables and expressions are resolved, and the written reason of
+every exception is kept.
+
+The driving cell, the output load and the 5% derates are kept, for timing a
+level on its own from its netlist and parasitics, and a comment says so. The
+Liberty views are written without them (``flow/abstract.tcl``), so a parent
+that times the level through its views applies its own drivers and derates
+once. Each corner's view is written in a router session of its own with only
+that corner's libraries and parasitics. A clock-to-output arc shows it. At
+``evt_valid`` of the slice, with no slew on ``clk`` and 7 fF of load, the rise
+takes 2.554 ns in ``tfa_slice_slow.lib``, 1.573 ns in ``tfa_slice_typ.lib``
+and 1.030 ns in ``tfa_slice_fast.lib``.
+
+``make handoff-check`` reads every level and mode in OpenSTA's ``sta``: the
+flow platform's copy of the kit's cell and SRAM views (the copy that the layout
+and sign-off use), the slice's hand-off views for the top, the hand-off netlist,
+the parasitics of each corner and the hand-off constraints. It fails on any
+warning or error, such as a constraint that matches nothing, and on a run that
+does not finish. It writes the worst path of every endpoint that starts or ends
+at a port to ``build/test_scripts/handoff/LEVEL_MODE.tsv`` and lists the worst
+of each port family.
+
+The port slack of the hand-off constraints was compared with sign-off's, path
+by path, on every endpoint whose worst path starts or ends at a port. Sign-off
+extracts its own parasitics, so the comparison was run once with sign-off's
+parasitics and netlist and once with the hand-off's. The slice was compared with
+the sign-off run ``rtl_freeze_signoff``, whose slice layout is the final one.
+The top was compared with a sign-off run of the timing checks alone
+(``--only slack``) on the final top layout, which gave the same worst setup
+(+0.436 ns) and hold (+0.022 ns) slack as that record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Parasitics
+     - Port paths compared
+     - Largest difference
+     - Mean difference
+   * - slice
+     - sign-off's
+     - 26,198 in three modes
+     - 2.8 ps
+     - 2.3 ps
+   * - slice
+     - hand-off's
+     - 26,191 in three modes
+     - 270 ps (capture), 77 ps (func)
+     - 8.5 ps (func)
+   * - top
+     - sign-off's
+     - 69,646 in three modes
+     - 37 ps
+     - 21 ps
+   * - top
+     - hand-off's
+     - 69,640 in three modes
+     - 698 ps (capture), 177 ps (func)
+     - 27 ps (func)
+
+With sign-off's parasitics the slice matches within 2.8 ps, which is the
+difference between the one reference pin of the hand-off and the pin that
+sign-off picks at each corner alone. At the top the residual reaches 37 ps.
+Sign-off's extraction puts the mean ``clk`` arrival 0.17 ns later (4.055 ns at
+the slow corner against 3.888 ns), so the register nearest the mean with the
+hand-off's parasitics is no longer the nearest with sign-off's. The larger
+differences with the hand-off's parasitics come from the extraction itself. The
+largest lies on the ``scan_en`` trunk of the top, where the hand-off's
+parasitics give up to 0.70 ns more setup slack in capture at the slow corner
+than sign-off's.
 
 Self-tests
 ==========
@@ -208,6 +336,9 @@ Each check must fail on one planted fault, and for that fault's reason.
    * - ``outline-selftest``
      - slice database given as the top's
      - four slices and the export buffer not found
+   * - ``handoff-check-selftest``
+     - slice hand-off constraints with a false path from a port the slice lacks
+     - the plain timing session warns that the port is not found
 
 
 Results on the final layouts
@@ -239,6 +370,11 @@ record ``rtl_freeze_signoff``).
    * - Outline
      - slice at 51.8%; at 52% and 55% the outline comes out at 1,330.08 x 956.34 um (slice) and
        5,769.60 x 1,239.84 um (top), within 0.2% of the frozen outline
+
+The flat timing was run again on the hand-off views, constraints included
+(``make flat-timing TEST_STAGE=final`` at commit ``f46509c``), and gave the same
+figures in every mode and corner, with 2.617 ns of setup slack in capture at the
+slow corner.
 
 Each slice's two reset-stage flops lie on the link into that slice, between the previous slice's
 lockup latch and the slice's ``scan_in``, where they share its phase.
