@@ -1,0 +1,230 @@
+=============================
+Menkalinan-TFA verification
+=============================
+
+Each level has its own testbench, which drives the ports of ``tfa_slice`` or
+``tfa_top`` and checks every event record, record word and register against the
+reference model in ``tb/model/tfa_model_pkg.sv``. A bench has twelve runs, each
+named by its ``+test`` value and, for the random runs, its ``+seed``. A run
+passes when its last line is ``BENCH PASS``. Sign-off runs both benches in
+Verilator, and ``make sim-slice`` and ``make sim-top`` run them in the
+simulator (``make sim-slice-verilator`` and ``make sim-top-verilator`` in
+Verilator).
+
+Testbenches
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Runs
+   * - ``tfa_slice_tb`` (``tb/slice``)
+     - ``workload``, ``shift``, ``collide``, ``cfg_saturated``, ``depth``,
+       ``random`` with seeds 1 and 2, ``bidir``, ``far_ooo``, ``stall``,
+       ``ranges``, ``passes``
+   * - ``tfa_top_tb`` (``tb/top``)
+     - ``workload``, ``shift``, ``core_reset``, ``ahb_reset``,
+       ``handshake_core``, ``handshake_ahb``, ``backpressure``, ``saturation``,
+       ``registers``, ``random`` with seeds 1 and 2, ``ranges``
+
+Mutation runs
+=============
+
+Sign-off's mutants check draws 30 mutants over all modules of a level and 20
+more in its control logic, from a fixed seed, and counts a mutant as caught when
+a run of the level's bench fails or hangs. A mutant that a proof shows to change
+no output is replaced by another draw. The check passes at 85% over all modules
+and 70% in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Slice, all / control
+     - Top, all / control
+   * - Whole sign-off (run record ``rtl_freeze_signoff``)
+     - ``9f196cd``, top again at ``c5d92c3``
+     - 30 of 30 / 19 of 20
+     - 27 of 30 / 16 of 20
+   * - ``signoff run ... --only design,bench,mutants``, both levels side by
+       side
+     - ``0e688a6``
+     - 29 of 30 / 19 of 20
+     - 27 of 30 / 16 of 20
+   * - ``signoff run ... --only design,bench,mutants``, slice again
+     - ``5d204ea``
+     - 30 of 30 / 19 of 20
+     - not run
+
+The second and third runs draw the same mutants. In the second run the slice's
+mutant 29 was left a survivor, because its proof reached its time limit while
+the top's run shared the machine. In the third the proof ended in 15.4 s and
+found the mutant equivalent, and mutant 31 was drawn in its place and failed the
+run ``stall``. Two control mutants of the slice that had survived an earlier run
+of the same draw are caught since the slice bench checks the clearing count and
+resets with the clock stopped. Mutant 91 (the clearing starting one slot late)
+fails the run ``stall``, and mutant 106 (the event register without reset) fails
+the run ``shift``.
+
+Surviving mutants
+=================
+
+Every survivor was worked through from the RTL against the stimulus that the
+specification allows. That covers traffic, each reset alone and in mid-traffic,
+a reset with the clocks stopped, an access in the first cycle after a reset, and
+the test modes. Each was also simulated as a mutated copy of the RTL beside the
+true RTL under all twelve runs of its level's bench (``make mutant-lockstep``).
+Both designs take the same inputs, and every output port of the two is compared
+every 0.5 ns. At commit ``5d204ea`` no survivor changed any output in any run.
+The bad input of ``make mutant-lockstep-selftest``, an identification word one
+bit off, showed as mismatches on ``ahb_hrdata`` in ten of the twelve top runs.
+The lockstep covers only what the benches drive, and the reasons in the tables
+below cover the rest. For mutants 17 and 25 of the top, a short simulation of
+``tfa_clock_ctrl`` beside its mutated copy, with a reset pulse between two clock
+edges and one that spans edges, gave the reset edges stated in the table.
+
+In the RTL ``scan_out`` is tied low, so no mutant can show through the scan
+chains at this level. None of the survivors changes a port under any stimulus
+that the specification allows, so no test at its own level can catch it, and no
+test was added for them.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 18 29 29
+
+   * - Mutant
+     - Place
+     - Mutation
+     - Behaviour it changes
+     - Why no port shows it
+   * - 29 (all)
+     - ``tfa_slice_merge``, line 190
+     - ``has1`` stuck at 1 in ``inside1``
+     - With no second range (``end1`` = 0), a data segment that ends exactly at
+       the edge is also found inside range 1.
+     - ``inside1`` is read only by ``retransmit``. A segment that ends at the
+       edge has ``merge_point_after_edge`` at 0 and is a retransmission in the
+       true design as well. The mutant is equivalent, and sign-off proves it so
+       when its proof ends within its time limit (section Mutation runs).
+   * - 93 (control)
+     - ``tfa_slice_scheduler``, line 359
+     - ``reading_second`` never reset
+     - After a reset the read stage's second-beat flag keeps its old value until
+       the next clock edge.
+     - Every use of the flag (``cancel``, ``pass_base``, ``pass_time``) is
+       qualified by ``reading_valid``, which resets, and the classify registers
+       load only with ``pass_valid``. The flag is loaded on every edge, so it is
+       fresh on the first edge at which ``reading_valid`` can be 1 again. This
+       holds after a reset with the clock stopped too.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 18 29 29
+
+   * - Mutant
+     - Place
+     - Mutation
+     - Behaviour it changes
+     - Why no port shows it
+   * - 13 (all)
+     - ``tfa_sram_256x64``, line 20, in ``u_export.u_buffer``
+     - clock inverted at pin ``A_CLK``
+     - The export buffer's SRAM makes each access on the falling ``clk`` edge,
+       half a cycle after the registers that drive its pins load, instead of on
+       the next rising edge.
+     - Every SRAM pin comes straight from a register that changes only on the
+       rising edge, so the falling edge sees the values that the next rising
+       edge would see. Reads take every other slot, and the slot between is a
+       write or idle, during which the SRAM model holds ``A_DOUT``, so the read
+       data is still in place at the rising edge that takes it. Only the timing
+       changes, and that shows in static timing of a netlist, not at the RTL
+       ports. A reset between the two edges can let one more access through.
+       Its write goes to a slot that is written again before it is read,
+       because the reset clears the buffer pointers, and its read data is never
+       taken. In capture the access can fall before the capture edge, which
+       only the stitched chains could show.
+   * - 17 (all)
+     - ``tfa_reset_stage``, line 13, in ``u_clock_ctrl.u_slice1_reset``
+     - ``stage2_n`` never reset
+     - Slice 1's reset in ``func`` no longer falls with ``rst_n``. It falls after
+       the first slice clock edge with ``rst_n`` low, or after the first edge
+       after the release when no edge came during the reset. The release comes
+       on the same edge as in the true design. In the test modes the reset root
+       passes ``rst_n`` itself, so nothing changes there.
+     - In the one edge that slice 1 runs longer, the core domain is already in
+       reset. The gearbox of slice 1 offers no beat, and its merge node and
+       configuration node drop what slice 1 sends. What slice 1 writes to its SRAMs in that
+       edge is overwritten by the record clearing before any pass can read it.
+       The release, and with it ``init_done`` and the count of edges to a ready
+       port, is unchanged.
+   * - 25 (all)
+     - ``tfa_reset_sync``, line 10, in ``u_clock_ctrl.u_reset_sync``
+     - ``stage2`` never reset
+     - ``rst_sync_n`` no longer falls with ``rst_n``. Every reset stage still
+       clears from the pin, so every domain enters reset at once. When no core
+       clock edge comes during the reset (a pulse between edges, or ``clk``
+       stopped), the stale 1 passes through the stages. Every domain is then
+       released after the second edge, held again after the third and released
+       after the fourth, as in the true design.
+     - In the one cycle out of reset the slices have only started clearing and
+       ``init_done`` is 0, so ``descP_ready``, ``exp_valid`` and ``core_ready``
+       stay low. The core's ``req`` synchronizer has restarted, so no AHB
+       request is taken. Everything done in that cycle is reset again, and the
+       final release is on the same edge. With an edge during the reset the
+       synchronizer output is 0 at the release, as in the true design. The test
+       modes bypass the stages.
+   * - 91 (control)
+     - ``tfa_slice_scheduler``, line 155, in ``u_slice1.u_scheduler``
+     - the first three terms of ``cancel`` stuck at 0
+     - A pass issued on a segment's first beat is no longer cancelled and issued
+       again when the second beat has not arrived two cycles later.
+     - The gearbox offers a segment only when all four crossbar beats are in
+       and puts beat 1 on the port in the cycle after beat 0 is taken. The slice
+       keeps ``seg_ready`` at 1 while it holds a first beat without its second,
+       so beat 1 is always taken in the next cycle and ``cancel`` never rises
+       inside the top. Sign-off's coverage of the top lists the branches under
+       ``if (cancel)`` as never taken. The slice's port allows a gap between the
+       beats (interface specification, section Segment protocol). The same
+       mutation in the slice alone fails the slice bench in the runs
+       ``shift``, ``random`` (both seeds) and ``passes``, where events carry
+       the sequence number and time of a second beat that had not arrived
+       (``make mutant-lockstep-alone`` at commit ``5d204ea``).
+   * - 93 (control)
+     - ``tfa_regs``, line 196
+     - ``take`` inverted as the load condition of ``cfg_slice`` and
+       ``cfg_addr``
+     - The two registers follow REC_SEL and the request address in every cycle
+       without a take, and hold in the cycle of a take.
+     - They are read only by the first configuration node, and only in the cycle
+       after the take of a REC_WORD read. Their inputs do not change across the
+       edge before a take. The request address is loaded when ``req`` rises,
+       which reaches the core through the two-flop synchronizer at least two
+       edges before the take, and REC_SEL changes only at the take of a write.
+       The value loaded one edge early is therefore the one that the true design
+       loads at the take.
+   * - 96 (control)
+     - ``tfa_xbar_arbiter``, line 55, in ``u_crossbar.u_arbiter3``
+     - ``holdoff`` never reset
+     - A reset no longer clears the count that keeps slice 3's grants four cycles
+       apart. It goes on counting down from its last value, at most 3, on each
+       edge.
+     - After any reset no request reaches the arbiter until every slice has
+       raised ``init_done``, 1,023 edges after the release, because every
+       ``descP_ready`` is low until then. By that time the count is 0 in both
+       designs.
+   * - 111 (control)
+     - ``tfa_ingress``, line 279, in ``u_ingress1``
+     - ``beat_index[1]`` forced to 0 while the source is idle
+     - None in any reachable state.
+     - ``beat_index`` is 0 whenever the source is idle. It resets to 0, and the
+       send state returns to idle only on the edge at which ``beat_index`` wraps
+       from 3 to 0. Sign-off's proof on the whole top did not decide it within
+       its limit, so the mutant stays a survivor.
