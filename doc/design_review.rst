@@ -33,8 +33,9 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
      - high
      - 32-bit beats, four per record, which still matches the export buffer's
        one record every four cycles. South band about 40 um.
-     - global route of the trial top floorplan with no overflow in the south
-       band
+     - global route of the placed top, run record ``top_closure``: 14 tracks
+       over the derated capacity remain in the south band, at merge node 1's
+       input buffer, and stay open; detailed routing leaves no marker
    * - TFA-R2
      - A first beat in an odd cycle waits for its read slot. With the event
        formed after the merge stage and registered again at the port, a lone
@@ -57,8 +58,10 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
        gearbox above each slice feeds its two-beat port. Every top region is
        sized by its own cells at 55%.
      - cell areas of the first synthesis, the floorplan check of utilization,
-       global route of the trial top floorplan with no overflow in the north
-       band
+       global route of the placed top, run record ``top_closure``: 5 tracks
+       over the derated capacity remain in the north band and stay open; the
+       top's logic as a whole stands at 48.6%, since the south band is held
+       taller for its wiring
    * - TFA-R4
      - TopMetal2 runs east to west, so a slice's current reaches it only
        through about 13 um TopMetal1 straps in the channels over about 1.1 mm.

@@ -94,3 +94,30 @@ Runs
      - 90 (north band 40, south band 7)
      - 0
      - 788,063
+   * - Top closure: descriptor pins, channel straps (``top_closure``)
+     - top
+     - global route
+     - +1.164 (flow, before the tree)
+     - 0
+     - not run
+     - 21 (north band 5, south band 14)
+     - not run
+     - 720,692 (placed)
+   * - Top closure: south band padded, taken out again (``top_closure``)
+     - top
+     - global route
+     - not read
+     - not read
+     - not run
+     - 105 (south band 76)
+     - not run
+     - not read
+   * - Top closure: port hold margin (``top_closure``)
+     - top
+     - GDS and views
+     - +0.905 (sign-off ``slack`` alone)
+     - 0
+     - +0.063 (sign-off ``slack`` alone, fast); 2,331 hold buffers
+     - 21
+     - 0 router markers
+     - 794,007
