@@ -60,7 +60,7 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
      - cell areas of the first synthesis, the floorplan check of utilization,
        global route of the placed top, run record ``top_closure``: 5 tracks
        over the derated capacity remain in the north band and stay open; the
-       top's logic as a whole stands at 48.6%, since the south band is held
+       top's logic as a whole stands at 49.5% in release 1.0, since the south band is held
        taller for its wiring
    * - TFA-R4
      - TopMetal2 runs east to west, so a slice's current reaches it only

@@ -13,7 +13,7 @@ the same set of views. Both levels are signed off in the modes ``func``,
 Every table in this manual is generated from the final databases, the final
 netlists with their parasitics, the chain definitions and the sign-off reports
 of one build, and its title names the run. The figures below come from the
-build of commit ``9f196cd`` (run record ``rtl_freeze_signoff``). A later layout
+build of commit ``198059f``, release 1.0 (run record ``release_1_0``). A later layout
 changes them, so the tables are written again after every layout change and
 are never edited by hand.
 
@@ -317,7 +317,7 @@ placement (``flow/scan_tree.tcl``). At the top it has a root beside the west pin
 a trunk of ``sg13g2_buf_16`` along each band with a station over every slice
 pin, and ``sg13g2_buf_4`` leaves of fanout 8, routed on Metal4 to TopMetal1. At
 the slow corner the trunk reached ``u_slice3/scan_en`` 1.79 ns after the top pin
-(run record ``rtl_freeze_signoff``), within the slice's 2.5 ns trunk allowance.
+(run record ``rtl_freeze_signoff``, before the descriptor pins were spread), within the slice's 2.5 ns trunk allowance.
 In capture ``scan_en`` is timed against 8.0 ns from ``scan_clk_top``.
 
 Chains
@@ -422,7 +422,7 @@ straps in the channels and columns.
 
    Static drop of ``tfa_top`` in the shift workload, VDD above and VSS below,
    drawn by ``make integration-drop-map`` from sign-off's voltage reports of run
-   record ``rtl_freeze_signoff``. The slices and the export SRAM are drawn as
+   record ``release_1_0``. The slices and the export SRAM are drawn as
    outlines, each reported at one node.
 
 The chip grid must deliver the rail currents of the table at the taps at 1.2 V,
@@ -449,3 +449,13 @@ The following were not checked, or rest on estimates.
 * The shift simulation ran without cell delays.
 * The insertion tables leave out SRAMs, clock gates and lockup latches.
 * Nothing was checked with a chip netlist, a chip grid or a chip clock tree.
+* The SPEF of the hand-off is the router's own extraction. Sign-off extracts
+  its own parasitics, which read more delay: the top's mean ``clk`` arrival
+  at the slow corner 0.17 ns later (4.055 against 3.888 ns in the frozen
+  design's build), and up to 0.70 ns less setup slack on the ``scan_en`` trunk
+  in ``capture``. Timing from the hand-off views is therefore optimistic
+  against sign-off's, and port slack from the hand-off constraints was within
+  2.8 ps of sign-off's at the slice and within 37 ps at the top.
+* The views were timed with the Liberty files of the flow's copy of the kit,
+  as the layout and sign-off use them. The kit's own ``libs.ref`` Liberty files
+  are a later revision and give different delays.

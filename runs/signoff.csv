@@ -32,16 +32,16 @@ tfa_top,bench_shift_end_ns,50507
 tfa_top,bench_shift_start_ns,42479
 tfa_top,bench_top_msps,5.95
 tfa_top,bench_top_one_slice_seg_per_kcycle,181
-tfa_top,cell_area_um2,788063
+tfa_top,cell_area_um2,794007
 tfa_top,core_area_um2,6.98616e+06
 tfa_top,die_area_um2,7.14166e+06
-tfa_top,excepted_endpoints,4075
+tfa_top,excepted_endpoints,4085
 tfa_top,exceptions,17
-tfa_top,hold_slack_ns,0.021685
+tfa_top,hold_slack_ns,0.063284
 tfa_top,max_delays_ns,50.695
 tfa_top,period_ns,8.695
-tfa_top,power_mw,43.1292
-tfa_top,setup_slack_ns,0.436032
+tfa_top,power_mw,42.9632
+tfa_top,setup_slack_ns,0.904895
 tfa_top,synth_cells,22050
-tfa_top,timed_endpoints,62465
-tfa_top,wire_length_um,3.32087e+06
+tfa_top,timed_endpoints,62467
+tfa_top,wire_length_um,3.23797e+06

@@ -112,7 +112,8 @@ South band height and the top's utilization
 The outline script now also reports the utilization of each region as placed and of the top's logic
 as a whole, the export buffer and its halo taken out of the east column. On the routed top the
 north band stands at 54.5%, the west column at 54.9%, the east column at 55.6% and the south band at
-26.8%, so the top's logic stands at 48.6% (780,118 um2 of cells in 1,605,100 um2).
+26.8%, so the top's logic stands at 48.6% (780,118 um2 of cells in 1,605,100 um2). With the hold
+buffers of the port hold margin below, the routed top of release 1.0 stands at 49.5%.
 
 The south band is held at 60.48 um by the wires along it. At cuts over slices 1 to 3, 115 to 121
 nets cross the band: the 32-bit merge chain with its handshake, the configuration requests and
