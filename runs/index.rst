@@ -121,3 +121,21 @@ Runs
      - 21
      - 0 router markers
      - 794,007
+   * - Release 1.0 (``release_1_0``)
+     - slice
+     - GDS, views, SIGNOFF PASS, release PASS
+     - +0.603 (sign-off)
+     - 0
+     - +0.047 (sign-off, fast); 1,149 hold buffers
+     - not run
+     - 0
+     - 308,744
+   * - Release 1.0 (``release_1_0``)
+     - top
+     - GDS, views, SIGNOFF PASS, release PASS
+     - +0.905 (sign-off)
+     - 0
+     - +0.063 (sign-off, fast); 2,331 hold buffers
+     - 21 (placed, run ``top_closure``)
+     - 0
+     - 794,007

@@ -16,46 +16,48 @@ five staggered shift clocks, and both levels are signed off in the modes
 
 ![Routed top: north band, four slices, south band, west and east columns](doc/images/top_routed.png)
 
-The picture shows the routed top (5,777.76 x 1,236.06 um), drawn by
-`make doc-images`.
+The picture shows the routed top of release 1.0 (5,777.76 x 1,236.06 um), drawn
+by `make doc-images`.
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean checkout of commit `9f196cd` (run
-record `rtl_freeze_signoff`, recorded in `runs/signoff.csv`). After a change of
-the top testbench, the top's bench, coverage, mutants, gate-level simulation,
-power and drop checks were run again at commit `c5d92c3` and gave the same
-figures. Sign-off figures are the `signoff` command's, on the routed layouts
-with extracted parasitics and 5% OCV.
+Figures are from release 1.0, commit `198059f`: `make signoff` on a clean
+checkout of that commit, then `signoff run --release` at both levels (run record
+`release_1_0`, recorded in `runs/signoff.csv`). Sign-off figures are the
+`signoff` command's, on the routed layouts with extracted parasitics and 5% OCV.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner with 5% OCV | 115 MHz | worst slack slice +0.603 ns, top +0.436 ns, over every mode | sign-off `slack` |
-| Hold at every corner and mode | met | worst slack slice +0.047 ns, top +0.022 ns (fast corner) | sign-off `slack` |
-| Flat timing across the hierarchy | met in every mode and corner | worst setup +0.494 ns (func, slow), hold +0.079 ns (fast) | flat-timing script |
+| Core clock, setup at the slow corner with 5% OCV | 115 MHz | worst slack slice +0.603 ns, top +0.905 ns, over every mode | sign-off `slack` |
+| Hold at every corner and mode | met | worst slack slice +0.047 ns, top +0.063 ns (fast corner) | sign-off `slack` |
+| Flat timing across the hierarchy | met in every mode and corner | worst setup +0.646 ns (func, slow), hold +0.093 ns (fast), capture setup +3.011 ns | flat-timing script on the hand-off views |
 | Slice rate, back-to-back segments of one connection | at least 500 per 1000 cycles | 500 | slice bench, run `workload` |
 | Slice port to slice event, worst slot parity | at most 8 cycles | 7 | slice bench, run `workload` |
 | Four ports of minimum frames, sustained | at least 5.95 M segments/s | 5.95 (offered rate, all accepted) | top bench, run `workload` |
-| Static IR drop, functional workload | slice 0.3%, top 1.3% | slice 0.055%, top 0.250% | sign-off `ir` |
-| Static IR drop, random-fill shift | slice 0.3%, top 1.3% | slice 0.036%, top 0.541% (estimate: the slices count with the 20.9 mW of their own shift run) | sign-off `ir`, workload `shift` |
-| Five shift phases' insertion | within 0.8 ns | 0.495 ns (slow), 0.309 (typ), 0.234 (fast) | flat-timing script |
-| Slice mean insertion against the top core | within 0.25 ns | -0.155 to +0.017 ns over the corners | flat-timing script |
-| Hold buffers | under 10% of cell area | slice 4.36%, top 2.78% | hold-share script |
+| Static IR drop, functional workload | slice 0.3%, top 1.3% | slice 0.055%, top 0.271% | sign-off `ir` |
+| Static IR drop, random-fill shift | slice 0.3%, top 1.3% | slice 0.036%, top 0.584% (estimate: the slices count with the 20.9 mW of their own shift run) | sign-off `ir`, workload `shift` |
+| Five shift phases' insertion | within 0.8 ns | 0.563 ns (slow), 0.393 (typ), 0.294 (fast) | flat-timing script |
+| Slice mean insertion against the top core | within 0.25 ns | -0.050 to +0.066 ns over the corners | flat-timing script |
+| Hold buffers | under 10% of cell area | slice 4.36%, top 3.84% | hold-share script |
 | Chains balanced, lockup latch at every phase crossing | within 10% | 16 chains of 1,236 to 1,242 flops, 4 latches each; shift simulation passes every chain | shift simulation on the final netlists |
 | No control output unknown after reset | none | none at either level | four-state simulation |
-| Utilization at RTL freeze | 52% slices, 55% top regions | slice 51.8%; north band 55.2%, west column 54.7%, east column 55.6%; south band 27.2%, held at 60 um for its wiring | outline script, floorplan check |
+| Utilization at RTL freeze | 52% slices, 55% top logic | slice 51.8%; north band 55.6%, west column 55.9%, east column 56.5%, south band 27.0%; top logic as a whole 49.5% (open) | outline script |
+| Global route of the placed top | no overflow | 21 tracks over derated capacity (open); detailed routing clean | `make groute-top`, run record `top_closure` |
 | Channels between slices | at most 30 um | 30 um | floorplan check |
 | Line and branch coverage | at least 90% | slice 100% / 100%; top 98.5% / 97.5% | sign-off `coverage` |
-| Placed cells over all levels | about 75,000 | 81,627 after placement (4 x 13,545 + 27,447); 92,715 routed (4 x 15,359 + 31,279), fill aside | cell count of the databases |
+| Mutants caught | 85% all, 70% control | slice 30/30, 19/20; top 27/30, 16/20 | sign-off `mutants` |
+| Placed cells over all levels | about 75,000 | 81,733 after placement (4 x 13,545 + 27,553); 93,546 routed (4 x 15,359 + 32,110), fill aside | cell count of the databases |
 | DRC, LVS, antennas, routing | clean | clean at both levels, the kit's main and extra rules | sign-off `drc`, `lvs`, `antenna`, `routing` |
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit `b8cd5dd`; its last change was commit `61c7801`. Later RTL changes carry a reason
-from a report, a review or a failing test in their commit message. The outline
-that 52% utilization in the slices and 55% in the top's own regions gives, from
-the outline script (`make outline`) on the final databases of that RTL, is kept
-in `flow/settings/outline.txt`, and both floorplans take it from there.
+The RTL is frozen at commit `b8cd5dd`; its last change was commit `61c7801`.
+Later RTL changes carry a reason from a report, a review or a failing test in
+their commit message. The outline that 52% utilization in the slices and 55% in
+the top's own regions gives, from the outline script (`make outline`) on the
+final databases of that RTL, is kept in `flow/settings/outline.txt`, and both
+floorplans take it from there. The specification's limits hold the die areas
+to it as goals.
 
 | Item | Width (um) | Height (um) | Area (mm2) |
 |---|---|---|---|
@@ -68,40 +70,67 @@ in `flow/settings/outline.txt`, and both floorplans take it from there.
 
 ## Status
 
-Closed: the specification, interface and review table; the reference model and
-the Murphi models (`make model`); the RTL of both levels at full size with
-`EVENT_QUEUE_DEPTH` = 4; the slice and top testbenches with coverage and
-mutants; constraints for `func`, `shift` and `capture` at both levels;
-synthesis, floorplan, power grid, scan insertion and stitching, placement, clock
-trees, routing, the ECO stage, GDS and the hand-off views of both levels; the
-project's checks on the final netlists (shift simulation, four-state
-simulation, flat timing, hold-buffer share, outline); RTL freeze.
+Closed: the specification, interface, review table and verification document;
+the reference model and the Murphi models (`make model`); the RTL of both
+levels at full size with `EVENT_QUEUE_DEPTH` = 4; the slice and top testbenches
+with coverage and mutants; constraints for `func`, `shift` and `capture` at both
+levels; synthesis, floorplan, power grid, scan insertion and stitching,
+placement, clock trees, routing, the ECO stage, GDS and the hand-off views of
+both levels; the project's checks on the final netlists (shift simulation,
+four-state simulation, flat timing, hold-buffer share, outline); RTL freeze;
+the integration notes (`doc/integration.rst`); release 1.0.
 
-Sign-off: `make signoff` on a clean checkout of commit `9f196cd` gave SIGNOFF PASS
-at `tfa_slice` and at `tfa_top`, passed the drop checks in the shift workload at
-both levels and passed every project check on the final netlists. The design is
-signed off; one target of the design review stays open (below).
+Sign-off: release 1.0 gave SIGNOFF PASS at `tfa_slice` and at `tfa_top`, in the
+whole runs and in `signoff run --release`, passed the drop checks in the shift
+workload at both levels and passed every project check on the hand-off views.
+The design is signed off; two targets of the specification and its review that
+the sign-off command does not judge stay open (below).
 
 Open:
 
-- The global route of the placed top overflows its derated capacity by 40
-  tracks in the north band and 7 in the south band (33 in the east column),
-  where the design review (rows TFA-R1 and TFA-R3) asks for none. Detailed
-  routing of both levels leaves no marker. Listed in `signoff/pending`.
-- Placed cells: 81,627 after placement against about 75,000, with
+- The global route of the placed top overflows its derated capacity by 21
+  tracks (north band 5, south band 14), where the design review (rows TFA-R1
+  and TFA-R3) asks for none. Three attempts were made (run record
+  `top_closure`); the south band's share lies at merge node 1's input buffer.
+  Detailed routing of both levels leaves no marker. Listed in `signoff/pending`.
+- The top's logic stands at 49.5% of its regions against the specification's
+  55%. The south band is held at 60.48 um by about 120 nets along it and stands
+  at 27.0%; at 56.70 um and below its global route overflows. A narrower
+  configuration response path would let it shrink, and needs an RTL change.
+  Listed in `signoff/pending`.
+- Placed cells: 81,733 after placement against about 75,000, with
   `EVENT_QUEUE_DEPTH` at its floor of 4; the specification's planned sizes were
   corrected rather than the function cut.
 - One slice fed from all four ports takes 181 segments per 1000 cycles, below
   the plan's 250 and 3.5 times the required rate.
-- Mutants that survive and were worked through as not visible at the ports:
-  one of the slice (the read stage's second-beat flag) and seven of the top
-  (listed in the history of the top testbench).
+- Mutants that survive sign-off's mutation runs, the slice's second-beat flag
+  and seven of the top, change no port under the stimulus that the
+  specification allows. Each is listed with its reason in the verification
+  document, section Surviving mutants, and `make mutant-lockstep` runs each
+  beside the true RTL under its bench. The slice's mutant 29 is equivalent, but
+  its proof can reach its time limit on a loaded machine and then counts as a
+  survivor.
 - Known weaknesses of the rules, kept as specified: a repeated zero-window probe
   of the same byte is flagged WINDOW_STALLED only the first time, and a record
   replaced during an open stall drops its stall time.
 - Figures at the typical corner rest on the kit's typical SRAM views, and the
   top's shift-workload drop on the slices' stated shift power: both are
   estimates. The RTL check's 104 ingress hash registers rest on random cycles.
+- The hand-off parasitics are the router's own extraction, which reads less
+  delay than sign-off's (up to 0.70 ns of setup slack on the top's `scan_en`
+  trunk in `capture`), so flat timing on the hand-off views is optimistic
+  against sign-off.
+
+## Release 1.0
+
+Release 1.0 is commit `198059f`. On a clean checkout of it, with the
+specification's locked limits beside it, `make signoff SIGNOFF_ARGS=--record`
+(79 minutes on 8 threads), `make handoff` and `signoff run --release` at both
+levels gave SIGNOFF PASS at `tfa_slice` and at `tfa_top`. The release leaves out
+the kit's extra DRC rules, as it does for every design over 10,000 cells; the
+whole runs ran them and passed. Nothing was refused. The run, its figures
+against the frozen design and the hand-off file list are in run record
+`release_1_0`.
 
 ## Build and test
 
@@ -120,15 +149,24 @@ runs, with a count of passed and failed steps at the end:
 
 `make signoff` rebuilds both levels from the sources to GDS and the hand-off
 views, runs `signoff run` whole at `tfa_slice` and then at `tfa_top`, runs
-sign-off's power and drop checks in the shift workload at both levels, and runs
-the project's checks on the final netlists (`make test-scripts`). It takes
-about 86 minutes on 4 threads. The hand-off views (GDS, LEF, Liberty per corner,
-netlist, SPEF per corner, SDC per mode and the chain definitions) are written to
-`build/handoff/` by `make handoff`.
+sign-off's power and drop checks in the shift workload at both levels, reads
+the hand-off views in a plain timing session (`make handoff-check`) and runs the
+project's checks on them (`make test-scripts TEST_STAGE=final`). It takes about
+80 minutes on 8 threads (`THREADS=8`), most of it the top's DRC with the extra
+rules.
+
+`make handoff` writes, for each level, `build/handoff/LEVEL/` with the GDS, the
+final database (ODB and DEF), the netlist, LEF, Liberty and SPEF at slow, typ
+and fast, SDC for `func`, `shift` and `capture`, and the chain definitions, all
+listed in `MANIFEST.sha256`. The SDC names the register clock pins that the port
+budgets count from, so it reads in a plain timing session with no other file.
+The integration notes describe every view.
 
 Other targets: `make synth`, `make gds-slice`, `make gds-top`,
-`make sim-slice`, `make sim-top`, `make model` (outside CI), `make doc-images`,
-`make integration-tables` and `make integration-drop-map` (the integration manual's tables and drop map).
+`make groute-top`, `make sim-slice`, `make sim-top`, `make model` (outside CI),
+`make doc-images`, `make outline`, `make integration-tables` and
+`make integration-drop-map` (tables and picture of the integration notes),
+`make mutant-lockstep` (about 50 minutes, outside CI).
 
 The build folder `build/` is created by the first run; a link to a cache folder
 works too.
@@ -139,15 +177,15 @@ The `signoff` command (version 1.6d) is required: it is the project's sign-off,
 configured in `signoff/` for each level, and only SIGNOFF PASS counts as signed
 off. Synthesis, layout, simulation and the equivalence check use the team's
 tools, whose versions, options and steps are in [tools/README.rst](tools/README.rst).
-OpenROAD draws the pictures and runs the floorplan check; KLayout merges the
-GDS; ImageMagick reduces the pictures. The kit is IHP SG13G2 as installed under
+OpenROAD draws the pictures and runs the floorplan check, OpenSTA reads the
+hand-off views, KLayout merges the GDS, and ImageMagick reduces the pictures. The kit is IHP SG13G2 as installed under
 `$PDK_ROOT`.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review table, netlist checks, integration manual with its generated tables |
+| `doc/` | specification, interface, design review table, verification, netlist checks, integration manual with its generated tables |
 | `rtl/` | package, wrappers, slice and top RTL |
 | `tb/` | reference model, slice and top testbenches |
 | `model/` | Murphi models of the record and the slice pipeline |
