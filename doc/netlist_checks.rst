@@ -344,9 +344,9 @@ Each check must fail on one planted fault, and for that fault's reason.
 Results on the final layouts
 ============================
 
-These are the results of ``make test-scripts`` within ``make signoff``, on the final databases and
-netlists of both levels with propagated clocks and the extracted parasitics of each corner (run
-record ``rtl_freeze_signoff``).
+These are the results of ``make test-scripts TEST_STAGE=final`` within ``make signoff`` of release
+1.0 (run record ``release_1_0``), on the hand-off views of both levels with propagated clocks and
+the parasitics of each corner.
 
 .. list-table::
    :header-rows: 1
@@ -362,19 +362,22 @@ record ``rtl_freeze_signoff``).
    * - Four-state runs
      - pass at both levels; ``init_done`` rises 1,023 cycles after reset
    * - Hold-buffer share
-     - slice 4.36% (1,149 cells), top 2.78% (1,584 cells)
+     - slice 4.36% (1,149 cells), top 3.84% (2,331 cells)
    * - Flat timing
-     - met in every mode and corner; worst setup +0.494 ns (func, slow), worst hold +0.079 ns
-       (fast); the five shift phases within 0.495 ns at slow, 0.309 ns at typ and 0.234 ns at fast;
-       the slices' mean insertion from -0.155 to +0.017 ns of the top core's
+     - met in every mode and corner; worst setup +0.646 ns (func, slow), worst hold +0.093 ns
+       (fast), setup in capture +3.011 ns (slow); the five shift phases within 0.563 ns at slow,
+       0.393 ns at typ and 0.294 ns at fast; the slices' mean insertion from -0.050 to +0.066 ns
+       of the top core's
    * - Outline
-     - slice at 51.8%; at 52% and 55% the outline comes out at 1,330.08 x 956.34 um (slice) and
-       5,769.60 x 1,239.84 um (top), within 0.2% of the frozen outline
+     - slice at 51.8%; the top's regions at 55.6% (north band), 27.0% (south band), 55.9% (west
+       column) and 56.5% (east column), its logic as a whole at 49.5%; at 52% and 55% the outline
+       comes out at 1,330.08 x 956.34 um (slice) and 5,773.44 x 1,239.84 um (top), within 0.3% of
+       the frozen outline
 
-The flat timing was run again on the hand-off views, constraints included
-(``make flat-timing TEST_STAGE=final`` at commit ``f46509c``), and gave the same
-figures in every mode and corner, with 2.617 ns of setup slack in capture at the
-slow corner.
+The frozen design's results (run record ``rtl_freeze_signoff``) were read from the build files
+before the hand-off views existed: worst setup +0.494 ns, hold +0.079 ns, capture +2.617 ns, the
+phases within 0.495, 0.309 and 0.234 ns. The flat timing was run again on that layout's hand-off
+views (commit ``f46509c``) and gave the same figures.
 
 Each slice's two reset-stage flops lie on the link into that slice, between the previous slice's
 lockup latch and the slice's ``scan_in``, where they share its phase.
