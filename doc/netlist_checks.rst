@@ -262,10 +262,11 @@ The port slack of the hand-off constraints was compared with sign-off's, path
 by path, on every endpoint whose worst path starts or ends at a port. Sign-off
 extracts its own parasitics, so the comparison was run once with sign-off's
 parasitics and netlist and once with the hand-off's. The slice was compared with
-the sign-off run ``rtl_freeze_signoff``, whose slice layout is the final one.
-The top was compared with a sign-off run of the timing checks alone
-(``--only slack``) on the final top layout, which gave the same worst setup
-(+0.436 ns) and hold (+0.022 ns) slack as that record.
+the sign-off run ``rtl_freeze_signoff``, whose slice layout is also that of
+release 1.0. The top was compared with a sign-off run of the timing checks
+alone (``--only slack``) on the frozen design's top layout, which gave the same
+worst setup (+0.436 ns) and hold (+0.022 ns) slack as that record. The
+comparison was not repeated on the top layout of release 1.0.
 
 .. list-table::
    :header-rows: 1
