@@ -45,7 +45,7 @@ checkout of that commit, then `signoff run --release` at both levels (run record
 | Global route of the placed top | no overflow | 21 tracks over derated capacity (open); detailed routing clean | `make groute-top`, run record `top_closure` |
 | Channels between slices | at most 30 um | 30 um | floorplan check |
 | Line and branch coverage | at least 90% | slice 100% / 100%; top 98.5% / 97.5% | sign-off `coverage` |
-| Mutants caught | 85% all, 70% control | slice 30/30, 19/20; top 27/30, 16/20 | sign-off `mutants` |
+| Mutants caught | 85% all, 70% control | slice 29 or 30 of 30 (see below), 19/20; top 27/30, 16/20 | sign-off `mutants` |
 | Placed cells over all levels | about 75,000 | 81,733 after placement (4 x 13,545 + 27,553); 93,546 routed (4 x 15,359 + 32,110), fill aside | cell count of the databases |
 | DRC, LVS, antennas, routing | clean | clean at both levels, the kit's main and extra rules | sign-off `drc`, `lvs`, `antenna`, `routing` |
 
@@ -151,9 +151,16 @@ runs, with a count of passed and failed steps at the end:
 views, runs `signoff run` whole at `tfa_slice` and then at `tfa_top`, runs
 sign-off's power and drop checks in the shift workload at both levels, reads
 the hand-off views in a plain timing session (`make handoff-check`) and runs the
-project's checks on them (`make test-scripts TEST_STAGE=final`). It takes about
-80 minutes on 8 threads (`THREADS=8`), most of it the top's DRC with the extra
-rules.
+project's checks on them (`make test-scripts TEST_STAGE=final`). With
+`THREADS=8` it has taken from 79 minutes on an otherwise idle machine (release
+1.0) to about 2 h 40 min on a busier one. Most of the difference is the top's
+DRC with the kit's extra rules, which run on one thread and took from under an
+hour to about 1 h 30 min.
+
+The slice's mutant 29 is equivalent to the RTL, and its proof has a time limit.
+On an idle machine the proof finishes and sign-off counts 30 of 30 mutants
+caught; on a loaded machine it can reach the limit, and the mutant then counts
+as a survivor (29 of 30, still above the 85% bar).
 
 `make handoff` writes, for each level, `build/handoff/LEVEL/` with the GDS, the
 final database (ODB and DEF), the netlist, LEF, Liberty and SPEF at slow, typ
