@@ -10,8 +10,11 @@ fix now in the specification or the reason for none, and the test or run that
 covers it. Rows TFA-R11 to
 TFA-R13 come from a second reading of the architecture. Rows TFA-R14 and TFA-R15
 are counterexamples of the record model (the specification, section Model
-checking), and row TFA-R16 was found while that model was written. Later changes to the architecture are reviewed the same way and added
-here.
+checking), and row TFA-R16 was found while that model was written. Rows
+TFA-R17 to TFA-R21 come from a reading of the release 1.1 changes (a south band
+of 8 rows and sign-off's parasitics in the flow and the hand-off) against the
+figures of release 1.0. Later changes to the architecture are reviewed the same
+way and added here.
 
 Runs of the slice and top testbenches are named by their ``+test`` value.
 
@@ -207,3 +210,60 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
      - slice testbench run ``passes`` with directed cases (restart above
        ``highest``, SYN below the edge, the same SYN again, a late copy of the
        first SYN, a restart during a stall)
+   * - TFA-R17
+     - A south band of 8 rows (30.24 um, 55.5% for the top's logic) offers
+       about 97 tracks after the router's adjustments. Cutting only the
+       configuration answers still leaves 58 wires and the 16 chain returns
+       along it, 76% of supply, where release 1.0 already overflowed at 62%.
+     - high
+     - Cut the band's demand to about half of its 8-row supply: configuration
+       requests and answers as beats, 16-bit merge-chain beats where the export
+       rate holds, chain returns through the north band. Judge each cut
+       against a per-cut table of demand by kind and supply by layer.
+     - per-cut table of the placed top (run records ``band_cuts_release_1_0``
+       and ``release_1_1``), global route of the placed top at 8 rows with no
+       overflow
+   * - TFA-R18
+     - Without a south band the north band may grow by 8 rows at most to stay
+       at 55%, and the moved cells alone fill them, so the chain and
+       configuration wires land on a band that already overflows by 5 tracks.
+     - high
+     - The same wire cuts and the same per-cut table apply to that floorplan.
+     - global route of the placed top with that floorplan, if it is tried
+       (run record ``release_1_1`` says whether it was)
+   * - TFA-R19
+     - Lowering Metal3's adjustment in the band from 0.5 to 0.2 raises its
+       8-row supply from about 97 to about 119 tracks and would clear the
+       overflow with no change to the layout, so the measure itself moves.
+     - medium
+     - Judge with the adjustments of release 1.0. A changed adjustment in a
+       band is accepted only with its reason and a detailed route of that band
+       at its new height with no marker.
+     - global routes of run record ``release_1_1`` with the adjustments of
+       release 1.0; a detailed route of the band, recorded as a run, for any
+       changed adjustment
+   * - TFA-R20
+     - An extraction that matches the top's mean ``clk`` arrival within 20 ps
+       can still read the ``scan_en`` trunk 0.70 ns optimistic in ``capture``
+       and the slice's port paths 270 ps off, while the phase window is judged
+       at its earliest and latest registers and the top's hold at the fast
+       corner has only +0.063 ns.
+     - medium
+     - Hand off sign-off's own parasitics and read them in the phase,
+       insertion and flat-timing tables. Correlate the flow's extraction with
+       sign-off's at both levels and every corner on phase extremes, slice
+       mean insertion, the ``scan_en`` trunk, port paths within 37 ps and hold
+       slack.
+     - correlation table of run record ``parasitics_correlation``; phase,
+       insertion and flat-timing tables on sign-off's parasitics for release
+       1.0 (same record) and release 1.1 (run record ``release_1_1``)
+   * - TFA-R21
+     - Each chain's top segment returns from slice 3 (x about 5,500 um) to its
+       ``scan_out`` pin on the west edge. Metal1 to Metal5 are blocked over
+       the slices, so a local stitch in the south band still leaves every
+       return crossing every cut of one band.
+     - medium
+     - The returns run through the north band, among the top's own flops
+       there, and are counted in that band's table.
+     - per-cut tables of both bands (run record ``release_1_1``); shift
+       simulation through every chain on the final netlists
