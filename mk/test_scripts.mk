@@ -59,7 +59,7 @@ test_must_fail = if $(2); then echo "FAIL $(1): the bad input passed, see $(3)";
 test-always:
 
 TEST_CHECKS := scan-chains scan-shift xprop hold-share flat-timing outline
-TEST_SELFTESTS := $(addsuffix -selftest,$(TEST_CHECKS))
+TEST_SELFTESTS := $(addsuffix -selftest,$(TEST_CHECKS)) band-cuts-selftest
 
 # every check runs, and the summary names those that failed
 test-scripts test-scripts-selftest:
@@ -247,3 +247,28 @@ outline-selftest: outline
 	@$(call test_must_fail,outline-selftest,\
 	  $(call outline_run,top,$(TEST_DB_slice),$(SELFTEST_DIR)/outline_top.txt,$(SELFTEST_DIR)/outline.log) > /dev/null,\
 	  $(SELFTEST_DIR)/outline.log,^FAIL expected four slices)
+
+# wiring across the top's north and south bands against their tracks, on the
+# placed top and after its global route
+
+BAND_DIR := $(TEST_DIR)/band_cuts
+BAND_DB_placed ?= $(BUILD)/pnr/top/7_place_detail.odb
+BAND_DB_routed ?= $(BUILD)/pnr/top/8_route_global.odb
+band_run = $(call test_router,scripts/band_cuts.tcl,$(3),BAND_DB=$(1) BAND_OUT=$(2) BAND_SETTINGS=flow/settings/route.tcl)
+
+.PHONY: band-cuts band-cuts-selftest
+band-cuts:
+	@$(call test_need,$(BAND_DB_placed) $(BAND_DB_routed))
+	@mkdir -p $(BAND_DIR)
+	@$(call band_run,$(BAND_DB_placed),$(BAND_DIR)/placed.txt,$(BAND_DIR)/placed.log)
+	@$(call band_run,$(BAND_DB_routed),$(BAND_DIR)/routed.txt,$(BAND_DIR)/routed.log)
+
+# the placed top without its south band
+band-cuts-selftest:
+	@$(call test_need,$(BAND_DB_placed))
+	@mkdir -p $(SELFTEST_DIR)
+	@$(call test_router,tests/cases/drop_region.tcl,$(SELFTEST_DIR)/no_south_band.log,\
+	  CASE_DB=$(BAND_DB_placed) CASE_REGION=south_band CASE_OUT=$(SELFTEST_DIR)/no_south_band.odb) > /dev/null
+	@$(call test_must_fail,band-cuts-selftest,\
+	  $(call band_run,$(SELFTEST_DIR)/no_south_band.odb,$(SELFTEST_DIR)/band_cuts.txt,$(SELFTEST_DIR)/band_cuts.log) > /dev/null,\
+	  $(SELFTEST_DIR)/band_cuts.log,^FAIL no region south_band)
