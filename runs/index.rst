@@ -139,3 +139,12 @@ Runs
      - 21 (placed, run ``top_closure``)
      - 0
      - 794,007
+   * - Band cuts of release 1.0 (``band_cuts_release_1_0``)
+     - top
+     - global route of the placed top
+     - +1.164 (flow, before the tree)
+     - 0
+     - not run
+     - 21 (north band 5, south band 14)
+     - not run
+     - not read
