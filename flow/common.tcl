@@ -16,10 +16,13 @@ set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bis
 # capacitance by the spread that sign-off gives its max and min corners
 set corners {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C 1.12}
-  typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C 1.0}
+  typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C 1}
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C 0.88}
 }
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# ohms a cut, as the technology LEF gives them and sign-off extracts with
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # sign-off times every mode at every corner; each mode has a file of its own
 set modes {func shift capture}
@@ -76,10 +79,19 @@ proc read_libraries {corner} {
   }
 }
 
-proc read_constraints {sdc} {
-  global platform
-  read_sdc $sdc
+# the platform's wire values, with the cuts at the technology's resistance; its
+# file sets them to a tenth of that, which the extraction used to inherit
+proc read_wire_values {} {
+  global platform cut_resistances
   source $platform/setRC.tcl
+  foreach {layer ohms} $cut_resistances {
+    set_layer_rc -via $layer -resistance [sta::resistance_sta_ui $ohms]
+  }
+}
+
+proc read_constraints {sdc} {
+  read_sdc $sdc
+  read_wire_values
 
   # sign-off adds 5% derates of its own, so the flow sets them whatever the constraints say
   set_timing_derate -late 1.05
@@ -97,11 +109,11 @@ proc mode_sdc {mode} {
 }
 
 proc read_mode_constraints {} {
-  global modes platform
+  global modes
   foreach mode $modes {
     read_sdc -mode $mode [mode_sdc $mode]
   }
-  source $platform/setRC.tcl
+  read_wire_values
 }
 
 # hold into the srams keeps more in hand than elsewhere, by a larger hold
@@ -196,13 +208,25 @@ proc open_scenes {stage} {
   }
 }
 
-# one spef for each corner in the folder given, each read into that corner's scenes
+# one spef for each corner in the folder given, each read into that corner's scenes;
+# sign-off's extractor runs on the layout as DEF, because the router's own engine
+# splits capacitance into ground and coupling otherwise and reads about 3% more of it
 proc extract_corner_parasitics {folder} {
-  global corners extraction_rules modes
+  global corners modes flow_dir
   file mkdir $folder
-  extract_parasitics -ext_model_file $extraction_rules
+  set def $folder/extract.def
   set nominal $folder/nominal.spef
-  write_spef $nominal
+  file delete $nominal
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $nominal
+  set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  if {[catch {exec $openroad -no_splash -no_init -threads $::env(THREADS) -exit $flow_dir/extract.tcl \
+      > $folder/extract.log 2>@1} message] || ![file exists $nominal] || [file size $nominal] == 0} {
+    error "extraction failed, see $folder/extract.log: $message"
+  }
+  file delete $def
+
   set source [open $nominal]
   set text [read $source]
   close $source
@@ -210,8 +234,11 @@ proc extract_corner_parasitics {folder} {
   foreach corner [dict keys $corners] {
     set scale [lindex [dict get $corners $corner] 2]
     set spef $folder/$corner.spef
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
+      error "no capacitance unit of 1 PF in the extraction's SPEF"
+    }
     set channel [open $spef w]
-    puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    puts -nonewline $channel $scaled
     close $channel
     if {[llength [scene_names]] > 1} {
       foreach mode $modes {
