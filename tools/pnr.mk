@@ -1,5 +1,7 @@
 PNR_DIR := $(BUILD)/pnr
 PNR_THREADS ?= $(THREADS)
+# the final extraction, as sign-off runs it
+OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 
 PNR_NETLIST_slice ?= $(BUILD)/synth/tfa_slice.v
@@ -50,10 +52,13 @@ PNR_SOURCES_1_floorplan_top := flow/settings/outline.txt
 PNR_SOURCES_5_place_global_slice := flow/scan_tree.tcl
 PNR_SOURCES_5_place_global_top := flow/scan_tree.tcl
 PNR_SOURCES_9_cts_top := flow/top/clock_balance.tcl
-PNR_SOURCES_12_final_top := flow/top/clock_balance.tcl
+PNR_SOURCES_11_eco_slice := flow/extract.tcl
+PNR_SOURCES_11_eco_top := flow/extract.tcl
+PNR_SOURCES_12_final_slice := flow/extract.tcl
+PNR_SOURCES_12_final_top := flow/top/clock_balance.tcl flow/extract.tcl
 
 pnr_env = LEVEL=$(1) DESIGN=$(PNR_DESIGN_$(1)) PNR_DIR=$(PNR_DIR)/$(1) REPORTS=$(PNR_DIR)/$(1)/reports \
-  THREADS=$(PNR_THREADS) NETLIST=$(PNR_NETLIST_$(1)) SDC=$(PNR_SDC_$(1)) FLOW_HOME=$(FLOW_HOME) \
+  THREADS=$(PNR_THREADS) NETLIST=$(PNR_NETLIST_$(1)) SDC=$(PNR_SDC_$(1)) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) \
   $(if $(filter top,$(1)),BLOCK_LEFS="$(PNR_SLICE_LEF)" BLOCK_LIBS_SLOW="$(call PNR_SLICE_LIB,slow)" \
   BLOCK_LIBS_TYP="$(call PNR_SLICE_LIB,typ)" BLOCK_LIBS_FAST="$(call PNR_SLICE_LIB,fast)" \
   SLICE_INSERTION=$(PNR_SLICE_INSERTION))
@@ -112,7 +117,6 @@ $(foreach level,slice top,$(foreach corner,$(PNR_CORNERS),$(eval $(call pnr_view
 
 # the layout merged with the cells' own, by KLayout with the flow platform's layer map
 KLAYOUT ?= klayout
-OPENROAD ?= openroad
 PNR_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 PNR_LEFS_slice := $(addprefix $(PNR_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
 PNR_LEFS_top := $(addprefix $(PNR_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef) \
