@@ -42,3 +42,22 @@ handoff-check-selftest:
 	  { $(call handoff_timing,slice,func,$(SELFTEST_DIR)/unmatched.sdc,$(SELFTEST_DIR)/handoff); \
 	  $(call handoff_verdict,$(SELFTEST_DIR)/handoff.log); } > /dev/null,\
 	  $(SELFTEST_DIR)/handoff.log,no_such_port. not found)
+
+# a slice sign-off report made from another layout, and a run without its report
+.PHONY: handoff-spef-selftest
+handoff_spef = python3 scripts/signoff_parasitics.py --design tfa_slice --run $(1) --config signoff/tfa_slice.toml \
+  --def $(PNR_DIR)/slice/final.def --gds $(PNR_DIR)/slice/final.gds \
+  $(foreach corner,slow typ fast,--corner $(corner)=$(SIGNOFF_CORNER_$(corner))) \
+  --out $(SELFTEST_DIR)/spef --record $(SELFTEST_DIR)/spef/signoff_run.txt
+
+handoff-spef-selftest:
+	@rm -rf $(SELFTEST_DIR)/stale_slice $(SELFTEST_DIR)/spef
+	@mkdir -p $(SELFTEST_DIR)/stale_slice $(SELFTEST_DIR)/no_report
+	@python3 tests/cases/stale_report.py $(call SIGNOFF_RUN,slice) $(SELFTEST_DIR)/stale_slice
+	@cp -r $(call SIGNOFF_RUN,slice)/parasitics $(SELFTEST_DIR)/stale_slice/
+	@$(call test_must_fail,handoff-spef-selftest stale report,\
+	  $(call handoff_spef,$(SELFTEST_DIR)/stale_slice) > $(SELFTEST_DIR)/stale_spef.log,\
+	  $(SELFTEST_DIR)/stale_spef.log,^FAIL .*report.json was made from another build/pnr/slice/final.def)
+	@$(call test_must_fail,handoff-spef-selftest missing run,\
+	  $(call handoff_spef,$(SELFTEST_DIR)/no_report) > $(SELFTEST_DIR)/missing_spef.log,\
+	  $(SELFTEST_DIR)/missing_spef.log,^FAIL cannot read .*no_report/report.json)

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # every level from the sources to GDS, the sign-off command whole at the slice and then at the top,
-# the drop in the shift workload at both levels, and the project's own checks on the hand-off views
+# each level's hand-off after its own sign-off run, whose parasitics it takes, the drop in the shift
+# workload at both levels, and the project's own checks on the hand-off views
 set -u
 cd "$(dirname "$0")/.."
 
@@ -27,11 +28,13 @@ step() {
   grep -h '^SIGNOFF ' "$log" | tail -n 1 | sed "s/^/     $name: /" | tee -a "$summary"
 }
 
-step build-slice make gds-slice handoff-slice
+step build-slice make gds-slice
 step signoff-slice signoff run signoff/tfa_slice.toml "${whole_args[@]}"
+step handoff-slice make handoff-slice
 step drop-slice-shift signoff run signoff/tfa_slice.toml -D workload=shift --only power,ir --out $out/tfa_slice-shift
-step build-top make gds-top handoff-top
+step build-top make gds-top
 step signoff-top signoff run signoff/tfa_top.toml "${whole_args[@]}"
+step handoff-top make handoff-top
 step drop-top-shift signoff run signoff/tfa_top.toml -D workload=shift --only power,ir --out $out/tfa_top-shift
 step handoff-check make handoff-check
 step netlist-checks make test-scripts TEST_STAGE=final
