@@ -170,28 +170,32 @@ $(call PNR_HANDOFF_SDC,$(1),$(2)): $(PNR_DIR)/$(1)/handoff_$(2).sum
 endef
 $(foreach level,slice top,$(foreach mode,$(PNR_MODES),$(eval $(call pnr_handoff_sdc,$(level),$(mode)))))
 
-# hand-off views of each level, the chain definitions written from the copied
-# database, and a manifest of every file; the top's chains expand the slice's
+# hand-off views of each level, its parasitics from its own whole sign-off run, the
+# chain definitions written from the copied database, and a manifest of every file
+# that names the sign-off run first; the top's chains expand the slice's
 HANDOFF_DIR := $(BUILD)/handoff
 
 define pnr_handoff
 .PHONY: handoff-$(1)
 handoff-$(1): $(if $(filter top,$(1)),handoff-slice) $(PNR_DIR)/$(1)/final.gds $(PNR_DIR)/$(1)/final.def \
-    $(PNR_DIR)/$(1)/final.v $(call PNR_VIEW_LEF,$(1)) \
-    $(foreach corner,$(PNR_CORNERS),$(call PNR_VIEW_LIB,$(1),$(corner)) $(PNR_DIR)/$(1)/spef/$(corner).spef) \
+    $(PNR_DIR)/$(1)/final.v $(call PNR_VIEW_LEF,$(1)) $(foreach corner,$(PNR_CORNERS),$(call PNR_VIEW_LIB,$(1),$(corner))) \
     $(foreach mode,$(PNR_MODES),$(call PNR_HANDOFF_SDC,$(1),$(mode)))
 	rm -rf $(HANDOFF_DIR)/$(1)
 	mkdir -p $(HANDOFF_DIR)/$(1)/lib $(HANDOFF_DIR)/$(1)/spef $(HANDOFF_DIR)/$(1)/sdc
+	python3 scripts/signoff_parasitics.py --design $(PNR_DESIGN_$(1)) --run $$(call SIGNOFF_RUN,$(1)) \
+	  --config signoff/$(PNR_DESIGN_$(1)).toml --def $(PNR_DIR)/$(1)/final.def --gds $(PNR_DIR)/$(1)/final.gds \
+	  $$(foreach corner,$(PNR_CORNERS),--corner $$(corner)=$$(SIGNOFF_CORNER_$$(corner))) \
+	  --out $(HANDOFF_DIR)/$(1)/spef --record $(HANDOFF_DIR)/$(1)/signoff_run.txt || { rm -rf $(HANDOFF_DIR)/$(1); exit 1; }
 	cp $(PNR_DIR)/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).gds
 	cp $(PNR_DIR)/$(1)/12_final.odb $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).odb
 	cp $(PNR_DIR)/$(1)/final.def $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).def
 	cp $(PNR_DIR)/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).v
 	cp $(call PNR_VIEW_LEF,$(1)) $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).lef
-	$(foreach corner,$(PNR_CORNERS),cp $(call PNR_VIEW_LIB,$(1),$(corner)) $(HANDOFF_DIR)/$(1)/lib/ && \
-	  cp $(PNR_DIR)/$(1)/spef/$(corner).spef $(HANDOFF_DIR)/$(1)/spef/$(PNR_DESIGN_$(1))_$(corner).spef &&) true
+	cp $(foreach corner,$(PNR_CORNERS),$(call PNR_VIEW_LIB,$(1),$(corner))) $(HANDOFF_DIR)/$(1)/lib/
 	cp $(foreach mode,$(PNR_MODES),$(call PNR_HANDOFF_SDC,$(1),$(mode))) $(HANDOFF_DIR)/$(1)/sdc/
 	$(MAKE) --no-print-directory TEST_STAGE=final scan-chains-$(1)
-	cd $(HANDOFF_DIR)/$(1) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
+	cd $(HANDOFF_DIR)/$(1) && { sed 's/^/# /' signoff_run.txt; \
+	  find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum; } > MANIFEST.sha256
 endef
 $(foreach level,slice top,$(eval $(call pnr_handoff,$(level))))
 
