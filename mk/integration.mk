@@ -3,15 +3,16 @@ INTEG_DOC := doc/integration
 INTEG_LEVELS := slice top
 INTEG_CORNERS := slow typ fast
 
-# final databases, views and sign-off runs; LEVEL and CORNER in a name are filled in
+# final databases, views and sign-off runs; LEVEL and CORNER in a name are filled in,
+# CORNER with sign-off's name of the corner, since the parasitics are the whole sign-off run's
 INTEG_DB ?= $(BUILD)/pnr/LEVEL/12_final.odb
 INTEG_DEF ?= $(BUILD)/pnr/LEVEL/final.def
 INTEG_LEF ?= $(BUILD)/pnr/LEVEL/views/tfa_LEVEL.lef
 INTEG_NETLIST ?= $(BUILD)/pnr/LEVEL/final.v
-INTEG_SPEF ?= $(BUILD)/pnr/LEVEL/spef/CORNER.spef
 INTEG_CHAINS ?= $(BUILD)/handoff/LEVEL/chains.txt
 INTEG_SIGNOFF_FUNC ?= $(BUILD)/signoff/tfa_LEVEL
 INTEG_SIGNOFF_SHIFT ?= $(BUILD)/signoff/tfa_LEVEL-shift
+INTEG_SPEF ?= $(INTEG_SIGNOFF_FUNC)/parasitics/CORNER.spef
 # the commit whose build the files come from, and its run record if it has one
 INTEG_COMMIT ?= $(shell git rev-parse --short HEAD)
 INTEG_RUN ?=
@@ -20,7 +21,7 @@ integ_file = $(subst CORNER,$(3),$(subst LEVEL,$(2),$(1)))
 integ_title = tfa_top, static drop in the shift workload ($(if $(INTEG_RUN),$(INTEG_RUN),commit $(INTEG_COMMIT)))
 
 INTEG_INPUTS = $(foreach level,$(INTEG_LEVELS),$(foreach name,DB DEF LEF NETLIST CHAINS,$(call integ_file,$(INTEG_$(name)),$(level))) \
-  $(foreach corner,$(INTEG_CORNERS),$(call integ_file,$(INTEG_SPEF),$(level),$(corner))) \
+  $(foreach corner,$(INTEG_CORNERS),$(call integ_file,$(INTEG_SPEF),$(level),$(SIGNOFF_CORNER_$(corner)))) \
   $(foreach run,$(INTEG_SIGNOFF_FUNC) $(INTEG_SIGNOFF_SHIFT),$(call integ_file,$(run),$(level))/report.json \
   $(foreach net,VDD VSS,$(call integ_file,$(run),$(level))/ir/$(net).log)))
 
@@ -28,9 +29,10 @@ INTEG_INPUTS = $(foreach level,$(INTEG_LEVELS),$(foreach name,DB DEF LEF NETLIST
 integ_insertion = $(call test_router,scripts/integration_insertion.tcl,$(INTEG_DIR)/insertion_$(1)_$(3)_$(2).log,\
   INSERTION_LEVEL=$(1) INSERTION_CORNER=$(2) INSERTION_OUT=$(INTEG_DIR)/insertion_$(1)_$(3)_$(2).tsv \
   INSERTION_LIBS="$(TEST_LIBS_$(2))" INSERTION_SDC=sdc/tfa_$(1)_$(3).sdc \
-  INSERTION_NETLIST=$(call integ_file,$(INTEG_NETLIST),$(1)) INSERTION_SPEF=$(call integ_file,$(INTEG_SPEF),$(1),$(2)) \
+  INSERTION_NETLIST=$(call integ_file,$(INTEG_NETLIST),$(1)) \
+  INSERTION_SPEF=$(call integ_file,$(INTEG_SPEF),$(1),$(SIGNOFF_CORNER_$(2))) \
   INSERTION_SLICE_NETLIST=$(call integ_file,$(INTEG_NETLIST),slice) \
-  INSERTION_SLICE_SPEF=$(call integ_file,$(INTEG_SPEF),slice,$(2)))
+  INSERTION_SLICE_SPEF=$(call integ_file,$(INTEG_SPEF),slice,$(SIGNOFF_CORNER_$(2))))
 
 integ_tables = python3 scripts/integration_tables.py --commit $(INTEG_COMMIT) --run "$(INTEG_RUN)" \
   $(foreach level,$(INTEG_LEVELS),--layout-$(level) $(INTEG_DIR)/layout_$(level).tsv \
