@@ -22,7 +22,10 @@ Views
 =====
 
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``
-(``LEVEL`` is ``slice`` or ``top``) and ends with a manifest of their sums.
+(``LEVEL`` is ``slice`` or ``top``) and ends with a manifest of their sums. It
+runs after the level's whole sign-off run and takes the parasitics from it. It
+fails when that run is missing, was not whole, failed its parasitics check, or
+recorded another final DEF or GDS than the one built.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +47,8 @@ Views
      - final netlist with scan stitched and the clock trees in
    * - Parasitics
      - ``spef/tfa_LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - extracted from the final layout at each corner
+     - sign-off's extraction of the final layout at each corner, taken from
+       the level's whole sign-off run
    * - Constraints
      - ``sdc/tfa_LEVEL_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - copies of the level's constraints with the clock reference pins of the
@@ -57,7 +61,8 @@ Views
      - the router's final database and its DEF
    * - Manifest
      - ``MANIFEST.sha256``
-     - SHA-256 of every file above
+     - SHA-256 of every file above, headed by comment lines that name the
+       sign-off run of the parasitics, its verdict and the layout's sums
 
 The chain definition format is given in the netlist checks, section Chain
 definitions.
@@ -87,7 +92,10 @@ each failing.
      - ``build/pnr/LEVEL/views/tfa_LEVEL.lef``
      - obstructions
    * - ``INTEG_NETLIST``, ``INTEG_SPEF``
-     - ``build/pnr/LEVEL/final.v``, ``build/pnr/LEVEL/spef/CORNER.spef``
+     - ``build/pnr/LEVEL/final.v``,
+       ``build/signoff/tfa_LEVEL/parasitics/CORNER.spef``, where ``CORNER`` is
+       sign-off's name of the corner (``slow_1p08V_125C``, ``typ_1p20V_25C``,
+       ``fast_1p32V_m40C``)
      - insertion delay, one corner in each timing session
    * - ``INTEG_CHAINS``
      - ``build/handoff/LEVEL/chains.txt``
@@ -200,8 +208,8 @@ The insertion delay below is taken from each clock pin to the clock pin of every
 rising-edge flop, midway between its early and late arrival so that the 5%
 derate cancels. SRAMs, clock gates and lockup latches are left out. Each corner
 is a timing session of its own on the final netlists of both levels, linked
-with the slice hierarchy kept and each instance annotated with the slice's
-parasitics. The top's own registers on ``scan_clk_s0`` to ``scan_clk_s3`` are
+with the slice hierarchy kept, with the top's parasitics from its whole sign-off
+run and each instance annotated with the slice's from the slice's run. The top's own registers on ``scan_clk_s0`` to ``scan_clk_s3`` are
 the two reset-stage flops on the link into each slice, which the stitching puts
 on that slice's phase.
 
@@ -449,13 +457,11 @@ The following were not checked, or rest on estimates.
 * The shift simulation ran without cell delays.
 * The insertion tables leave out SRAMs, clock gates and lockup latches.
 * Nothing was checked with a chip netlist, a chip grid or a chip clock tree.
-* The SPEF of the hand-off is the router's own extraction. Sign-off extracts
-  its own parasitics, which read more delay: the top's mean ``clk`` arrival
-  at the slow corner 0.17 ns later (4.055 against 3.888 ns in the frozen
-  design's build), and up to 0.70 ns less setup slack on the ``scan_en`` trunk
-  in ``capture``. Timing from the hand-off views is therefore optimistic
-  against sign-off's, and port slack from the hand-off constraints was within
-  2.8 ps of sign-off's at the slice and within 37 ps at the top.
+* Release 1.0 was handed off with the router's own extraction, which read
+  less delay than sign-off's. Its tables here were written again on sign-off's
+  parasitics (run record ``parasitics_correlation``). Its hand-off constraints
+  still name the reference registers that were picked on the router's
+  extraction.
 * The views were timed with the Liberty files of the flow's copy of the kit,
   as the layout and sign-off use them. The kit's own ``libs.ref`` Liberty files
   are a later revision and give different delays.

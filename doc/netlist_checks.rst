@@ -169,7 +169,7 @@ with the slice hierarchy kept, reads the top's parasitics and the slice's for
 each of the four instances, and times each mode with the top's constraints at
 the slow, typical and fast corners. On the final layout all of these are the
 hand-off files, the constraints included, so the port budgets count from the
-reference pins written in them. Before that the project's own constraints are
+reference pins written in them, and the parasitics are sign-off's. Before that the project's own constraints are
 read. Every worst setup and hold slack must be 0 or more. The report names the
 netlists, parasitics and constraints that it timed.
 
@@ -203,6 +203,16 @@ Hand-off views
 SHA-256 sum of every other file in the tree. The top's hand-off runs the slice's
 first, because the top's chain table expands the slice's.
 
+The parasitics are sign-off's. Each level is handed off after its whole
+sign-off run, and ``scripts/signoff_parasitics.py`` copies the run's SPEF of
+each corner (``parasitics/slow_1p08V_125C.spef`` becomes
+``spef/DESIGN_slow.spef``, and so on). It fails when the run has no
+``report.json``, when the run was not whole or its parasitics check did not
+pass, and when the sums that the report gives for the final DEF and GDS differ
+from those of the files built. It writes the run folder, the verdict line
+(rebuilt from ``report.json``), the layout's sums and each SPEF's source into
+``signoff_run.txt``, whose lines also head the manifest as comments.
+
 .. list-table::
    :header-rows: 1
 
@@ -219,7 +229,9 @@ first, because the top's chain table expands the slice's.
    * - ``lib/DESIGN_CORNER.lib``
      - timing view at the slow, typ and fast corners
    * - ``spef/DESIGN_CORNER.spef``
-     - extracted parasitics at each corner
+     - sign-off's parasitics at each corner
+   * - ``signoff_run.txt``
+     - the sign-off run that the parasitics come from
    * - ``sdc/DESIGN_MODE.sdc``
      - constraints of ``func``, ``shift`` and ``capture``
    * - ``chains.txt``
@@ -259,14 +271,15 @@ at a port to ``build/test_scripts/handoff/LEVEL_MODE.tsv`` and lists the worst
 of each port family.
 
 The port slack of the hand-off constraints was compared with sign-off's, path
-by path, on every endpoint whose worst path starts or ends at a port. Sign-off
-extracts its own parasitics, so the comparison was run once with sign-off's
-parasitics and netlist and once with the hand-off's. The slice was compared with
-the sign-off run ``rtl_freeze_signoff``, whose slice layout is also that of
-release 1.0. The top was compared with a sign-off run of the timing checks
-alone (``--only slack``) on the frozen design's top layout, which gave the same
-worst setup (+0.436 ns) and hold (+0.022 ns) slack as that record. The
-comparison was not repeated on the top layout of release 1.0.
+by path, on every endpoint whose worst path starts or ends at a port. Up to
+release 1.0 the hand-off carried the router's extraction, so the comparison
+was run once with sign-off's parasitics and netlist and once with the
+router's. The slice was compared with the sign-off run ``rtl_freeze_signoff``,
+whose slice layout is also that of release 1.0. The top was compared with a
+sign-off run of the timing checks alone (``--only slack``) on the frozen
+design's top layout, which gave the same worst setup (+0.436 ns) and hold
+(+0.022 ns) slack as that record. This comparison against sign-off's own port
+slack was not repeated on the top layout of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +295,7 @@ comparison was not repeated on the top layout of release 1.0.
      - 2.8 ps
      - 2.3 ps
    * - slice
-     - hand-off's
+     - the router's extraction
      - 26,191 in three modes
      - 270 ps (capture), 77 ps (func)
      - 8.5 ps (func)
@@ -292,7 +305,7 @@ comparison was not repeated on the top layout of release 1.0.
      - 37 ps
      - 21 ps
    * - top
-     - hand-off's
+     - the router's extraction
      - 69,640 in three modes
      - 698 ps (capture), 177 ps (func)
      - 27 ps (func)
@@ -302,11 +315,35 @@ difference between the one reference pin of the hand-off and the pin that
 sign-off picks at each corner alone. At the top the residual reaches 37 ps.
 Sign-off's extraction puts the mean ``clk`` arrival 0.17 ns later (4.055 ns at
 the slow corner against 3.888 ns), so the register nearest the mean with the
-hand-off's parasitics is no longer the nearest with sign-off's. The larger
-differences with the hand-off's parasitics come from the extraction itself. The
-largest lies on the ``scan_en`` trunk of the top, where the hand-off's
-parasitics give up to 0.70 ns more setup slack in capture at the slow corner
-than sign-off's.
+router's parasitics is no longer the nearest with sign-off's. The larger
+differences with the router's parasitics came from the extraction itself. The
+largest lay on the ``scan_en`` trunk of the top, where they gave up to 0.70 ns
+more setup slack in capture at the slow corner than sign-off's. The hand-off now
+carries sign-off's SPEF, and the flow's own extraction gives the same SPEF
+(section Parasitics correlation).
+
+
+Parasitics correlation
+======================
+
+``make parasitics-correlation`` times each level's final netlists with its
+hand-off constraints twice in one router session for each corner, first on the
+flow's SPEF (``build/pnr/LEVEL/spef/``) and then on sign-off's (the level's
+whole sign-off run), with one scene for each mode. The top is linked with the
+slice hierarchy kept and each instance annotated with the slice's SPEF of the
+same source. The same constraints serve both, so a difference comes from the
+parasitics alone. ``CORR_FLOW_SPEF`` and ``CORR_SIGNOFF_SPEF`` name other
+files.
+
+The table (``build/correlation/table.txt``) gives, for each level and corner,
+the mean ``clk`` insertion of the top core and each slice's offset from it (the
+slice's own mean at the slice), the earliest and latest register of each shift
+phase, the latest arrival and the setup slack of the worst capture path from
+``scan_en``, and the worst setup and hold slack of each mode. Every endpoint
+whose worst path starts or ends at a port is matched by its start and end, and
+the largest difference of each mode must be 37 ps or less, the top's residual
+above. A port path that has no match, a corner without its table or a failed
+session fails the run. The other rows carry no limit.
 
 Self-tests
 ==========
@@ -340,6 +377,13 @@ Each check must fail on one planted fault, and for that fault's reason.
    * - ``handoff-check-selftest``
      - slice hand-off constraints with a false path from a port the slice lacks
      - the plain timing session warns that the port is not found
+   * - ``handoff-spef-selftest``
+     - a copy of the slice's sign-off run whose report gives another final
+       DEF, and a run folder without a report
+     - made from another DEF, and the report cannot be read
+   * - ``parasitics-correlation-selftest``
+     - the slice's flow parasitics at 1.5 times their capacitance
+     - port paths in func differ by more than 37 ps
 
 
 Results on the final layouts
@@ -365,15 +409,20 @@ the parasitics of each corner.
    * - Hold-buffer share
      - slice 4.36% (1,149 cells), top 3.84% (2,331 cells)
    * - Flat timing
-     - met in every mode and corner; worst setup +0.646 ns (func, slow), worst hold +0.093 ns
-       (fast), setup in capture +3.011 ns (slow); the five shift phases within 0.563 ns at slow,
-       0.393 ns at typ and 0.294 ns at fast; the slices' mean insertion from -0.050 to +0.066 ns
-       of the top core's
+     - met in every mode and corner on sign-off's parasitics; worst setup +0.651 ns (func,
+       slow), worst hold +0.063 ns (fast), setup in capture +2.557 ns (slow); the five shift
+       phases within 0.774 ns at slow, 0.551 ns at typ and 0.412 ns at fast; the slices' mean
+       insertion from -0.076 to +0.166 ns of the top core's
    * - Outline
      - slice at 51.8%; the top's regions at 55.6% (north band), 27.0% (south band), 55.9% (west
        column) and 56.5% (east column), its logic as a whole at 49.5%; at 52% and 55% the outline
        comes out at 1,330.08 x 956.34 um (slice) and 5,773.44 x 1,239.84 um (top), within 0.3% of
        the frozen outline
+
+Release 1.0 was handed off with the router's extraction, on which the flat timing gave worst
+setup +0.646 ns, hold +0.093 ns, capture +3.011 ns, the phases within 0.563, 0.393 and 0.294 ns
+and the slices from -0.050 to +0.066 ns. The row above was taken again on release 1.0's hand-off
+views with sign-off's SPEF in place of the router's (run record ``parasitics_correlation``).
 
 The frozen design's results (run record ``rtl_freeze_signoff``) were read from the build files
 before the hand-off views existed: worst setup +0.494 ns, hold +0.079 ns, capture +2.617 ns, the
