@@ -139,3 +139,12 @@ Runs
      - 21 (placed, run ``top_closure``)
      - 0
      - 794,007
+   * - Release 1.0 on sign-off's parasitics (``parasitics_correlation``)
+     - both
+     - extraction of the final databases only
+     - +0.651 (flat timing, func, slow)
+     - 0
+     - +0.063 (flat timing, fast)
+     - not run
+     - not run
+     - unchanged
