@@ -30,14 +30,14 @@ checkout of that commit, then `signoff run --release` at both levels (run record
 |---|---|---|---|
 | Core clock, setup at the slow corner with 5% OCV | 115 MHz | worst slack slice +0.603 ns, top +0.905 ns, over every mode | sign-off `slack` |
 | Hold at every corner and mode | met | worst slack slice +0.047 ns, top +0.063 ns (fast corner) | sign-off `slack` |
-| Flat timing across the hierarchy | met in every mode and corner | worst setup +0.646 ns (func, slow), hold +0.093 ns (fast), capture setup +3.011 ns | flat-timing script on the hand-off views |
+| Flat timing across the hierarchy | met in every mode and corner | worst setup +0.651 ns (func, slow), hold +0.063 ns (fast), capture setup +2.557 ns | flat-timing script on the hand-off views with sign-off's parasitics, run record `parasitics_correlation` |
 | Slice rate, back-to-back segments of one connection | at least 500 per 1000 cycles | 500 | slice bench, run `workload` |
 | Slice port to slice event, worst slot parity | at most 8 cycles | 7 | slice bench, run `workload` |
 | Four ports of minimum frames, sustained | at least 5.95 M segments/s | 5.95 (offered rate, all accepted) | top bench, run `workload` |
 | Static IR drop, functional workload | slice 0.3%, top 1.3% | slice 0.055%, top 0.271% | sign-off `ir` |
 | Static IR drop, random-fill shift | slice 0.3%, top 1.3% | slice 0.036%, top 0.584% (estimate: the slices count with the 20.9 mW of their own shift run) | sign-off `ir`, workload `shift` |
-| Five shift phases' insertion | within 0.8 ns | 0.563 ns (slow), 0.393 (typ), 0.294 (fast) | flat-timing script |
-| Slice mean insertion against the top core | within 0.25 ns | -0.050 to +0.066 ns over the corners | flat-timing script |
+| Five shift phases' insertion | within 0.8 ns | 0.774 ns (slow), 0.551 (typ), 0.412 (fast) | flat-timing script with sign-off's parasitics, run record `parasitics_correlation` |
+| Slice mean insertion against the top core | within 0.25 ns | -0.076 to +0.166 ns over the corners | flat-timing script with sign-off's parasitics, run record `parasitics_correlation` |
 | Hold buffers | under 10% of cell area | slice 4.36%, top 3.84% | hold-share script |
 | Chains balanced, lockup latch at every phase crossing | within 10% | 16 chains of 1,236 to 1,242 flops, 4 latches each; shift simulation passes every chain | shift simulation on the final netlists |
 | No control output unknown after reset | none | none at either level | four-state simulation |
@@ -116,10 +116,13 @@ Open:
 - Figures at the typical corner rest on the kit's typical SRAM views, and the
   top's shift-workload drop on the slices' stated shift power: both are
   estimates. The RTL check's 104 ingress hash registers rest on random cycles.
-- The hand-off parasitics are the router's own extraction, which reads less
-  delay than sign-off's (up to 0.70 ns of setup slack on the top's `scan_en`
-  trunk in `capture`), so flat timing on the hand-off views is optimistic
-  against sign-off.
+- Release 1.0 was handed off with the router's own extraction, which read less
+  delay than sign-off's. The three figures above that rest on it were taken
+  again on sign-off's parasitics and still meet their targets. The hand-off
+  now takes each level's SPEF from its whole sign-off run, and the flow's
+  extraction equals sign-off's, but no layout has been made with that flow yet.
+  Release 1.0's hand-off constraints still name reference registers picked on
+  the router's extraction (run record `parasitics_correlation`).
 
 ## Release 1.0
 
@@ -147,8 +150,9 @@ runs, with a count of passed and failed steps at the end:
 - `signoff run --early` on the placed slice and the synthesized top;
 - the floorplan and scan check with its self-test.
 
-`make signoff` rebuilds both levels from the sources to GDS and the hand-off
-views, runs `signoff run` whole at `tfa_slice` and then at `tfa_top`, runs
+`make signoff` rebuilds both levels from the sources to GDS, runs `signoff run`
+whole at `tfa_slice` and then at `tfa_top`, each followed by that level's
+hand-off views, runs
 sign-off's power and drop checks in the shift workload at both levels, reads
 the hand-off views in a plain timing session (`make handoff-check`) and runs the
 project's checks on them (`make test-scripts TEST_STAGE=final`). It takes about
@@ -158,7 +162,8 @@ rules.
 `make handoff` writes, for each level, `build/handoff/LEVEL/` with the GDS, the
 final database (ODB and DEF), the netlist, LEF, Liberty and SPEF at slow, typ
 and fast, SDC for `func`, `shift` and `capture`, and the chain definitions, all
-listed in `MANIFEST.sha256`. The SDC names the register clock pins that the port
+listed in `MANIFEST.sha256`. The SPEF is sign-off's, from the level's whole
+sign-off run, which must have been made from the same layout. The SDC names the register clock pins that the port
 budgets count from, so it reads in a plain timing session with no other file.
 The integration notes describe every view.
 
@@ -177,7 +182,7 @@ The `signoff` command (version 1.6d) is required: it is the project's sign-off,
 configured in `signoff/` for each level, and only SIGNOFF PASS counts as signed
 off. Synthesis, layout, simulation and the equivalence check use the team's
 tools, whose versions, options and steps are in [tools/README.rst](tools/README.rst).
-OpenROAD draws the pictures and runs the floorplan check, OpenSTA reads the
+OpenROAD draws the pictures, runs the floorplan check and extracts the routed layouts as sign-off does, OpenSTA reads the
 hand-off views, KLayout merges the GDS, and ImageMagick reduces the pictures. The kit is IHP SG13G2 as installed under
 `$PDK_ROOT`.
 
