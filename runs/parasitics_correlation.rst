@@ -6,7 +6,8 @@ timing, phase window and slice matching were taken on it. Sign-off extracts the 
 and reads more delay on the clock and ``scan_en`` trees. This run found the cause, made the flow's
 extraction equal to sign-off's and took release 1.0's figures again on sign-off's parasitics. It
 worked on a copy of release 1.0's build, with the release's final databases, DEFs, views, hand-off
-and whole sign-off runs. No layout stage was run again and no whole sign-off run was made.
+and whole sign-off runs. Of the layout stages only the slice's final stage was run again, on a
+scratch copy of its ECO database, and no whole sign-off run was made.
 
 Cause
 -----
@@ -92,6 +93,33 @@ that read ``12_final.odb`` and called the flow's extraction procedure. Its SPEF 
 corner equals sign-off's apart from the header's first six lines (date, program and version), and
 the DEF that it wrote has the same SHA-256 as ``final.def``
 (``c94102089fe3...`` at the top).
+
+The slice's final stage (``flow/final.tcl``) was also run with the fix on a scratch copy of
+release 1.0's ``11_eco.odb``. Its three SPEF files equal sign-off's apart from the header, and its
+own timing report now reads what sign-off read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice, final stage report
+     - Worst setup (ns)
+     - Worst hold (ns)
+     - Mean clk insertion, slow (ns)
+   * - Release 1.0
+     - +0.575
+     - +0.054
+     - 1.361
+   * - With the fix
+     - +0.606
+     - +0.046
+     - 1.394
+   * - Sign-off, release 1.0
+     - +0.603
+     - +0.047
+     - 1.394
+
+Sign-off's worst setup and hold are those of its ``slack`` check. The remaining 3 ps and 1 ps lie
+between the flow's constraints and sign-off's choice of reference register at each corner.
 
 Correlation before and after
 ----------------------------
@@ -246,11 +274,13 @@ The hand-off's manifest now begins::
 Not checked
 -----------
 
-* No layout stage was run with the fix. The clock trees, the ECO's hold repair and the top's
-  balancing were tuned on the router's extraction: the top's hold margin of 0.08 ns, its ECO hold
-  floor and the routing allowance of 0.15 ns in ``flow/settings/cts.tcl`` keep their values, and
-  whether they still serve is open until the flow is run again.
+* No layout was made with the fix, and only the slice's final stage was run with it. The clock
+  trees, the ECO's hold repair and the top's balancing were tuned on the router's extraction: the
+  top's hold margin of 0.08 ns, its ECO hold floor and the routing allowance of 0.15 ns in
+  ``flow/settings/cts.tcl`` keep their values, and whether they still serve is open until the flow
+  is run again.
 * The ECO stage's extraction goes through the same procedure but was not run inside an ECO stage.
+  The top's final stage was not run with the fix.
 * The hand-off constraints of release 1.0 name reference registers that were picked on the
   router's extraction. They were not written again.
 * No whole sign-off run was made. A new layout needs its own whole sign-off run before
