@@ -148,3 +148,12 @@ Runs
      - 21 (north band 5, south band 14)
      - not run
      - not read
+   * - Release 1.0 on sign-off's parasitics (``parasitics_correlation``)
+     - both
+     - extraction of the final databases only
+     - +0.651 (flat timing, func, slow)
+     - 0
+     - +0.063 (flat timing, fast)
+     - not run
+     - not run
+     - unchanged

@@ -1,5 +1,7 @@
 PNR_DIR := $(BUILD)/pnr
 PNR_THREADS ?= $(THREADS)
+# the final extraction, as sign-off runs it
+OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 
 PNR_NETLIST_slice ?= $(BUILD)/synth/tfa_slice.v
@@ -50,10 +52,13 @@ PNR_SOURCES_1_floorplan_top := flow/settings/outline.txt
 PNR_SOURCES_5_place_global_slice := flow/scan_tree.tcl
 PNR_SOURCES_5_place_global_top := flow/scan_tree.tcl
 PNR_SOURCES_9_cts_top := flow/top/clock_balance.tcl
-PNR_SOURCES_12_final_top := flow/top/clock_balance.tcl
+PNR_SOURCES_11_eco_slice := flow/extract.tcl
+PNR_SOURCES_11_eco_top := flow/extract.tcl
+PNR_SOURCES_12_final_slice := flow/extract.tcl
+PNR_SOURCES_12_final_top := flow/top/clock_balance.tcl flow/extract.tcl
 
 pnr_env = LEVEL=$(1) DESIGN=$(PNR_DESIGN_$(1)) PNR_DIR=$(PNR_DIR)/$(1) REPORTS=$(PNR_DIR)/$(1)/reports \
-  THREADS=$(PNR_THREADS) NETLIST=$(PNR_NETLIST_$(1)) SDC=$(PNR_SDC_$(1)) FLOW_HOME=$(FLOW_HOME) \
+  THREADS=$(PNR_THREADS) NETLIST=$(PNR_NETLIST_$(1)) SDC=$(PNR_SDC_$(1)) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) \
   $(if $(filter top,$(1)),BLOCK_LEFS="$(PNR_SLICE_LEF)" BLOCK_LIBS_SLOW="$(call PNR_SLICE_LIB,slow)" \
   BLOCK_LIBS_TYP="$(call PNR_SLICE_LIB,typ)" BLOCK_LIBS_FAST="$(call PNR_SLICE_LIB,fast)" \
   SLICE_INSERTION=$(PNR_SLICE_INSERTION))
@@ -112,7 +117,6 @@ $(foreach level,slice top,$(foreach corner,$(PNR_CORNERS),$(eval $(call pnr_view
 
 # the layout merged with the cells' own, by KLayout with the flow platform's layer map
 KLAYOUT ?= klayout
-OPENROAD ?= openroad
 PNR_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 PNR_LEFS_slice := $(addprefix $(PNR_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
 PNR_LEFS_top := $(addprefix $(PNR_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef) \
@@ -166,28 +170,32 @@ $(call PNR_HANDOFF_SDC,$(1),$(2)): $(PNR_DIR)/$(1)/handoff_$(2).sum
 endef
 $(foreach level,slice top,$(foreach mode,$(PNR_MODES),$(eval $(call pnr_handoff_sdc,$(level),$(mode)))))
 
-# hand-off views of each level, the chain definitions written from the copied
-# database, and a manifest of every file; the top's chains expand the slice's
+# hand-off views of each level, its parasitics from its own whole sign-off run, the
+# chain definitions written from the copied database, and a manifest of every file
+# that names the sign-off run first; the top's chains expand the slice's
 HANDOFF_DIR := $(BUILD)/handoff
 
 define pnr_handoff
 .PHONY: handoff-$(1)
 handoff-$(1): $(if $(filter top,$(1)),handoff-slice) $(PNR_DIR)/$(1)/final.gds $(PNR_DIR)/$(1)/final.def \
-    $(PNR_DIR)/$(1)/final.v $(call PNR_VIEW_LEF,$(1)) \
-    $(foreach corner,$(PNR_CORNERS),$(call PNR_VIEW_LIB,$(1),$(corner)) $(PNR_DIR)/$(1)/spef/$(corner).spef) \
+    $(PNR_DIR)/$(1)/final.v $(call PNR_VIEW_LEF,$(1)) $(foreach corner,$(PNR_CORNERS),$(call PNR_VIEW_LIB,$(1),$(corner))) \
     $(foreach mode,$(PNR_MODES),$(call PNR_HANDOFF_SDC,$(1),$(mode)))
 	rm -rf $(HANDOFF_DIR)/$(1)
 	mkdir -p $(HANDOFF_DIR)/$(1)/lib $(HANDOFF_DIR)/$(1)/spef $(HANDOFF_DIR)/$(1)/sdc
+	python3 scripts/signoff_parasitics.py --design $(PNR_DESIGN_$(1)) --run $$(call SIGNOFF_RUN,$(1)) \
+	  --config signoff/$(PNR_DESIGN_$(1)).toml --def $(PNR_DIR)/$(1)/final.def --gds $(PNR_DIR)/$(1)/final.gds \
+	  $$(foreach corner,$(PNR_CORNERS),--corner $$(corner)=$$(SIGNOFF_CORNER_$$(corner))) \
+	  --out $(HANDOFF_DIR)/$(1)/spef --record $(HANDOFF_DIR)/$(1)/signoff_run.txt || { rm -rf $(HANDOFF_DIR)/$(1); exit 1; }
 	cp $(PNR_DIR)/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).gds
 	cp $(PNR_DIR)/$(1)/12_final.odb $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).odb
 	cp $(PNR_DIR)/$(1)/final.def $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).def
 	cp $(PNR_DIR)/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).v
 	cp $(call PNR_VIEW_LEF,$(1)) $(HANDOFF_DIR)/$(1)/$(PNR_DESIGN_$(1)).lef
-	$(foreach corner,$(PNR_CORNERS),cp $(call PNR_VIEW_LIB,$(1),$(corner)) $(HANDOFF_DIR)/$(1)/lib/ && \
-	  cp $(PNR_DIR)/$(1)/spef/$(corner).spef $(HANDOFF_DIR)/$(1)/spef/$(PNR_DESIGN_$(1))_$(corner).spef &&) true
+	cp $(foreach corner,$(PNR_CORNERS),$(call PNR_VIEW_LIB,$(1),$(corner))) $(HANDOFF_DIR)/$(1)/lib/
 	cp $(foreach mode,$(PNR_MODES),$(call PNR_HANDOFF_SDC,$(1),$(mode))) $(HANDOFF_DIR)/$(1)/sdc/
 	$(MAKE) --no-print-directory TEST_STAGE=final scan-chains-$(1)
-	cd $(HANDOFF_DIR)/$(1) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
+	cd $(HANDOFF_DIR)/$(1) && { sed 's/^/# /' signoff_run.txt; \
+	  find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum; } > MANIFEST.sha256
 endef
 $(foreach level,slice top,$(eval $(call pnr_handoff,$(level))))
 
