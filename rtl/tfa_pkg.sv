@@ -77,8 +77,11 @@ package tfa_pkg;
   localparam int CHAIN_W = 32;
   localparam int CHAIN_BEATS = 4;
 
-  // configuration path to the slices
+  // configuration path: slice and address east in two beats, the answer west in four
   localparam int CFG_ADDR_W = 12;
+  localparam int CFG_REQ_W = 7;
+  localparam int CFG_RSP_W = 8;
+  localparam int CFG_RSP_BEATS = 32 / CFG_RSP_W;
 
   // one connection record, three 64-bit SRAM words
   typedef struct packed {

@@ -27,10 +27,9 @@ module tfa_regs
 
   // configuration reads
   output logic                  cfg_valid,
-  output logic [1:0]            cfg_slice,
-  output logic [CFG_ADDR_W-1:0] cfg_addr,
+  output logic [CFG_REQ_W-1:0]  cfg_data,
   input  logic                  cfg_rsp_valid,
-  input  logic [31:0]           cfg_rsp_data
+  input  logic [CFG_RSP_W-1:0]  cfg_rsp_data
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5446_4101;
@@ -65,6 +64,12 @@ module tfa_regs
   logic [9:0]        word;
   logic              rec_word;
   logic [31:0]       read_value;
+  logic              cfg_start;
+  logic              cfg_second;
+  logic [6:0]        cfg_tail;
+  logic [1:0]        rsp_beat;
+  logic [23:0]       rsp_head;
+  logic              cfg_done;
   logic              respond;
   logic [31:0]       respond_data;
   logic              respond_error;
@@ -178,15 +183,26 @@ module tfa_regs
   end
 
   // record words come from the slice over the configuration path
+  // the request leaves as slice and upper index bits, then the rest of the address, and the answer comes back
+  // in four beats, most significant first
+  assign cfg_start = take && !req_write && rec_word && core_ready;
+  assign cfg_done = cfg_rsp_valid && rsp_beat == 2'd3;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_valid <= 1'b0;
+      cfg_second <= 1'b0;
+      rsp_beat <= '0;
       waiting <= 1'b0;
     end else begin
-      cfg_valid <= take && !req_write && rec_word && core_ready;
-      if (take && !req_write && rec_word && core_ready) begin
+      cfg_valid <= cfg_start || cfg_second;
+      cfg_second <= cfg_start;
+      if (cfg_rsp_valid) begin
+        rsp_beat <= rsp_beat + 2'd1;
+      end
+      if (cfg_start) begin
         waiting <= 1'b1;
-      end else if (cfg_rsp_valid) begin
+      end else if (cfg_done) begin
         waiting <= 1'b0;
       end
     end
@@ -194,8 +210,16 @@ module tfa_regs
 
   always_ff @(posedge clk) begin
     if (take) begin
-      cfg_slice <= rec_sel[10:9];
-      cfg_addr <= {rec_sel[8:0], word[2:0]};
+      cfg_data <= rec_sel[10:4];
+      cfg_tail <= {rec_sel[3:0], word[2:0]};
+    end else if (cfg_second) begin
+      cfg_data <= cfg_tail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_rsp_valid) begin
+      rsp_head <= {rsp_head[15:0], cfg_rsp_data};
     end
   end
 
@@ -209,9 +233,9 @@ module tfa_regs
       respond_data = req_write ? 32'd0 : read_value;
       respond_error = !core_ready;
     end
-    if (waiting && cfg_rsp_valid) begin
+    if (waiting && cfg_done) begin
       respond = req_prev && req_sync;
-      respond_data = cfg_rsp_data;
+      respond_data = {rsp_head, cfg_rsp_data};
     end
   end
 

@@ -106,10 +106,9 @@ module tfa_top
   logic                          export_record;
 
   logic [SLICES:0]               cfg_req_valid;
-  logic [SLICES:0][1:0]          cfg_req_slice;
-  logic [SLICES:0][CFG_ADDR_W-1:0] cfg_req_addr;
+  logic [SLICES:0][CFG_REQ_W-1:0] cfg_req_data;
   logic [SLICES:0]               cfg_rsp_valid;
-  logic [SLICES:0][31:0]         cfg_rsp_data;
+  logic [SLICES:0][CFG_RSP_W-1:0] cfg_rsp_data;
 
   // west column: clocks, resets, ahb, registers, timebase
   tfa_clock_ctrl u_clock_ctrl (
@@ -168,8 +167,7 @@ module tfa_top
     .slice_event(slice_event),
     .export_record(export_record),
     .cfg_valid(cfg_req_valid[0]),
-    .cfg_slice(cfg_req_slice[0]),
-    .cfg_addr(cfg_req_addr[0]),
+    .cfg_data(cfg_req_data[0]),
     .cfg_rsp_valid(cfg_rsp_valid[0]),
     .cfg_rsp_data(cfg_rsp_data[0])
   );
@@ -478,11 +476,9 @@ module tfa_top
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .req_in_valid(cfg_req_valid[0]),
-    .req_in_slice(cfg_req_slice[0]),
-    .req_in_addr(cfg_req_addr[0]),
+    .req_in_data(cfg_req_data[0]),
     .req_out_valid(cfg_req_valid[1]),
-    .req_out_slice(cfg_req_slice[1]),
-    .req_out_addr(cfg_req_addr[1]),
+    .req_out_data(cfg_req_data[1]),
     .rsp_in_valid(cfg_rsp_valid[1]),
     .rsp_in_data(cfg_rsp_data[1]),
     .rsp_out_valid(cfg_rsp_valid[0]),
@@ -498,11 +494,9 @@ module tfa_top
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .req_in_valid(cfg_req_valid[1]),
-    .req_in_slice(cfg_req_slice[1]),
-    .req_in_addr(cfg_req_addr[1]),
+    .req_in_data(cfg_req_data[1]),
     .req_out_valid(cfg_req_valid[2]),
-    .req_out_slice(cfg_req_slice[2]),
-    .req_out_addr(cfg_req_addr[2]),
+    .req_out_data(cfg_req_data[2]),
     .rsp_in_valid(cfg_rsp_valid[2]),
     .rsp_in_data(cfg_rsp_data[2]),
     .rsp_out_valid(cfg_rsp_valid[1]),
@@ -518,11 +512,9 @@ module tfa_top
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .req_in_valid(cfg_req_valid[2]),
-    .req_in_slice(cfg_req_slice[2]),
-    .req_in_addr(cfg_req_addr[2]),
+    .req_in_data(cfg_req_data[2]),
     .req_out_valid(cfg_req_valid[3]),
-    .req_out_slice(cfg_req_slice[3]),
-    .req_out_addr(cfg_req_addr[3]),
+    .req_out_data(cfg_req_data[3]),
     .rsp_in_valid(cfg_rsp_valid[3]),
     .rsp_in_data(cfg_rsp_data[3]),
     .rsp_out_valid(cfg_rsp_valid[2]),
@@ -538,11 +530,9 @@ module tfa_top
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .req_in_valid(cfg_req_valid[3]),
-    .req_in_slice(cfg_req_slice[3]),
-    .req_in_addr(cfg_req_addr[3]),
+    .req_in_data(cfg_req_data[3]),
     .req_out_valid(cfg_req_valid[4]),
-    .req_out_slice(cfg_req_slice[4]),
-    .req_out_addr(cfg_req_addr[4]),
+    .req_out_data(cfg_req_data[4]),
     .rsp_in_valid(cfg_rsp_valid[4]),
     .rsp_in_data(cfg_rsp_data[4]),
     .rsp_out_valid(cfg_rsp_valid[3]),
