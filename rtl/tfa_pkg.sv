@@ -74,8 +74,8 @@ package tfa_pkg;
   localparam int EV_RECEIVER_PASS = 7;
 
   // merge chain
-  localparam int CHAIN_W = 32;
-  localparam int CHAIN_BEATS = 4;
+  localparam int CHAIN_W = 16;
+  localparam int CHAIN_BEATS = EVT_W / CHAIN_W;
 
   // configuration path: slice and address east in two beats, the answer west in four
   localparam int CFG_ADDR_W = 12;

@@ -20,12 +20,17 @@ module tfa_export
   output logic               record_sent
 );
 
+  localparam int WORD_BEATS = 64 / CHAIN_W;
+  localparam int COUNT_W = $clog2(WORD_BEATS);
+  localparam int HELD_W = 64 - CHAIN_W;
+
   logic               head_valid;
   logic [CHAIN_W-1:0] head_data;
   logic               head_pop;
 
-  logic [CHAIN_W-1:0] high_beat;
-  logic               have_high;
+  logic [HELD_W-1:0]  held_beats;
+  logic [COUNT_W-1:0] held_count;
+  logic               have_word;
   logic               write_slot;
   logic [8:0]         write_ptr;
   logic [8:0]         read_ptr;
@@ -57,7 +62,7 @@ module tfa_export
   logic               hold_load;
   logic               exp_clk;
   logic               hold_clk;
-  logic               high_clk;
+  logic               held_clk;
   logic               write_clk;
   logic               upper_clk;
   logic               lower_clk;
@@ -82,14 +87,15 @@ module tfa_export
   // used counts the 256 words, and reaches its top bit only when the buffer is full
   assign space = !used[8];
   assign records_ready = write_ptr[8:1] != read_ptr[8:1];
-  assign do_write = write_slot && have_high && head_valid && space;
+  assign have_word = held_count == COUNT_W'(WORD_BEATS - 1);
+  assign do_write = write_slot && have_word && head_valid && space;
   assign start_read = !write_slot && !reading_second && enable && records_ready && out_used != 2'd2;
   assign do_read = start_read || (!write_slot && reading_second);
-  assign head_pop = do_write || (head_valid && !have_high);
+  assign head_pop = do_write || (head_valid && !have_word);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      have_high <= 1'b0;
+      held_count <= '0;
       write_slot <= 1'b0;
       write_ptr <= '0;
       read_ptr <= '0;
@@ -101,7 +107,7 @@ module tfa_export
     end else begin
       write_slot <= !write_slot;
       if (head_pop) begin
-        have_high <= !do_write;
+        held_count <= held_count + 1'b1;
       end
       if (do_write) begin
         write_ptr <= write_ptr + 9'd1;
@@ -121,11 +127,11 @@ module tfa_export
     end
   end
 
-  tfa_clock_gate u_high_gate (
+  tfa_clock_gate u_held_gate (
     .clk(clk),
     .enable(head_pop && !do_write),
     .scan_en(scan_en),
-    .gated_clk(high_clk)
+    .gated_clk(held_clk)
   );
 
   tfa_clock_gate u_write_gate (
@@ -135,12 +141,13 @@ module tfa_export
     .gated_clk(write_clk)
   );
 
-  always_ff @(posedge high_clk) begin
-    high_beat <= head_data;
+  // the first beats of a word wait here for its last, which goes straight into the write data
+  always_ff @(posedge held_clk) begin
+    held_beats <= HELD_W'({held_beats, head_data});
   end
 
   always_ff @(posedge write_clk) begin
-    op_data <= {high_beat, head_data};
+    op_data <= {held_beats, head_data};
   end
 
   always_ff @(posedge clk) begin

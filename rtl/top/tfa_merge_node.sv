@@ -25,7 +25,9 @@ module tfa_merge_node
   input  logic                down_credit
 );
 
-  localparam int SLICE_LO = E_SLICE_HI - 1 - 3 * CHAIN_W;
+  localparam int SLICE_LO = E_SLICE_HI - 1 - (EVT_W - CHAIN_W);
+  localparam int BEAT_W = $clog2(CHAIN_BEATS);
+  localparam logic [BEAT_W-1:0] LAST_BEAT = BEAT_W'(CHAIN_BEATS - 1);
 
   logic                   head_valid;
   logic [CHAIN_W-1:0]     head_data;
@@ -34,7 +36,7 @@ module tfa_merge_node
   logic [$clog2(LINK_DEPTH):0] credits;
   logic                   busy;
   logic                   from_upstream;
-  logic [1:0]             beat_index;
+  logic [BEAT_W-1:0]      beat_index;
   logic                   own_pending;
   logic                   own_waiting;
   logic                   use_upstream;
@@ -62,7 +64,7 @@ module tfa_merge_node
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         from_upstream <= 1'b0;
-      end else if (send && beat_index == 2'd0) begin
+      end else if (send && beat_index == '0) begin
         from_upstream <= use_upstream;
       end
     end
@@ -83,15 +85,10 @@ module tfa_merge_node
 
   // own record beats, with this node's slice number in beat 0
   always_comb begin
-    case (beat_index)
-      2'd0: begin
-        own_beat = evt_data[EVT_W-1 -: CHAIN_W];
-        own_beat[SLICE_LO +: 2] = SLICE;
-      end
-      2'd1: own_beat = evt_data[EVT_W-CHAIN_W-1 -: CHAIN_W];
-      2'd2: own_beat = evt_data[EVT_W-2*CHAIN_W-1 -: CHAIN_W];
-      default: own_beat = evt_data[CHAIN_W-1:0];
-    endcase
+    own_beat = evt_data[EVT_W - CHAIN_W - CHAIN_W * int'(beat_index) +: CHAIN_W];
+    if (beat_index == '0) begin
+      own_beat[SLICE_LO +: 2] = SLICE;
+    end
   end
 
   // evt_ready is a registered pulse after the last beat, and the next record is looked at two cycles later
@@ -107,15 +104,15 @@ module tfa_merge_node
     end else begin
       own_pending <= evt_valid && !evt_ready;
       credits <= credits - ($clog2(LINK_DEPTH)+1)'(send) + ($clog2(LINK_DEPTH)+1)'(down_credit);
-      evt_ready <= send && !use_upstream && beat_index == 2'd3;
+      evt_ready <= send && !use_upstream && beat_index == LAST_BEAT;
       event_taken <= evt_valid && evt_ready;
       down_valid <= send;
       if (send) begin
-        beat_index <= beat_index + 2'd1;
-        if (beat_index == 2'd0) begin
+        beat_index <= beat_index + 1'b1;
+        if (beat_index == '0) begin
           busy <= 1'b1;
         end
-        if (beat_index == 2'd3) begin
+        if (beat_index == LAST_BEAT) begin
           busy <= 1'b0;
         end
       end
