@@ -31,11 +31,15 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
        and Metal5, about 79 after derating and straps, so the band does not
        route.
      - high
-     - 32-bit beats, four per record, which still matches the export buffer's
-       one record every four cycles. South band about 40 um.
-     - global route of the placed top, run record ``top_closure``: 14 tracks
-       over the derated capacity remain in the south band, at merge node 1's
-       input buffer, and stay open; detailed routing leaves no marker
+     - 16-bit beats, eight per record, one record every eight cycles against
+       at most 11.9 M events/s at the workload. Configuration requests in two
+       7-bit beats and answers in four 8-bit beats, 35 wires along the band in
+       all, for a south band of 8 rows (30.24 um).
+     - global route of the placed top of release 1.0 (32-bit beats, 82 wires),
+       run record ``top_closure``: 14 tracks over the derated capacity remain
+       in the south band, at merge node 1's input buffer, and stay open;
+       detailed routing leaves no marker; the narrower links are not yet placed
+       and routed
    * - TFA-R2
      - A first beat in an odd cycle waits for its read slot. With the event
        formed after the merge stage and registered again at the port, a lone

@@ -721,7 +721,54 @@ one, the slice holds ``seg_ready`` low for one segment slot and serves the read 
 that slot. ``cfg_ack`` is therefore 1 at most 26 cycles after the first rising
 edge at which ``cfg_req`` is 1. The bound is made of 16 cycles of waiting for a
 free slot, 2 cycles for the stolen segment slot and 8 cycles through the read
-pipeline.
+pipeline. It holds while the event queue has room, because a read does not
+overtake a pass of a segment already taken, and such a pass waits for an event
+queue credit while ``evt_ready`` is held low.
 
 The returned word reflects every pass of the segments taken before the read, as
 given in the specification, section Requests that meet.
+
+
+South band links
+================
+
+The merge nodes and the configuration nodes sit along the south band, one of
+each under every slice, and the register block feeds the configuration path
+from the west column. Every link between two nodes is registered at both ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Direction
+     - Wires
+     - Beats
+   * - merge chain
+     - east
+     - 18: valid, 16 data, credit (west)
+     - 8 per record, bits 127:112 first
+   * - configuration request
+     - east
+     - 8: valid, 7 data
+     - 2 per read
+   * - configuration answer
+     - west
+     - 9: valid, 8 data
+     - 4 per word, bits 31:24 first
+
+A merge node holds a credit for each of the four entries of the input buffer at
+the far end of its link, so the chain carries one beat per cycle, and a record
+takes eight cycles. The export collects four beats into each 64-bit word of its
+buffer, word 0 holding bits 127:64.
+
+A configuration request is beat 0 {slice, index[8:4]} and then beat 1
+{index[3:0], w} in the next cycle. Every node passes both beats east when the
+slice lies further east, and the node of that slice raises ``cfg_req`` in the
+cycle after beat 1. The node registers ``cfg_rdata`` at ``cfg_ack`` and sends it
+west in the four following cycles. Nodes further west pass each beat on in the
+next cycle, and the register block completes the read with the fourth beat.
+From the cycle in which the register block takes a REC_WORD read to the cycle
+of the fourth beat, a read of slice s takes 8 + 2s core cycles plus the cycles
+from ``cfg_req`` to ``cfg_ack`` (section Configuration read). Serialization
+accounts for four of them, one for the second request beat and three for the
+later answer beats. One read is open at a time.

@@ -83,17 +83,19 @@ port, and the order between ports is free.
 
 Events leave each slice on its south edge as whole 128-bit records and enter a
 merge chain along the south band. The chain has one node per slice and carries
-32-bit beats from west to east, four per record. Node n writes n into the slice
+16-bit beats from west to east, eight per record. Node n writes n into the slice
 field of the records of its own slice and takes turns between records from
 upstream and records of its own slice. The last node feeds the export buffer in
 the east column, a single-port 256x64 SRAM used as a FIFO of 128 records of two
-words each. The buffer drains on ``exp_valid``, ``exp_ready`` and ``exp_data``.
+words each, and the export gathers four beats into each word. The buffer drains
+on ``exp_valid``, ``exp_ready`` and ``exp_data``.
 
 The AHB-Lite slave, the handshake crossing, the register block and the timebase
 sit in the west column. The registers and the timebase are in the core clock
 domain, so every AHB access crosses the handshake. A narrow configuration path
 along the south band carries indirect record reads from the register block to the
-slices.
+slices. A request travels east in two 7-bit beats and the answer west in four
+8-bit beats, most significant first.
 
 
 Flow hash
@@ -575,14 +577,17 @@ Merge chain and export buffer
 
 Each merge node passes records from upstream and records of its own slice in
 turns, so neither side starves. When the chain is saturated, slices 0 to 3 get
-one eighth, one eighth, one quarter and one half of its rate. The workload uses
-far less than the chain rate (section Rates), so this matters only under long
-back-pressure. The export buffer writes two words per record and
-reads two words per record through its single port. Writes and reads take turns,
-and a record is read only after both its words are written. The buffer moves one
-record every four cycles, and the 32-bit merge chain matches that rate. When it
-holds 128 records the chain waits, which in turn holds the slices' event ports.
-``exp_valid`` stays low until every slice has raised ``init_done``.
+one eighth, one eighth, one quarter and one half of its rate. The chain moves
+one record every eight cycles, and the workload uses at most 83% of that rate
+(section Rates), so the shares matter under back-pressure and in bursts above
+the workload. A record read does not overtake a pass that waits for an event
+queue credit, so while the chain is saturated the reads of slice 0 wait longest.
+The export buffer writes two words per record and reads two words per record
+through its single port. Writes and reads take turns, and a record is read only
+after both its words are written. The buffer moves one record every four cycles
+each way, twice the chain's rate. When it holds 128 records the chain waits,
+which in turn holds the slices' event ports. ``exp_valid`` stays low until every
+slice has raised ``init_done``.
 
 Registers and timebase
 ----------------------
@@ -1076,14 +1081,17 @@ Rates
        every segment has two passes
      - 5.95 M segments/s when every flow hashes to one slice
    * - Crossbar path to one slice
-     - one segment every four cycles while a gearbox slot is free; 181 segments
-       per 1000 cycles (20.8 M segments/s) with all four ports offering to one
+     - one segment every four cycles while a gearbox slot is free; 173 segments
+       per 1000 cycles (19.9 M segments/s) with all four ports offering to one
        slice (top testbench run ``saturation``)
-     - 5.95 M segments/s (ratio 3.5)
-   * - Merge chain and export buffer
-     - one record every four cycles, 28.75 M records/s
+     - 5.95 M segments/s (ratio 3.3)
+   * - Merge chain
+     - one record every eight cycles, 14.4 M records/s
      - at most 11.9 M events/s at the workload, with two events per segment
-       (ratio 2.4)
+       (ratio 1.2)
+   * - Export buffer
+     - one record every four cycles each way, 28.75 M records/s
+     - as the merge chain (ratio 2.4)
 
 The demand is four ports of minimum frames at 1 Gb/s, 1.488 M segments/s each
 and 5.95 M segments/s in all. A crossbar path holds two credits, one for each
@@ -1092,7 +1100,10 @@ cycles after its grant (four beats, the registers at both ends of the link, the
 gearbox and the slice port), so a saturated path carries two segments in about
 eleven cycles rather than one in four. The round trip was inferred from the rate
 and the RTL's structure, not traced in simulation. A third slot would reach one in four, for about 1,500 more cells over
-the four gearboxes; the demand does not need it. Back-pressure travels from ``exp_ready`` through the
+the four gearboxes; the demand does not need it. The run ``saturation`` measured
+181 segments per 1000 cycles with a merge chain of 32-bit beats and 173 with the
+16-bit chain. The difference is taken to be the saturated slice's event queue
+waiting for the slower chain, which was not traced either. Back-pressure travels from ``exp_ready`` through the
 export buffer, the merge chain and the slices' event queues to ``seg_ready`` and
 ``descP_ready``, and nothing is dropped on the way.
 
@@ -1126,9 +1137,12 @@ Links and wiring
 ----------------
 
 The crossbar and merge chain links span up to 4.5 mm, about 1.2 ns of buffered
-wire at the slow corner, so they are registered at both ends. The merge chain
-with 32-bit beats, its control and the configuration path fit a south band of
-about 40 um. The AHB outputs come from registers. The port budgets are given in
+wire at the slow corner, so they are registered at both ends. Along the south
+band the merge chain takes 18 wires (valid, 16 data bits and the credit
+return), the configuration requests 8 (valid and 7 data bits) and the answers
+9 (valid and 8 data bits), 35 wires at every cut between two nodes. This is
+meant to let the south band shrink to 8 rows (30.24 um), which has not yet been
+placed and routed. The AHB outputs come from registers. The port budgets are given in
 the interface specification, section Top ports.
 
 Targets
