@@ -10,7 +10,9 @@ switch $level {
     set control_span 80.0
 
     set north_pins {seg_*}
-    set south_pins {evt_* cfg_* init_done}
+    set south_pins {cfg_req cfg_addr* cfg_ack cfg_rdata* init_done evt_valid evt_ready evt_data*}
+    set south_pin_tracks 6
+    set south_pin_size {0.2 0.72}
     set west_pins {scan_in*}
     set east_pins {scan_out*}
   }
