@@ -274,6 +274,91 @@ foreach {name patterns least reason} $regions {
   puts $line
   puts $channel $line
 }
+# each slice's merge and configuration nodes in a window of the south band
+# under that slice's event and configuration pins, as wide as their cells need
+# at the target utilization, so that the pin wires drop straight down
+set south_group [$block findGroup south_band]
+
+# named node cells first, then the band's unnamed cells by the majority of
+# their neighbours, as the regions were settled; a cell tied to no node stays
+# free in the band
+set node_home [dict create]
+set loose {}
+foreach inst [$south_group getInsts] {
+  set named 0
+  foreach prefix $node_patterns {
+    if {[regexp "^${prefix}(\\d)" [$inst getName] -> index]} {
+      dict set node_home $inst $index
+      set named 1
+      break
+    }
+  }
+  if {!$named} {
+    lappend loose $inst
+  }
+}
+for {set round 0} {$round < 20} {incr round} {
+  set changed 0
+  foreach inst $loose {
+    set best [majority [neighbours $inst $fanout_limit] $node_home ""]
+    set old [expr {[dict exists $node_home $inst] ? [dict get $node_home $inst] : ""}]
+    if {$best ne "" && $best ne $old} {
+      dict set node_home $inst $best
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+set band_bottom [lindex $boxes(south_band) 1]
+foreach slice $slices {
+  regexp {(\d+)$} [$slice getName] -> index
+  set pin_left Inf
+  set pin_right -Inf
+  foreach mterm [[$slice getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box yMin] == 0} {
+          set pin_left [expr {min($pin_left, [um [$box xMin]])}]
+          set pin_right [expr {max($pin_right, [um [$box xMax]])}]
+        }
+      }
+    }
+  }
+  if {$pin_left == Inf} {
+    error "[$slice getName] has no pins on its south edge"
+  }
+  set slice_left [um [lindex [$slice getLocation] 0]]
+  set node_cells {}
+  set node_area 0.0
+  foreach inst [$south_group getInsts] {
+    if {[dict exists $node_home $inst] && [dict get $node_home $inst] == $index} {
+      lappend node_cells $inst
+      set node_area [expr {$node_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    }
+  }
+  set centre [expr {$slice_left + ($pin_left + $pin_right) / 2}]
+  set width [expr {max($pin_right - $pin_left, $node_area / $utilization / $band_height(south_band))}]
+  set x1 [snap [expr {max($core_x, $centre - $width / 2)}] $site_width]
+  set x2 [snap [expr {min($core_right, $centre + $width / 2)}] $site_width]
+  set region [odb::dbRegion_create $block south_node$index]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x1] [dbu $band_bottom] [dbu $x2] [dbu $row_bottom]
+  set group [odb::dbGroup_create $region south_node$index]
+  foreach inst $node_cells {
+    $south_group removeInst $inst
+    $group addInst $inst
+  }
+  set line [format "region south_node%s box %.2f %.2f %.2f %.2f cells %d cell_area_um2 %.1f" \
+    $index $x1 $band_bottom $x2 $row_bottom [llength $node_cells] $node_area]
+  puts $line
+  puts $channel $line
+}
+
 puts $channel [format "core_um %.2f %.2f" $core_width $core_height]
 puts $channel [format "die_um %.2f %.2f" $die_width $die_height]
 puts $channel [format "utilization_target %.2f" $utilization]
