@@ -249,9 +249,22 @@ set east_width [snap [expr {max(($area(east_column) / $target + $export_blocked)
   $export_width + 2 * $macro_halo)}] $site_width]
 set slice_row_width [expr {4 * $slice_width + 3 * $channel_width + 2 * $macro_halo}]
 set width [snap [expr {$west_width + $slice_row_width + $east_width}] $site_width]
-foreach name {north_band south_band} {
-  set band($name) [snap [expr {max($area($name) / $target / $width, $least_size($name))}] $row_height]
+# the columns and a south band are sized by their own cells, and the north
+# band takes what is left of the room that holds the top's logic as a whole
+# at the target, in whole rows, so that rounding the columns up does not
+# leave the whole below it; a floorplan without a south band puts its nodes
+# in the north band
+set band(south_band) 0.0
+if {"south_band" in $region_names} {
+  set band(south_band) [snap [expr {max($area(south_band) / $target / $width, $least_size(south_band))}] $row_height]
 }
+set logic_area 0.0
+foreach name $region_names {
+  set logic_area [expr {$logic_area + $area($name)}]
+}
+set other_room [expr {($west_width + $east_width) * $row_span - $export_blocked + $band(south_band) * $width}]
+set band(north_band) [expr {floor(($logic_area / $target - $other_room) / $width / $row_height + 1e-9) * $row_height}]
+set band(north_band) [expr {round(max($band(north_band), $least_size(north_band)) * 1000.0) / 1000.0}]
 set height [expr {$band(south_band) + $row_span + $band(north_band)}]
 set die_width [expr {$width + 2 * $margin_x}]
 set die_height [expr {$height + 2 * $margin_y}]
@@ -263,7 +276,9 @@ puts $channel [format "top slice %.2f %.2f %.0f" $slice_width $slice_height [exp
 puts $channel [format "top west_column %.2f %.2f %.0f" $west_width $row_span [expr {$west_width * $row_span}]]
 puts $channel [format "top east_column %.2f %.2f %.0f" $east_width $row_span [expr {$east_width * $row_span}]]
 puts $channel [format "top north_band %.2f %.2f %.0f" $width $band(north_band) [expr {$width * $band(north_band)}]]
-puts $channel [format "top south_band %.2f %.2f %.0f" $width $band(south_band) [expr {$width * $band(south_band)}]]
+if {"south_band" in $region_names} {
+  puts $channel [format "top south_band %.2f %.2f %.0f" $width $band(south_band) [expr {$width * $band(south_band)}]]
+}
 puts $channel [format "top core %.2f %.2f %.0f" $width $height [expr {$width * $height}]]
 puts $channel [format "top die %.2f %.2f %.0f" $die_width $die_height [expr {$die_width * $die_height}]]
 foreach name $region_names {
