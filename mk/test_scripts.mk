@@ -263,12 +263,12 @@ band-cuts:
 	@$(call band_run,$(BAND_DB_placed),$(BAND_DIR)/placed.txt,$(BAND_DIR)/placed.log)
 	@$(call band_run,$(BAND_DB_routed),$(BAND_DIR)/routed.txt,$(BAND_DIR)/routed.log)
 
-# the placed top without its south band
+# the placed top without its bands
 band-cuts-selftest:
 	@$(call test_need,$(BAND_DB_placed))
 	@mkdir -p $(SELFTEST_DIR)
-	@$(call test_router,tests/cases/drop_region.tcl,$(SELFTEST_DIR)/no_south_band.log,\
-	  CASE_DB=$(BAND_DB_placed) CASE_REGION=south_band CASE_OUT=$(SELFTEST_DIR)/no_south_band.odb) > /dev/null
+	@$(call test_router,tests/cases/drop_region.tcl,$(SELFTEST_DIR)/no_bands.log,\
+	  CASE_DB=$(BAND_DB_placed) CASE_REGIONS="north_band south_band" CASE_OUT=$(SELFTEST_DIR)/no_bands.odb) > /dev/null
 	@$(call test_must_fail,band-cuts-selftest,\
-	  $(call band_run,$(SELFTEST_DIR)/no_south_band.odb,$(SELFTEST_DIR)/band_cuts.txt,$(SELFTEST_DIR)/band_cuts.log) > /dev/null,\
-	  $(SELFTEST_DIR)/band_cuts.log,^FAIL no region south_band)
+	  $(call band_run,$(SELFTEST_DIR)/no_bands.odb,$(SELFTEST_DIR)/band_cuts.txt,$(SELFTEST_DIR)/band_cuts.log) > /dev/null,\
+	  $(SELFTEST_DIR)/band_cuts.log,^FAIL no band region)

@@ -3,7 +3,7 @@ set output $::env(BAND_OUT)
 set step [expr {[info exists ::env(BAND_STEP)] ? $::env(BAND_STEP) : 100.0}]
 # gcell size of the top's global route, used for cuts where the database holds no grid
 set default_grid [expr {[info exists ::env(BAND_GRID)] ? $::env(BAND_GRID) : 7.2}]
-set band_names {north_band south_band}
+set band_names {}
 
 proc fail {text} {
   puts "FAIL $text"
@@ -65,12 +65,17 @@ foreach layer $layers {
   set clearance($name) [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
 }
 
-# bands
+# bands: the north band, and the south band where the floorplan has one
+foreach name {north_band south_band} {
+  if {[$block findRegion $name] ne "NULL"} {
+    lappend band_names $name
+  }
+}
+if {[llength $band_names] == 0} {
+  fail "no band region in $database"
+}
 foreach name $band_names {
   set region [$block findRegion $name]
-  if {$region eq "NULL"} {
-    fail "no region $name in $database"
-  }
   set boxes [$region getBoundaries]
   if {[llength $boxes] != 1} {
     fail "region $name has [llength $boxes] boxes, expected one"
