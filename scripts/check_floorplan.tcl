@@ -402,7 +402,7 @@ proc check_side {name patterns edge} {
 
 if {$level eq "slice"} {
   check_side north $north_pins north
-  check_side south $south_pins south
+  check_side event $event_pins $event_edge
   check_side west $west_pins west
   check_side east $east_pins east
   check_side control $control_pins north

@@ -10,9 +10,14 @@ switch $level {
     set control_span 80.0
 
     set north_pins {seg_*}
-    set south_pins {cfg_req cfg_addr* cfg_ack cfg_rdata* init_done evt_valid evt_ready evt_data*}
-    set south_pin_tracks 6
-    set south_pin_size {0.2 0.72}
+
+    # event and configuration pins in one span at the east end of the north
+    # edge, over the top's merge and configuration nodes
+    set event_pins {cfg_req cfg_addr* cfg_ack cfg_rdata* init_done evt_valid evt_ready evt_data*}
+    set event_edge north
+    set event_pin_tracks 3
+    set event_pin_size {0.2 0.72}
+    set event_margin 20.0
     set west_pins {scan_in*}
     set east_pins {scan_out*}
   }

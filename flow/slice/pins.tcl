@@ -43,31 +43,34 @@ proc region_ports {patterns} {
   return $ports
 }
 
-set control_east [expr {$logic_west + $control_span}]
-set_io_pin_constraint -pin_names [region_ports $control_pins] -region top:$logic_west-$control_east
-set_io_pin_constraint -pin_names [region_ports $north_pins] -region top:$control_east-$die_right
-
-# event and configuration pins in one short span of the south edge, in bit
-# order, over the middle of the logic column; the top's merge and configuration
-# nodes sit under it, so their wires drop straight into the south band
-set south_names {}
-foreach pattern $south_pins {
+# event and configuration pins in one short span at the east end of the
+# north edge, in bit order; the top's merge and configuration nodes sit over
+# it, so their wires rise straight into the north band
+set event_names {}
+foreach pattern $event_pins {
   set group {}
   foreach port [get_ports $pattern] {
     lappend group [get_full_name $port]
   }
-  lappend south_names {*}[lsort -dictionary $group]
+  lappend event_names {*}[lsort -dictionary $group]
 }
 set track_pitch [um [[[ord::get_db_tech] findLayer $pin_layer_vertical] getPitchX]]
-set step [expr {$south_pin_tracks * $track_pitch}]
-set span [expr {$step * [llength $south_names]}]
-set x [expr {($logic_west + $die_right - $span + $step) / 2}]
-foreach name $south_names {
+set step [expr {$event_pin_tracks * $track_pitch}]
+set span [expr {$step * [llength $event_names]}]
+set span_west [expr {$die_right - $event_margin - $span}]
+set die_top [um [[$block getDieArea] yMax]]
+set x [expr {$span_west + $step / 2}]
+foreach name $event_names {
   set track_x [expr {round($x / $track_pitch) * $track_pitch}]
-  place_pin -pin_name $name -layer $pin_layer_vertical -location [list $track_x 0] \
-    -pin_size $south_pin_size -force_to_die_boundary
+  place_pin -pin_name $name -layer $pin_layer_vertical -location [list $track_x $die_top] \
+    -pin_size $event_pin_size -force_to_die_boundary
   set x [expr {$x + $step}]
 }
+
+# dispatch pins between the control pins and the event span
+set control_east [expr {$logic_west + $control_span}]
+set_io_pin_constraint -pin_names [region_ports $control_pins] -region top:$logic_west-$control_east
+set_io_pin_constraint -pin_names [region_ports $north_pins] -region top:$control_east-[expr {$span_west - $event_margin}]
 set_io_pin_constraint -pin_names [region_ports $east_pins] -region right:*
 
 # scan inputs enter the west edge through the pin channels, an equal share each
