@@ -148,12 +148,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set outputs [lsort -real -index 1 $outputs]
 
-proc by_x {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  return [expr {$ax == $bx ? $ay - $by : $bx - $ax}]
-}
-
 # cells cut into the given number of equal runs, in the order given
 proc equal_runs {cells parts} {
   set runs {}
@@ -174,75 +168,25 @@ if {$level eq "slice"} {
   }
 } else {
   set by_region [dict create]
-  foreach name {north_band south_band west_column east_column} {
+  foreach name {north_band west_column east_column} {
     dict set by_region $name {}
-  }
-  # a flop in a node window of the south band counts with the band it stands in
-  set region_boxes {}
-  foreach name [dict keys $by_region] {
-    set box [lindex [[$block findRegion $name] getBoundaries] 0]
-    lappend region_boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   foreach flop $flops {
     set group [$flop getGroup]
-    set home ""
-    if {$group ne "NULL" && [dict exists $by_region [$group getName]]} {
-      set home [$group getName]
-    } else {
-      lassign [$flop getLocation] x y
-      foreach {name box} $region_boxes {
-        lassign $box x1 y1 x2 y2
-        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-          set home $name
-          break
-        }
-      }
-    }
-    if {$home eq ""} {
+    if {$group eq "NULL" || ![dict exists $by_region [$group getName]]} {
       error "scan stitch: [$flop getName] lies in no region of the floorplan"
     }
-    dict lappend by_region $home $flop
-  }
-  set target [expr {double([llength $flops]) / $chains}]
-
-  # the chains with the lowest outputs take the south band's flops, each a
-  # stretch of it from east to west, so that no more than one or two chain
-  # links run along the band at any point; the east stretch's chain fills up
-  # from the east column, the others from the west column
-  set south [lsort -command by_x [dict get $by_region south_band]]
-  set south_chains [expr {max(1, round([llength $south] / $target))}]
-  set east_pool [lsort -command by_y [dict get $by_region east_column]]
-  set west_pool [lsort -command by_y [dict get $by_region west_column]]
-  set index 0
-  foreach stretch [equal_runs $south $south_chains] {
-    set quota [expr {round($target) - [llength $stretch]}]
-    set head {}
-    set tail {}
-    if {$index == 0 && $quota > 0} {
-      set take [expr {$south_chains == 1 ? $quota / 2 : $quota}]
-      set head [lrange $east_pool 0 [expr {$take - 1}]]
-      set east_pool [lrange $east_pool $take end]
-      set quota [expr {$quota - [llength $head]}]
-    }
-    if {$quota > 0} {
-      set tail [lrange $west_pool 0 [expr {$quota - 1}]]
-      set west_pool [lrange $west_pool $quota end]
-    }
-    set chain [lindex $outputs $index 0]
-    lappend segments $chain [concat [snake $head $snake_width 0] [snake $stretch $snake_width 0] \
-      [snake $tail $snake_width 0]]
-    incr index
+    dict lappend by_region [$group getName] $flop
   }
 
-  # the other chains each come off the last slice into a share of the east
-  # column, run west along a stripe of the north band among the top's own
-  # flops, and end in a share of the west column by their outputs
-  set others [lrange $outputs $south_chains end]
-  set parts [llength $others]
-  set north_runs [equal_runs [dict get $by_region north_band] $parts]
-  set east_runs [equal_runs $east_pool $parts]
-  set west_runs [equal_runs $west_pool $parts]
-  foreach output $others north $north_runs east $east_runs west $west_runs {
+  # each chain comes off the last slice into a share of the east column, runs
+  # west along a stripe of the north band among the top's own flops, and ends
+  # in a share of the west column by its output, so that no chain returns
+  # along the strip below the slices
+  set north_runs [equal_runs [dict get $by_region north_band] $chains]
+  set east_runs [equal_runs [lsort -command by_y [dict get $by_region east_column]] $chains]
+  set west_runs [equal_runs [lsort -command by_y [dict get $by_region west_column]] $chains]
+  foreach output $outputs north $north_runs east $east_runs west $west_runs {
     lappend segments [lindex $output 0] [concat [snake $east $snake_width 0] [snake $north $snake_width 0] \
       [snake $west $snake_width 0]]
   }

@@ -23,14 +23,10 @@ switch $level {
 
     # region name, instance patterns, least size in microns and its reason
     set regions {
-      north_band  {u_ingress* u_crossbar* u_gearbox*}          0  {}
-      south_band  {u_merge* u_cfg*}                            30.24 "merge chain and configuration wiring"
+      north_band  {u_ingress* u_crossbar* u_gearbox* u_merge* u_cfg*} 0 {}
       west_column {u_clock_ctrl* u_ahb* u_regs* u_timebase*}   0  {}
       east_column {u_export*}                                  0  {}
     }
     set default_region west_column
-
-    # merge and configuration nodes, each under its own slice in the south band
-    set node_patterns {u_merge u_cfg}
   }
 }

@@ -28,9 +28,9 @@ switch $level {
   top {
     set place_density 0.62
 
-    # scan_en trunks run from the root in the west column along the slice
-    # row's side of both bands
-    set scan_trunk_bands {north_band south_band}
+    # the scan_en trunk runs from the root in the west column along the slice
+    # row's side of the north band
+    set scan_trunk_bands {north_band}
     set scan_trunk_ends {east_column}
     set scan_trunk_inset 5.0
   }
