@@ -1100,9 +1100,9 @@ cycles after its grant (four beats, the registers at both ends of the link, the
 gearbox and the slice port), so a saturated path carries two segments in about
 eleven cycles rather than one in four. The round trip was inferred from the rate
 and the RTL's structure, not traced in simulation. A third slot would reach one in four, for about 1,500 more cells over
-the four gearboxes; the demand does not need it. The run ``saturation`` measured
-181 segments per 1000 cycles with a merge chain of 32-bit beats and 173 with the
-16-bit chain. The difference is taken to be the saturated slice's event queue
+the four gearboxes; the demand does not need it. The run ``saturation``
+measured 181 segments per 1000 cycles with a merge chain of 32-bit beats (commit
+``55c86d7``) and 173 with the 16-bit chain (commit ``f1699d1``), in Verilator. The difference is taken to be the saturated slice's event queue
 waiting for the slower chain, which was not traced either. Back-pressure travels from ``exp_ready`` through the
 export buffer, the merge chain and the slices' event queues to ``seg_ready`` and
 ``descP_ready``, and nothing is dropped on the way.
