@@ -57,6 +57,11 @@ and 70% in control logic.
      - ``5d204ea``
      - 30 of 30 / 19 of 20
      - not run
+   * - ``signoff run ... --only lock,design,bench,mutants,coverage``, top
+       with the narrow south band links
+     - ``f1699d1``
+     - not run
+     - 27 of 30 / 16 of 20
 
 The second and third runs draw the same mutants. In the second run the slice's
 mutant 29 was left a survivor, because its proof reached its time limit while
@@ -68,6 +73,14 @@ resets with the clock stopped. Mutant 91 (the clearing starting one slot late)
 fails the run ``stall``, and mutant 106 (the event register without reset) fails
 the run ``shift``.
 
+The fourth run draws again wherever the merge nodes, the export and the
+configuration path changed, so the top's mutants from 94 on are not those of
+the earlier runs. The earlier survivor 93 (the load condition of the request
+registers in ``tfa_regs``) no longer exists, the arbiter's ``holdoff`` survivor is
+now 94, and mutant 103 in ``tfa_export`` is new. The same run reached 98.5% of
+the RTL's lines and 97.6% of its branches, against 98.5% and 97.5% for
+release 1.0, and left the same ten points uncovered.
+
 Surviving mutants
 =================
 
@@ -78,8 +91,12 @@ the test modes. Each was also simulated as a mutated copy of the RTL beside the
 true RTL under all twelve runs of its level's bench (``make mutant-lockstep``).
 Both designs take the same inputs, and every output port of the two is compared
 every 0.5 ns. At commit ``5d204ea`` no survivor changed any output in any run.
-The bad input of ``make mutant-lockstep-selftest``, an identification word one
-bit off, showed as mismatches on ``ahb_hrdata`` in ten of the twelve top runs.
+The top's survivors of the fourth run were simulated again at commit
+``f1699d1``, and none changed any output in any run. The slice's were not run
+again, because neither the slice's RTL nor its bench has changed since. The bad
+input of ``make mutant-lockstep-selftest``, an identification word one bit off,
+showed as mismatches on ``ahb_hrdata`` in ten of the twelve top runs at both
+commits.
 The lockstep covers only what the benches drive, and the reasons in the tables
 below cover the rest. For mutants 17 and 25 of the top, a short simulation of
 ``tfa_clock_ctrl`` beside its mutated copy, with a reset pulse between two clock
@@ -197,20 +214,7 @@ Top
        ``shift``, ``random`` (both seeds) and ``passes``, where events carry
        the sequence number and time of a second beat that had not arrived
        (``make mutant-lockstep-alone`` at commit ``5d204ea``).
-   * - 93 (control)
-     - ``tfa_regs``, line 196
-     - ``take`` inverted as the load condition of ``cfg_slice`` and
-       ``cfg_addr``
-     - The two registers follow REC_SEL and the request address in every cycle
-       without a take, and hold in the cycle of a take.
-     - They are read only by the first configuration node, and only in the cycle
-       after the take of a REC_WORD read. Their inputs do not change across the
-       edge before a take. The request address is loaded when ``req`` rises,
-       which reaches the core through the two-flop synchronizer at least two
-       edges before the take, and REC_SEL changes only at the take of a write.
-       The value loaded one edge early is therefore the one that the true design
-       loads at the take.
-   * - 96 (control)
+   * - 94 (control)
      - ``tfa_xbar_arbiter``, line 55, in ``u_crossbar.u_arbiter3``
      - ``holdoff`` never reset
      - A reset no longer clears the count that keeps slice 3's grants four cycles
@@ -220,6 +224,27 @@ Top
        raised ``init_done``, 1,023 edges after the release, because every
        ``descP_ready`` is low until then. By that time the count is 0 in both
        designs.
+   * - 103 (control)
+     - ``tfa_export``, line 91
+     - ``write_slot`` stuck at 1 in the write condition
+     - A word whose last beat is at the head of the input buffer in a read
+       slot is written at once instead of in the next cycle, and it can then
+       meet a read in the same cycle.
+     - Every slice's ``read_slot`` and the export's ``write_slot`` toggle on
+       every edge from the same reset release, so the slices form their
+       events in cycles of one parity against ``write_slot``. Every step to
+       the export keeps that parity: a record is eight beats, a node looks at
+       its slice's next record two cycles after ``evt_ready``, a hop takes two
+       cycles, and the four-entry link buffers cover the credit round trip,
+       so a record that waits behind another follows it without a gap. The
+       only other wait, a full buffer, ends in a write slot. The last beat of
+       every word therefore reaches the head in a write slot, where the true
+       design writes it too. An instrumented copy of the true RTL counted no
+       cycle with a whole word waiting in a read slot in any of the twelve
+       runs (21,386 word writes). This parity argument was made over the RTL
+       and is not a tool's proof. Sign-off's proof did not decide it within
+       its limit. That proof cuts out the slices, and with free slice events
+       at either parity the mutant does differ.
    * - 111 (control)
      - ``tfa_ingress``, line 279, in ``u_ingress1``
      - ``beat_index[1]`` forced to 0 while the source is idle
@@ -228,3 +253,63 @@ Top
        send state returns to idle only on the edge at which ``beat_index`` wraps
        from 3 to 0. Sign-off's proof on the whole top did not decide it within
        its limit, so the mutant stays a survivor.
+
+
+Known gaps
+==========
+
+The top bench checks every record word that a read returns and fails a
+transfer that waits more than 5,000 ``ahb_hclk`` cycles, but it holds record
+reads to no latency. With the 16-bit merge chain the chain is saturated for a
+while in some runs, and a record read then waits with a pass of its slice for an
+event queue credit (interface specification, section Configuration read). The
+longest AHB wait that the bench prints per run, in Verilator, is given below for
+release 1.0, for the narrow configuration path alone and for both changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.0
+     - ``55c86d7``
+     - ``f1699d1``
+   * - ``workload`` and the runs without reads beside traffic
+     - 23
+     - 26
+     - 26
+   * - ``saturation``
+     - 26
+     - 35
+     - 40
+   * - ``registers``
+     - 23
+     - 36
+     - 97
+   * - ``random``, seed 1
+     - 38
+     - 37
+     - 70
+   * - ``random``, seed 2
+     - 23
+     - 27
+     - 75
+   * - ``ranges``
+     - 54
+     - 41
+     - 75
+
+The three extra ``ahb_hclk`` cycles in the first row are the four core cycles of
+serialization. An instrumented copy of the RTL, which was not kept, measured the
+slice's own time from ``cfg_req`` to ``cfg_ack``. Its longest was 46 cycles in
+release 1.0 (run ``ranges``), 28 with the narrow configuration path alone and 93
+at ``f1699d1`` (run ``registers``, slice 0, which gets the smallest share of a
+saturated chain). The
+26-cycle bound of the interface specification is therefore exceeded in
+release 1.0 already, and more often with the 16-bit chain.
+
+No top run resets the core while a configuration answer is on its way, because
+the reads beside traffic are stopped before every core reset and the handshake
+runs reset the core during register accesses. A lost reset on the beat counters
+of the configuration path (``rsp_beat`` in ``tfa_regs``, ``sending`` and
+``answer_beat`` in ``tfa_cfg_node``) would put every later answer out of step,
+and the benches would not see it. None of these was drawn in the fourth run.

@@ -1,6 +1,6 @@
 LOCKSTEP_DIR := $(BUILD)/mutant_lockstep
 # survivors of sign-off's mutation runs, simulated beside the true RTL (verification document, section Surviving mutants)
-LOCKSTEP_SURVIVORS := top13 top17 top25 top91 top93 top96 top111 slice29 slice93
+LOCKSTEP_SURVIVORS := top13 top17 top25 top91 top94 top103 top111 slice29 slice93
 LOCKSTEP = python3 scripts/mutant_lockstep.py --threads $(THREADS) --models $(SRAM_MODELS) $(CELL_MODELS)
 
 .PHONY: mutant-lockstep mutant-lockstep-alone mutant-lockstep-selftest

@@ -43,11 +43,7 @@ MUTANTS = {
                    'assign cancel = reading_valid & (reading_kind != KIND_CFG) & ~reading_second & ~second_taken;',
                    "assign cancel = 1'b0 & ~second_taken;")],
     },
-    'top93': {
-        'level': 'top',
-        'edits': [('mut_regs', '    if (take) begin\n      cfg_slice', '    if (!take) begin\n      cfg_slice')],
-    },
-    'top96': {
+    'top94': {
         'level': 'top',
         'split': [('mut_xbar_arbiter', 'u_arbiter3', 'mut_crossbar')],
         'edits': [
@@ -61,6 +57,11 @@ MUTANTS = {
              "    end else if (holdoff != 2'd0) begin\n      holdoff <= holdoff - 2'd1;\n    end\n  end\n\n"
              '  // destination register of the path'),
         ],
+    },
+    'top103': {
+        'level': 'top',
+        'edits': [('mut_export', 'assign do_write = write_slot && have_word && head_valid && space;',
+                   "assign do_write = 1'b1 && have_word && head_valid && space;")],
     },
     'top111': {
         'level': 'top',
