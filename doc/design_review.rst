@@ -37,12 +37,12 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
      - 16-bit beats, eight per record, one record every eight cycles against
        at most 11.9 M events/s at the workload. Configuration requests in two
        7-bit beats and answers in four 8-bit beats, 35 wires along the band in
-       all, for a south band of 8 rows (30.24 um).
-     - global route of the placed top of release 1.0 (32-bit beats, 82 wires),
-       run record ``top_closure``: 14 tracks over the derated capacity remain
-       in the south band, at merge node 1's input buffer, and stay open;
-       detailed routing leaves no marker; the narrower links are not yet placed
-       and routed
+       all. From release 1.1 both links run in the north band and there is no
+       south band.
+     - global route of the placed top, run record ``top_outline_1_1``: the
+       35 wires fit the north band (worst cut 435 nets against 537 tracks);
+       19 tracks over the derated capacity remain, single gcells, and stay
+       open; detailed routing leaves no marker
    * - TFA-R2
      - A first beat in an odd cycle waits for its read slot. With the event
        formed after the merge stage and registered again at the port, a lone
@@ -65,10 +65,11 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
        gearbox above each slice feeds its two-beat port. Every top region is
        sized by its own cells at 55%.
      - cell areas of the first synthesis, the floorplan check of utilization,
-       global route of the placed top, run record ``top_closure``: 5 tracks
-       over the derated capacity remain in the north band and stay open; the
-       top's logic as a whole stands at 49.5% in release 1.0, since the south band is held
-       taller for its wiring
+       global route of the placed top, run record ``top_outline_1_1``: 9
+       tracks over the derated capacity remain in the north band and stay
+       open; the top's logic as a whole stands at 55.7% in release 1.1
+       (49.5% in release 1.0, whose south band was held taller for its
+       wiring)
    * - TFA-R4
      - TopMetal2 runs east to west, so a slice's current reaches it only
        through about 13 um TopMetal1 straps in the channels over about 1.1 mm.
@@ -224,17 +225,21 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
        requests and answers as beats, 16-bit merge-chain beats where the export
        rate holds, chain returns through the north band. Judge each cut
        against a per-cut table of demand by kind and supply by layer.
-     - per-cut table of the placed top (run records ``band_cuts_release_1_0``
-       and ``release_1_1``), global route of the placed top at 8 rows with no
-       overflow
+     - per-cut tables of the placed top (run records ``band_cuts_release_1_0``
+       and ``top_outline_1_1``): at 8 rows the band's worst cut still carried
+       130 nets against 97 tracks (511 tracks over), and the narrower links
+       left the top's logic at 53.9%, so release 1.1 takes the fallback of
+       row TFA-R18
    * - TFA-R18
      - Without a south band the north band may grow by 8 rows at most to stay
        at 55%, and the moved cells alone fill them, so the chain and
        configuration wires land on a band that already overflows by 5 tracks.
      - high
      - The same wire cuts and the same per-cut table apply to that floorplan.
-     - global route of the placed top with that floorplan, if it is tried
-       (run record ``release_1_1`` says whether it was)
+     - global route of the placed top without a south band, run record
+       ``top_outline_1_1``: with the narrow links the north band grows by 4
+       rows, its worst cut carries 435 nets against 537 tracks, and 9 tracks
+       over remain in it (19 over the whole top)
    * - TFA-R19
      - Lowering Metal3's adjustment in the band from 0.5 to 0.2 raises its
        8-row supply from about 97 to about 119 tracks and would clear the
@@ -243,9 +248,9 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
      - Judge with the adjustments of release 1.0. A changed adjustment in a
        band is accepted only with its reason and a detailed route of that band
        at its new height with no marker.
-     - global routes of run record ``release_1_1`` with the adjustments of
-       release 1.0; a detailed route of the band, recorded as a run, for any
-       changed adjustment
+     - global routes of run record ``top_outline_1_1``, all with the
+       adjustments of release 1.0; a lower Metal3 adjustment in the south
+       band was tried once and not kept, so no adjustment changed
    * - TFA-R20
      - An extraction that matches the top's mean ``clk`` arrival within 20 ps
        can still read the ``scan_en`` trunk 0.70 ns optimistic in ``capture``
@@ -269,5 +274,7 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
      - medium
      - The returns run through the north band, among the top's own flops
        there, and are counted in that band's table.
-     - per-cut tables of both bands (run record ``release_1_1``); shift
-       simulation through every chain on the final netlists
+     - per-cut table of the north band (run record ``top_outline_1_1``: 13
+       to 38 scan nets at each cut, none below the slices); shift simulation
+       through every chain on the final netlists (run record
+       ``release_1_1``)

@@ -3,8 +3,8 @@ Menkalinan-TFA integration
 ==============================
 
 Menkalinan-TFA is delivered as the hardened block ``tfa_top``, a strip of four
-``tfa_slice`` instances (``u_slice0`` to ``u_slice3``) between a north band, a
-south band and two columns, with the export SRAM in the east column. The chip
+``tfa_slice`` instances (``u_slice0`` to ``u_slice3``) below a north band and
+between two columns, with the export SRAM in the east column. The chip
 connects to it through signal pins on three edges and five supply taps per rail
 on TopMetal2 along the north edge. The slice is also delivered on its own, with
 the same set of views. Both levels are signed off in the modes ``func``,
@@ -421,7 +421,7 @@ to the slice pins and the top's cells) and 0.3% for a slice.
 .. include:: integration/power.rst
 
 The last column of the first table gives where the worst drop lies. The top's
-drop grows from the north taps towards the south band, because TopMetal2 runs
+drop grows from the north taps towards the south edge, because TopMetal2 runs
 east to west and the current reaches the south only through the TopMetal1
 straps in the channels and columns.
 

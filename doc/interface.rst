@@ -566,42 +566,42 @@ derived in the specification, section Slice port budgets.
    * - ``evt_valid``
      - out
      - 1
-     - south
+     - north, east end
      - 2.6 ns
    * - ``evt_ready``
      - in
      - 1
-     - south
+     - north, east end
      - 2.6 ns
    * - ``evt_data``
      - out
      - 128
-     - south
+     - north, east end
      - 2.6 ns
    * - ``cfg_req``
      - in
      - 1
-     - south
+     - north, east end
      - 2.6 ns
    * - ``cfg_addr``
      - in
      - 12
-     - south
+     - north, east end
      - 2.6 ns
    * - ``cfg_ack``
      - out
      - 1
-     - south
+     - north, east end
      - 2.6 ns
    * - ``cfg_rdata``
      - out
      - 32
-     - south
+     - north, east end
      - 2.6 ns
    * - ``init_done``
      - out
      - 1
-     - south
+     - north, east end
      - 2.6 ns
 
 ``clk`` is the slice's domain clock from the top's clock mux. ``rst_n`` comes
@@ -729,12 +729,13 @@ The returned word reflects every pass of the segments taken before the read, as
 given in the specification, section Requests that meet.
 
 
-South band links
-================
+Links along the north band
+==========================
 
-The merge nodes and the configuration nodes sit along the south band, one of
-each under every slice, and the register block feeds the configuration path
-from the west column. Every link between two nodes is registered at both ends.
+The merge nodes and the configuration nodes sit in the north band, one of each
+over every slice's event pins, and the register block feeds the configuration
+path from the west column. In release 1.0 they sat in a south band, with a
+32-bit chain and 32-bit answers. Every link between two nodes is registered at both ends.
 
 .. list-table::
    :header-rows: 1

@@ -81,8 +81,8 @@ four beats. A gearbox above each slice collects the four beats and presents them
 to the slice port as two 96-bit beats. The crossbar keeps the order of each
 port, and the order between ports is free.
 
-Events leave each slice on its south edge as whole 128-bit records and enter a
-merge chain along the south band. The chain has one node per slice and carries
+Events leave each slice on its north edge as whole 128-bit records and enter a
+merge chain along the north band. The chain has one node per slice and carries
 16-bit beats from west to east, eight per record. Node n writes n into the slice
 field of the records of its own slice and takes turns between records from
 upstream and records of its own slice. The last node feeds the export buffer in
@@ -93,7 +93,7 @@ on ``exp_valid``, ``exp_ready`` and ``exp_data``.
 The AHB-Lite slave, the handshake crossing, the register block and the timebase
 sit in the west column. The registers and the timebase are in the core clock
 domain, so every AHB access crosses the handshake. A narrow configuration path
-along the south band carries indirect record reads from the register block to the
+along the north band carries indirect record reads from the register block to the
 slices. A request travels east in two 7-bit beats and the answer west in four
 8-bit beats, most significant first.
 
@@ -930,9 +930,11 @@ Floorplan
 =========
 
 The die is a strip of about 5:1 between the port MAC complex to the north and the
-capture subsystem to the south. The sizes below are first estimates. Each top
-region is sized by its own cells at 55% utilization once the first synthesis
-gives the cell areas, and the outline is fixed at RTL freeze.
+capture subsystem to the south. The sizes below are the first estimates, with the
+outline of each release beside them. The columns are sized by their own cells at
+55% utilization and the north band by what is left of the room that holds the
+top's logic as a whole at 55%, in whole rows. The outline is written by the
+outline script from the final databases and then kept.
 
 .. list-table::
    :header-rows: 1
@@ -940,29 +942,44 @@ gives the cell areas, and the outline is fixed at RTL freeze.
    * - Region
      - Contents
      - Size (estimate)
+     - Release 1.0
+     - Release 1.1
    * - north band
-     - four ingress units under their pins, dispatch crossbar, gearboxes
-     - about 110 um tall, sized by its cells at 55%
+     - four ingress units under their pins, dispatch crossbar, gearboxes, and
+       from release 1.1 the merge chain and the configuration path
+     - about 110 um tall
+     - 181.44 um
+     - 200.34 um
    * - slice row
      - slices 0 to 3 from west to east, all R0, plain channels between them
      - slices about 1,300 x 950 um, channels at most 30 um
+     - 1,332.48 x 956.34 um, 30 um
+     - 1,331.04 x 956.34 um, 30 um
    * - south band
-     - merge chain, configuration path
+     - merge chain, configuration path (release 1.0 only)
      - about 40 um tall
+     - 60.48 um
+     - none
    * - west column
      - clock and test control, reset synchronizer and stages, AHB slave,
        handshake, registers, timebase
      - about 100 um wide
+     - 108.00 um
+     - 110.88 um
    * - east column
      - export buffer turned a quarter turn with its pin edge facing west, export
        control
      - about 250 um wide
+     - 217.44 um
+     - 217.44 um
 
 The width is 100 + 4 x 1,300 + 3 x 30 + 250, about 5,650 um, and the height
 110 + 950 + 40, about 1,100 um (5.1:1). The links along the bands are narrow
 enough for their wiring to fit over the cells of the bands, so no strip is kept
-for routing alone. A global route of the trial floorplan shows whether the band
-wiring fits. The export buffer (784.48 x 118.78 um) turned a quarter turn is about
+for routing alone. A global route of the placed top shows whether the band
+wiring fits. In release 1.0 the south band was held at 60.48 um by the wires
+along it, and stood at 27%. Release 1.1 narrows those links and moves them into
+the north band, and its die is 5,774.88 x 1,194.48 um (4.8:1). The export buffer (784.48 x 118.78 um) turned a quarter turn is about
 119 um wide and 784 um tall, which leaves about 130 um of the east column for the
 export control.
 
@@ -992,11 +1009,11 @@ each top region at RTL freeze.
        ``scan_in``, ``scan_out``
    * - slice
      - north
-     - ``seg_*``, and ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` at the west
-       end of the logic column, where the trunks from the west column arrive
-   * - slice
-     - south
-     - ``evt_*``, ``cfg_*``, ``init_done``
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` at the west end of the
+       logic column, where the trunks from the west column arrive, then
+       ``seg_*``, then ``cfg_*``, ``init_done`` and ``evt_*`` in bit order in one
+       span of 253 um at the east end (release 1.1; on the south edge in release
+       1.0)
    * - slice
      - west
      - ``scan_in``, through the SRAM pin channels
@@ -1035,8 +1052,8 @@ for the top, from the taps to the slice pins and the top's cells, and 0.3% for a
 slice, from its pins to its cells. The top takes the larger share because its
 current travels the height of the strip. TopMetal2 runs east to west, so the
 north-to-south path of about 1.1 mm runs only through TopMetal1 in the channels
-and columns, and the south band and the southern halves of the slices see the
-most drop. Two workloads are judged at both levels: the sustained minimum-frame
+and columns, and the southern halves of the slices and the columns see the most
+drop. Two workloads are judged at both levels: the sustained minimum-frame
 workload in ``func``, with the activity of the top testbench's workload run, and
 a random-fill shift through all chains in ``shift``.
 
@@ -1126,7 +1143,7 @@ Every functional slice port links to a register of the top, and both ends run on
 keeps 30% of the period (2.6 ns) on each link and the slice has the rest. On the
 top's side a flop gives its output in about 0.3 ns and a buffer takes about
 0.15 ns at the slow corner (kit Liberty). The gearbox puts one beat select behind
-its registers, and the configuration path runs up to 4.5 mm along the south
+its registers, and the configuration path runs up to 4.5 mm along the north
 band, about 1.2 ns of buffered wire. With the 0.25 ns insertion allowance the
 longest top side comes to about 1.8 ns of the 2.6 ns, and the slice keeps
 8.695 - 2.6 - 0.261 = 5.83 ns for its own side. The smallest delay of -0.25 ns
@@ -1137,12 +1154,16 @@ Links and wiring
 ----------------
 
 The crossbar and merge chain links span up to 4.5 mm, about 1.2 ns of buffered
-wire at the slow corner, so they are registered at both ends. Along the south
-band the merge chain takes 18 wires (valid, 16 data bits and the credit
-return), the configuration requests 8 (valid and 7 data bits) and the answers
-9 (valid and 8 data bits), 35 wires at every cut between two nodes. This is
-meant to let the south band shrink to 8 rows (30.24 um), which has not yet been
-placed and routed. The AHB outputs come from registers. The port budgets are given in
+wire at the slow corner, so they are registered at both ends. Along the band
+the merge chain takes 18 wires (valid, 16 data bits and the credit return), the
+configuration requests 8 (valid and 7 data bits) and the answers 9 (valid and 8
+data bits), 35 wires at every cut between two nodes, against 82 with the wider
+links of release 1.0. With them a south band of 8 rows (30.24 um) left the top's
+logic at 53.9%, because narrowing also took cells out of the band, and 6 rows
+overflowed the global route, so release 1.1 places both links in the north band
+(run record ``top_outline_1_1``). Each slice's merge and configuration nodes sit
+in the north band over that slice's event pins, and every scan chain returns to
+the west edge through the north band. The AHB outputs come from registers. The port budgets are given in
 the interface specification, section Top ports.
 
 Targets

@@ -58,7 +58,7 @@ and 70% in control logic.
      - 30 of 30 / 19 of 20
      - not run
    * - ``signoff run ... --only lock,design,bench,mutants,coverage``, top
-       with the narrow south band links
+       with the narrow merge chain and configuration links
      - ``f1699d1``
      - not run
      - 27 of 30 / 16 of 20
