@@ -157,3 +157,21 @@ Runs
      - not run
      - not run
      - unchanged
+   * - Top outline: south band at 8 rows, narrow links (``top_outline_1_1``)
+     - top
+     - global route
+     - not read
+     - not read
+     - not run
+     - 511 (south band 299)
+     - not run
+     - not read
+   * - Top outline: no south band, north band 200.34 um (``top_outline_1_1``)
+     - both
+     - final
+     - +0.655 (flow, extraction as sign-off's)
+     - 0
+     - +0.081 (flow)
+     - 19 (north band 9)
+     - 0 router markers
+     - 761,511 (top logic, 55.7%)
