@@ -198,8 +198,8 @@ levels and the size of each region.
 Band cuts
 =========
 
-``make band-cuts`` counts the nets that cross the top's north and south bands
-at vertical cuts, every 100 um and over each slice and channel, on the placed
+``make band-cuts`` counts the nets that cross the top's north band, and its
+south band where the floorplan has one (release 1.0), at vertical cuts, every 100 um and over each slice and channel, on the placed
 top and on its global route (``make groute-top`` first). It is a measurement,
 not a check, and is not part of ``make test-scripts``. A net crosses where one
 of its global route guides on a horizontal layer spans the cut within the band,
@@ -211,7 +211,8 @@ router's adjustments, less those that power wires and macros take at the cut,
 and the router's own gcell capacity and usage where the database holds them.
 The tables are ``build/test_scripts/band_cuts/placed.txt`` and ``routed.txt``,
 and each ends with the worst cut of each band. Run record
-``band_cuts_release_1_0`` gives release 1.0's figures.
+``band_cuts_release_1_0`` gives release 1.0's figures, and run record
+``top_outline_1_1`` those of the outlines tried for release 1.1.
 
 
 Hand-off views
@@ -394,8 +395,8 @@ Each check must fail on one planted fault, and for that fault's reason.
      - slice database given as the top's
      - four slices and the export buffer not found
    * - ``band-cuts-selftest``
-     - placed top without its south band's region
-     - the south band is not found
+     - placed top without its bands' regions
+     - no band is found
    * - ``handoff-check-selftest``
      - slice hand-off constraints with a false path from a port the slice lacks
      - the plain timing session warns that the port is not found
