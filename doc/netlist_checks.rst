@@ -199,18 +199,20 @@ Band cuts
 =========
 
 ``make band-cuts`` counts the nets that cross the top's north band, and its
-south band where the floorplan has one (release 1.0), at vertical cuts, every 100 um and over each slice and channel, on the placed
-top and on its global route (``make groute-top`` first). It is a measurement,
-not a check, and is not part of ``make test-scripts``. A net crosses where one
-of its global route guides on a horizontal layer spans the cut within the band,
-or on the placed top where its pin box spans the cut and a pin lies in the band.
-Nets are counted by kind (merge chain, configuration requests and answers,
-slice wires, scan, trunks and other) after tracing through the buffers that the
-flow inserted. Beside them stand the band's Metal3 and Metal5 tracks after the
-router's adjustments, less those that power wires and macros take at the cut,
-and the router's own gcell capacity and usage where the database holds them.
-The tables are ``build/test_scripts/band_cuts/placed.txt`` and ``routed.txt``,
-and each ends with the worst cut of each band. Run record
+south band where the floorplan has one (release 1.0), at vertical cuts, every
+100 um and over each slice and channel, on the placed top and on its global
+route (``make groute-top`` first). It is a measurement, not a check, and is not
+part of ``make test-scripts``. A net crosses where one of its global route
+guides on a horizontal layer spans the cut within the band, or on the placed top
+where its pin box spans the cut and a pin lies in the band. Nets are counted by
+kind (merge chain, configuration requests and answers, slice wires, scan, trunks
+and other) after tracing through the buffers that the flow inserted. Beside them
+stand the band's Metal3 and Metal5 tracks after the router's adjustments, less
+those that power wires and macros take at the cut, and the router's own gcell
+capacity and usage where the database holds them. The tables are
+``build/test_scripts/band_cuts/placed.txt`` and ``routed.txt``, and each ends
+with the worst cut of each band.
+Run record
 ``band_cuts_release_1_0`` gives release 1.0's figures, and run record
 ``top_outline_1_1`` those of the outlines tried for release 1.1.
 
@@ -413,8 +415,8 @@ Results on the final layouts
 ============================
 
 These are the results of ``make test-scripts TEST_STAGE=final`` within ``make signoff`` of release
-1.0 (run record ``release_1_0``), on the hand-off views of both levels with propagated clocks and
-the parasitics of each corner.
+1.1 (run record ``release_1_1``), on the hand-off views of both levels with propagated clocks and
+sign-off's parasitics of each corner.
 
 .. list-table::
    :header-rows: 1
@@ -422,30 +424,31 @@ the parasitics of each corner.
    * - Check
      - Result
    * - Chain definitions
-     - written; slice chains of 181 to 182 flops, top chains of 1,236 to 1,242 flops, 4 lockup
+     - written; slice chains of 181 to 182 flops, top chains of 1,212 to 1,220 flops, 4 lockup
        latches each
    * - Shift simulation
      - 16 of 16 chains pass every pattern (random, zeros, ones, alternating) and the capture-mode
-       reset, 9,936 shifts, no structure fault
+       reset, 9,760 shifts, no structure fault
    * - Four-state runs
      - pass at both levels; ``init_done`` rises 1,023 cycles after reset
    * - Hold-buffer share
-     - slice 4.36% (1,149 cells), top 3.84% (2,331 cells)
+     - slice 4.11% (1,072 cells), top 4.65% (2,645 cells)
    * - Flat timing
-     - met in every mode and corner on sign-off's parasitics; worst setup +0.651 ns (func,
-       slow), worst hold +0.063 ns (fast), setup in capture +2.557 ns (slow); the five shift
-       phases within 0.774 ns at slow, 0.551 ns at typ and 0.412 ns at fast; the slices' mean
-       insertion from -0.076 to +0.166 ns of the top core's
+     - met in every mode and corner; worst setup +0.524 ns (func, slow), worst hold +0.081 ns
+       (fast), setup in capture +3.101 ns (slow); the five shift phases within 0.612 ns at slow,
+       0.456 ns at typ and 0.370 ns at fast; the slices' mean insertion from -0.090 to +0.118 ns
+       of the top core's
    * - Outline
-     - slice at 51.8%; the top's regions at 55.6% (north band), 27.0% (south band), 55.9% (west
-       column) and 56.5% (east column), its logic as a whole at 49.5%; at 52% and 55% the outline
-       comes out at 1,330.08 x 956.34 um (slice) and 5,773.44 x 1,239.84 um (top), within 0.3% of
-       the frozen outline
+     - slice at 51.8%; the top's regions at 55.6% (north band), 55.8% (west column) and 56.7%
+       (east column), its logic as a whole at 55.7%; at 52% and 55% the outline comes out at
+       1,328.64 x 956.34 um (slice) and 5,771.04 x 1,194.48 um (top), within 0.1% of the outline
+       in ``flow/settings/outline.txt``
 
-Release 1.0 was handed off with the router's extraction, on which the flat timing gave worst
-setup +0.646 ns, hold +0.093 ns, capture +3.011 ns, the phases within 0.563, 0.393 and 0.294 ns
-and the slices from -0.050 to +0.066 ns. The row above was taken again on release 1.0's hand-off
-views with sign-off's SPEF in place of the router's (run record ``parasitics_correlation``).
+Release 1.0 gave, on its hand-off views with sign-off's SPEF in place of the router's (run record
+``parasitics_correlation``), worst setup +0.651 ns, hold +0.063 ns, capture +2.557 ns, the phases
+within 0.774, 0.551 and 0.412 ns and the slices from -0.076 to +0.166 ns. On the router's
+extraction, with which it was handed off, the flat timing had given +0.646 ns, +0.093 ns,
++3.011 ns, 0.563, 0.393 and 0.294 ns and -0.050 to +0.066 ns.
 
 The frozen design's results (run record ``rtl_freeze_signoff``) were read from the build files
 before the hand-off views existed: worst setup +0.494 ns, hold +0.079 ns, capture +2.617 ns, the
