@@ -175,3 +175,21 @@ Runs
      - 19 (north band 9)
      - 0 router markers
      - 761,511 (top logic, 55.7%)
+   * - Release 1.1 (``release_1_1``)
+     - slice
+     - GDS, views, SIGNOFF PASS, release PASS
+     - +0.612 (sign-off)
+     - 0
+     - +0.084 (sign-off, fast); 1,072 hold buffers
+     - not run
+     - 0
+     - 308,065
+   * - Release 1.1 (``release_1_1``)
+     - top
+     - GDS, views, SIGNOFF PASS, release PASS
+     - +0.655 (sign-off)
+     - 0
+     - +0.081 (sign-off, fast); 2,645 hold buffers
+     - 19 (placed, run ``top_outline_1_1``)
+     - 0
+     - 761,511

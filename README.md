@@ -14,59 +14,73 @@ slice is a hardened block placed four times under the top, with full scan on
 five staggered shift clocks, and both levels are signed off in the modes
 `func`, `shift` and `capture`.
 
-![Routed top: north band, four slices, south band, west and east columns](doc/images/top_routed.png)
+![Routed top: north band, four slices, west and east columns](doc/images/top_routed.png)
 
-The picture shows the routed top of release 1.0 (5,777.76 x 1,236.06 um), drawn
-by `make doc-images`.
+The picture shows the routed top of release 1.1 (5,774.88 x 1,194.48 um), drawn
+by `make doc-images`. The north band holds the ingress units, the crossbar, the
+merge chain and the configuration path, with the four slices below it and the
+control and export columns at the ends.
 
 ## Targets and results
 
-Figures are from release 1.0, commit `198059f`: `make signoff` on a clean
-checkout of that commit, then `signoff run --release` at both levels (run record
-`release_1_0`, recorded in `runs/signoff.csv`). Sign-off figures are the
-`signoff` command's, on the routed layouts with extracted parasitics and 5% OCV.
+Figures are from release 1.1, commit `2267840`: `make signoff` on a clean
+checkout of that commit, then `make handoff` and `signoff run --release` at both
+levels (run record `release_1_1`, recorded in `runs/signoff.csv`). Sign-off
+figures are the `signoff` command's, on the routed layouts with its own
+extracted parasitics and 5% OCV. The project's figures are taken on the hand-off
+views, whose parasitics are sign-off's.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner with 5% OCV | 115 MHz | worst slack slice +0.603 ns, top +0.905 ns, over every mode | sign-off `slack` |
-| Hold at every corner and mode | met | worst slack slice +0.047 ns, top +0.063 ns (fast corner) | sign-off `slack` |
-| Flat timing across the hierarchy | met in every mode and corner | worst setup +0.651 ns (func, slow), hold +0.063 ns (fast), capture setup +2.557 ns | flat-timing script on the hand-off views with sign-off's parasitics, run record `parasitics_correlation` |
+| Core clock, setup at the slow corner with 5% OCV | 115 MHz | worst slack slice +0.612 ns, top +0.655 ns (func; shift +1.737, capture +3.423) | sign-off `slack` |
+| Hold at every corner and mode | met | worst slack slice +0.084 ns, top +0.081 ns (fast corner) | sign-off `slack` |
+| Flat timing across the hierarchy | met in every mode and corner | worst setup +0.524 ns (func, slow), hold +0.081 ns (fast), capture setup +3.101 ns | flat-timing script |
 | Slice rate, back-to-back segments of one connection | at least 500 per 1000 cycles | 500 | slice bench, run `workload` |
 | Slice port to slice event, worst slot parity | at most 8 cycles | 7 | slice bench, run `workload` |
 | Four ports of minimum frames, sustained | at least 5.95 M segments/s | 5.95 (offered rate, all accepted) | top bench, run `workload` |
-| Static IR drop, functional workload | slice 0.3%, top 1.3% | slice 0.055%, top 0.271% | sign-off `ir` |
-| Static IR drop, random-fill shift | slice 0.3%, top 1.3% | slice 0.036%, top 0.584% (estimate: the slices count with the 20.9 mW of their own shift run) | sign-off `ir`, workload `shift` |
-| Five shift phases' insertion | within 0.8 ns | 0.774 ns (slow), 0.551 (typ), 0.412 (fast) | flat-timing script with sign-off's parasitics, run record `parasitics_correlation` |
-| Slice mean insertion against the top core | within 0.25 ns | -0.076 to +0.166 ns over the corners | flat-timing script with sign-off's parasitics, run record `parasitics_correlation` |
-| Hold buffers | under 10% of cell area | slice 4.36%, top 3.84% | hold-share script |
-| Chains balanced, lockup latch at every phase crossing | within 10% | 16 chains of 1,236 to 1,242 flops, 4 latches each; shift simulation passes every chain | shift simulation on the final netlists |
+| Static IR drop, functional workload | slice 0.3%, top 1.3% | slice 0.035%, top 0.264% | sign-off `ir` |
+| Static IR drop, random-fill shift | slice 0.3%, top 1.3% | slice 0.028%, top 0.584% (estimate: the slices count with the 20.8 mW of their own shift run) | sign-off `ir`, workload `shift` |
+| Five shift phases' insertion | within 0.8 ns | 0.612 ns (slow), 0.456 (typ), 0.370 (fast) | flat-timing script |
+| Slice mean insertion against the top core | within 0.25 ns | -0.090 to +0.118 ns over the corners | flat-timing script |
+| Hold buffers | under 10% of cell area | slice 4.11%, top 4.65% | hold-share script |
+| Chains balanced, lockup latch at every phase crossing | within 10% | 16 chains of 1,212 to 1,220 flops, 4 latches each; shift simulation passes every chain | shift simulation on the final netlists |
 | No control output unknown after reset | none | none at either level | four-state simulation |
-| Utilization at RTL freeze | 52% slices, 55% top logic | slice 51.8%; north band 55.6%, west column 55.9%, east column 56.5%, south band 27.0%; top logic as a whole 49.5% (open) | outline script |
-| Global route of the placed top | no overflow | 21 tracks over derated capacity (open); detailed routing clean | `make groute-top`, run record `top_closure` |
+| Utilization at RTL freeze | 52% slices, 55% top logic | slice 51.8%; top logic as a whole 55.7% (north band 55.6%, west column 55.8%, east column 56.7%) | outline script |
+| Global route of the placed top | no overflow | 19 tracks over derated capacity (open); detailed routing clean | `make groute-top`, run record `top_outline_1_1` |
 | Channels between slices | at most 30 um | 30 um | floorplan check |
-| Line and branch coverage | at least 90% | slice 100% / 100%; top 98.5% / 97.5% | sign-off `coverage` |
-| Mutants caught | 85% all, 70% control | slice 29 or 30 of 30 (see below), 19/20; top 27/30, 16/20 | sign-off `mutants` |
-| Placed cells over all levels | about 75,000 | 81,733 after placement (4 x 13,545 + 27,553); 93,546 routed (4 x 15,359 + 32,110), fill aside | cell count of the databases |
+| Line and branch coverage | at least 90% | slice 100% / 100%; top 98.5% / 97.6% | sign-off `coverage` |
+| Mutants caught | 85% all, 70% control | slice 30/30 (29 when a proof reaches its time limit, below), 19/20; top 27/30, 16/20 | sign-off `mutants` |
+| Placed cells over all levels | about 75,000 | 80,457 after placement (4 x 13,565 + 26,197); 91,740 routed (4 x 15,198 + 30,948), fill aside | cell count of the databases |
 | DRC, LVS, antennas, routing | clean | clean at both levels, the kit's main and extra rules | sign-off `drc`, `lvs`, `antenna`, `routing` |
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit `b8cd5dd`; its last change was commit `61c7801`.
-Later RTL changes carry a reason from a report, a review or a failing test in
-their commit message. The outline that 52% utilization in the slices and 55% in
-the top's own regions gives, from the outline script (`make outline`) on the
-final databases of that RTL, is kept in `flow/settings/outline.txt`, and both
-floorplans take it from there. The specification's limits hold the die areas
-to it as goals.
+The RTL is frozen at commit `b8cd5dd`. Later RTL changes carry a reason from a
+report, a review or a failing test in their commit message. Release 1.1 changed
+the top's RTL alone, to narrow its merge chain and configuration path (pending
+row `outline-top-logic`, run record `top_closure`); the slice's RTL and every
+port of both levels are as frozen. The outline that 52% utilization in the
+slices and 55% in the top's logic gives, from the outline script (`make
+outline`) on the final databases, is kept in `flow/settings/outline.txt`, and
+both floorplans take it from there. The specification's limits hold the die
+areas to the frozen outline of release 1.0 as goals, which release 1.1 meets
+with a smaller die.
 
-| Item | Width (um) | Height (um) | Area (mm2) |
-|---|---|---|---|
-| Slice die | 1,332.48 | 956.34 | 1.274 |
-| Top die | 5,777.76 | 1,236.06 | 7.142 |
-| North band | 5,757.60 | 181.44 | 1.045 |
-| South band | 5,757.60 | 60.48 | 0.348 |
-| West column | 108.00 | 971.46 | 0.105 |
-| East column | 217.44 | 971.46 | 0.211 |
+| Item | Release 1.0 (um) | Area (mm2) | Release 1.1 (um) | Area (mm2) |
+|---|---|---|---|---|
+| Slice die | 1,332.48 x 956.34 | 1.274 | 1,331.04 x 956.34 | 1.273 |
+| Top die | 5,777.76 x 1,236.06 | 7.142 | 5,774.88 x 1,194.48 | 6.898 |
+| North band | 5,757.60 x 181.44 | 1.045 | 5,754.72 x 200.34 | 1.153 |
+| South band | 5,757.60 x 60.48 | 0.348 | none | |
+| West column | 108.00 x 971.46 | 0.105 | 110.88 x 971.46 | 0.108 |
+| East column | 217.44 x 971.46 | 0.211 | 217.44 x 971.46 | 0.211 |
+
+Release 1.1 has no south band. Its merge chain (16-bit beats) and configuration
+path (requests in 7-bit beats, answers in 8-bit beats) run in the north band,
+each slice's event and configuration pins lie in one span at the east end of
+its north edge, and every scan chain returns to the west edge through the north
+band. The south band at 8 rows overflowed its global route by 511 tracks
+(run record `top_outline_1_1`).
 
 ## Status
 
@@ -78,36 +92,47 @@ levels; synthesis, floorplan, power grid, scan insertion and stitching,
 placement, clock trees, routing, the ECO stage, GDS and the hand-off views of
 both levels; the project's checks on the final netlists (shift simulation,
 four-state simulation, flat timing, hold-buffer share, outline); RTL freeze;
-the integration notes (`doc/integration.rst`); release 1.0.
+the integration notes (`doc/integration.rst`); release 1.0; the top's logic
+at 55% (release 1.1); sign-off's parasitics in the hand-off and the flow's
+extraction made equal to them (run record `parasitics_correlation`); release
+1.1.
 
-Sign-off: release 1.0 gave SIGNOFF PASS at `tfa_slice` and at `tfa_top`, in the
+Sign-off: release 1.1 gave SIGNOFF PASS at `tfa_slice` and at `tfa_top`, in the
 whole runs and in `signoff run --release`, passed the drop checks in the shift
 workload at both levels and passed every project check on the hand-off views.
-The design is signed off; two targets of the specification and its review that
-the sign-off command does not judge stay open (below).
+The design is signed off; one target of the design review that the sign-off
+command does not judge stays open (below).
 
 Open:
 
-- The global route of the placed top overflows its derated capacity by 21
-  tracks (north band 5, south band 14), where the design review (rows TFA-R1
-  and TFA-R3) asks for none. Three attempts were made (run record
-  `top_closure`); the south band's share lies at merge node 1's input buffer.
-  Detailed routing of both levels leaves no marker. Listed in `signoff/pending`.
-- The top's logic stands at 49.5% of its regions against the specification's
-  55%. The south band is held at 60.48 um by about 120 nets along it and stands
-  at 27.0%; at 56.70 um and below its global route overflows. A narrower
-  configuration response path would let it shrink, and needs an RTL change.
-  Listed in `signoff/pending`.
-- Placed cells: 81,733 after placement against about 75,000, with
+- The global route of the placed top overflows its derated capacity by 19
+  tracks (north band 9, east column 6, west column 1, elsewhere 3), where the
+  design review (rows TFA-R1, TFA-R3, TFA-R17 and TFA-R18) asks for none. Every
+  overflow is a single gcell over by 1 to 3 tracks, 6 of them where merge node
+  3's beat logic meets the export at the top of the east column. Detailed
+  routing of both levels leaves no marker. Listed in `signoff/pending`.
+- Placed cells: 80,457 after placement against about 75,000, with
   `EVENT_QUEUE_DEPTH` at its floor of 4; the specification's planned sizes were
   corrected rather than the function cut.
-- One slice fed from all four ports takes 181 segments per 1000 cycles, below
-  the plan's 250 and 3.5 times the required rate.
-- Mutants that survive sign-off's mutation runs, the slice's second-beat flag
-  and seven of the top, change no port under the stimulus that the
-  specification allows. Each is listed with its reason in the verification
-  document, section Surviving mutants, and `make mutant-lockstep` runs each
-  beside the true RTL under its bench. The slice's mutant 29 is equivalent, but
+- One slice fed from all four ports takes 173 segments per 1000 cycles (181 in
+  release 1.0), below the plan's 250 and 3.3 times the required rate.
+- A record or counter read waits behind a saturated merge chain: the slice's
+  time from `cfg_req` to `cfg_ack` reached 46 cycles in release 1.0 and 93 with
+  the 16-bit chain, against the 26-cycle bound of the interface specification,
+  which holds only while the event queue has room. The top bench holds reads to
+  no latency; its longest AHB wait rose from 54 to 97 `ahb_hclk` cycles
+  (verification document, section Known gaps).
+- No top run resets the core while a configuration answer is in flight, so a
+  lost reset on the beat counters of the configuration path would not be seen
+  (same section).
+- Seven of the top's mutants survive sign-off's mutation run (13, 17, 25, 91,
+  94, 103 and 111). Each is listed in the verification document, section
+  Surviving mutants, with an argument over the RTL that it changes no port
+  under the stimulus that the specification allows, and `make mutant-lockstep`
+  ran each beside the true RTL under all twelve bench runs with no mismatch.
+  These are arguments, not proofs: sign-off's proof of 103 and 111 did not
+  finish within its limit, and with the slices cut out and their events free,
+  mutant 103 does differ. The slice's mutant 29 is equivalent, but
   its proof can reach its time limit on a loaded machine and then counts as a
   survivor.
 - Known weaknesses of the rules, kept as specified: a repeated zero-window probe
@@ -116,24 +141,32 @@ Open:
 - Figures at the typical corner rest on the kit's typical SRAM views, and the
   top's shift-workload drop on the slices' stated shift power: both are
   estimates. The RTL check's 104 ingress hash registers rest on random cycles.
-- Release 1.0 was handed off with the router's own extraction, which read less
-  delay than sign-off's. The three figures above that rest on it were taken
-  again on sign-off's parasitics and still meet their targets. The hand-off
-  now takes each level's SPEF from its whole sign-off run, and the flow's
-  extraction equals sign-off's, but no layout has been made with that flow yet.
-  Release 1.0's hand-off constraints still name reference registers picked on
-  the router's extraction (run record `parasitics_correlation`).
+
+## Release 1.1
+
+Release 1.1 is commit `2267840`. On a clean checkout of it, with the
+specification's locked limits beside it, `make signoff SIGNOFF_ARGS=--record`
+(76 minutes on 8 threads), `make handoff` and `signoff run --release` at both
+levels gave SIGNOFF PASS at `tfa_slice` (30 passed) and at `tfa_top` (31
+passed), 87 minutes in all. The release leaves out the kit's extra DRC rules,
+as it does for every design over 10,000 cells; the whole runs ran them and
+passed. Nothing was refused. The hand-off carries sign-off's own parasitics,
+and its manifest names the sign-off run they came from. The run, its figures
+against release 1.0 and the hand-off file list are in run record `release_1_1`.
 
 ## Release 1.0
 
-Release 1.0 is commit `198059f`. On a clean checkout of it, with the
-specification's locked limits beside it, `make signoff SIGNOFF_ARGS=--record`
-(79 minutes on 8 threads), `make handoff` and `signoff run --release` at both
-levels gave SIGNOFF PASS at `tfa_slice` and at `tfa_top`. The release leaves out
-the kit's extra DRC rules, as it does for every design over 10,000 cells; the
-whole runs ran them and passed. Nothing was refused. The run, its figures
-against the frozen design and the hand-off file list are in run record
-`release_1_0`.
+Release 1.0 is commit `198059f`. It is rebuilt by checking out that commit and
+running `make signoff` and `make handoff`; the locked limits and testbenches are
+the same as for release 1.1. Its release run gave SIGNOFF PASS at both levels
+(run record `release_1_0`). Its hand-off carried the router's own extraction,
+which read less delay than sign-off's, and its hand-off constraints name
+reference registers picked on that extraction. Its flat timing and phase
+figures were taken again on sign-off's parasitics (run record
+`parasitics_correlation`) and still meet their targets: worst setup +0.651 ns,
+hold +0.063 ns, the five phases within 0.774 ns (slow), 0.551 (typ) and 0.412
+(fast), and the slices' mean insertion from -0.076 to +0.166 ns. Its top logic
+stood at 49.5% against 55%, and its global route overflowed by 21 tracks.
 
 ## Build and test
 
@@ -156,8 +189,8 @@ hand-off views, runs
 sign-off's power and drop checks in the shift workload at both levels, reads
 the hand-off views in a plain timing session (`make handoff-check`) and runs the
 project's checks on them (`make test-scripts TEST_STAGE=final`). With
-`THREADS=8` it has taken from 79 minutes on an otherwise idle machine (release
-1.0) to about 2 h 40 min on a busier one. Most of the difference is the top's
+`THREADS=8` it has taken from 76 minutes (release 1.1) and 79 minutes (release
+1.0) on an otherwise idle machine to about 2 h 40 min on a busier one. Most of the difference is the top's
 DRC with the kit's extra rules, which run on one thread and took from under an
 hour to about 1 h 30 min.
 
@@ -170,15 +203,17 @@ as a survivor (29 of 30, still above the 85% bar).
 final database (ODB and DEF), the netlist, LEF, Liberty and SPEF at slow, typ
 and fast, SDC for `func`, `shift` and `capture`, and the chain definitions, all
 listed in `MANIFEST.sha256`. The SPEF is sign-off's, from the level's whole
-sign-off run, which must have been made from the same layout. The SDC names the register clock pins that the port
-budgets count from, so it reads in a plain timing session with no other file.
+sign-off run, which must have been made from the same layout. The SDC names
+the register clock pins that the port budgets count from, so it reads in a plain timing session with no other file.
 The integration notes describe every view.
 
 Other targets: `make synth`, `make gds-slice`, `make gds-top`,
 `make groute-top`, `make sim-slice`, `make sim-top`, `make model` (outside CI),
 `make doc-images`, `make outline`, `make integration-tables` and
 `make integration-drop-map` (tables and picture of the integration notes),
-`make mutant-lockstep` (about 50 minutes, outside CI).
+`make mutant-lockstep` (about 50 minutes, outside CI), `make band-cuts` (nets
+across the top's bands at each cut, beside the band's tracks) and `make
+parasitics-correlation` (the flow's extraction against sign-off's).
 
 The build folder `build/` is created by the first run; a link to a cache folder
 works too.
@@ -202,7 +237,7 @@ hand-off views, KLayout merges the GDS, and ImageMagick reduces the pictures. Th
 | `tb/` | reference model, slice and top testbenches |
 | `model/` | Murphi models of the record and the slice pipeline |
 | `sdc/` | constraints by level and mode |
-| `flow/` | layout scripts by stage, settings by stage, the frozen outline |
+| `flow/` | layout scripts by stage, settings by stage, the outline |
 | `scripts/` | floorplan, chain, shift, four-state, flat-timing, hold-share and outline checks, CI and sign-off drivers |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `runs/` | run table, run records and the recorded sign-off figures |
