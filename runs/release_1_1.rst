@@ -162,6 +162,16 @@ Hand-off
     ./tfa_LEVEL.odb
     ./tfa_LEVEL.v
 
+Repeat
+------
+
+The same three steps were run again later, from a clean checkout of ``2267840`` and an empty
+build folder, on a machine about twice as slow. Every verdict line was the same, ``runs/signoff.csv``
+came out identical, and the top's final DEF had the hash given above, so both layouts were rebuilt
+exactly. The slice's release run counted 29 of 30 mutants, because the proof of mutant 29 reached
+its time limit. ``make signoff`` took 2 h 58 min, just under 2 hours of it the top's DRC with the
+extra rules, and the release runs 7 and 17 minutes, 3 h 23 min in all.
+
 Open at the release
 -------------------
 

@@ -190,9 +190,10 @@ sign-off's power and drop checks in the shift workload at both levels, reads
 the hand-off views in a plain timing session (`make handoff-check`) and runs the
 project's checks on them (`make test-scripts TEST_STAGE=final`). With
 `THREADS=8` it has taken from 76 minutes (release 1.1) and 79 minutes (release
-1.0) on an otherwise idle machine to about 2 h 40 min on a busier one. Most of the difference is the top's
-DRC with the kit's extra rules, which run on one thread and took from under an
-hour to about 1 h 30 min.
+1.0) on an otherwise idle machine to about 3 hours on a slower or busier one
+(run record `release_1_1`, section Repeat). Most of the difference is the top's
+DRC with the kit's extra rules, which runs on one thread and took from under an
+hour to about 2 hours.
 
 The slice's mutant 29 is equivalent to the RTL, and its proof has a time limit.
 On an idle machine the proof finishes and sign-off counts 30 of 30 mutants
