@@ -3,7 +3,8 @@ ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := Makefile $(wildcard tools/*) $(wildcard mk/*.mk) $(wildcard rtl/*.sv rtl/*/*.sv) \
-  $(wildcard tb/*/*.sv tb/*/*.svh) $(wildcard model/*) $(wildcard designs/*.json)
+  $(wildcard tb/*/*.sv tb/*/*.svh) $(wildcard model/*) $(wildcard designs/*.json) $(wildcard sdc/*.sdc) \
+  $(wildcard scripts/*)
 
 # the copy is made again when the content of a source or a patch changes
 $(ECO_DIR)/src.sum: $(ECO_COPIED) $(ECO_PATCHES) pnr-always
@@ -39,3 +40,102 @@ sim-top-eco: eco-src
 sim-slice-eco-frozen-rtl: eco-src
 	$(MAKE) -C $(ECO_SRC) sim-slice BUILD=$(abspath $(ECO_DIR))/frozen_rtl SIM_SLICE_RUNS="$(ECO_SLICE_RUNS)" \
 	  RTL_SLICE="$(addprefix $(CURDIR)/,$(RTL_SLICE))" RTL_COMMON="$(addprefix $(CURDIR)/,$(RTL_COMMON))"
+
+# synthesis of the patched slice, inside the copy; sign-off proves the ECO'd layout against it
+ECO_BUILD := $(abspath $(ECO_DIR))/build
+.PHONY: eco-synth-slice
+eco-synth-slice: eco-src
+	$(MAKE) -C $(ECO_SRC) BUILD=$(ECO_BUILD) $(ECO_BUILD)/synth/tfa_slice.v
+
+# the slice ECO on release 1.1's final database: the patch's cells in free sites,
+# only the nets that it touches routed, then the frozen final stage and views
+ECO_PNR_slice := $(PNR_DIR)/slice_eco
+ECO_PNR_top := $(PNR_DIR)/top_eco
+ECO_SETTINGS := flow/common.tcl $(addprefix flow/settings/,place.tcl route.tcl cts.tcl eco.tcl) $(PNR_SDC_SOURCES)
+eco_env = LEVEL=$(1) DESIGN=$(PNR_DESIGN_$(1)) PNR_DIR=$(ECO_PNR_$(1)) REPORTS=$(ECO_PNR_$(1))/reports \
+  THREADS=$(PNR_THREADS) NETLIST=$(PNR_NETLIST_$(1)) SDC=$(PNR_SDC_$(1)) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) \
+  $(if $(filter top,$(1)),BLOCK_LEFS="$(ECO_PNR_slice)/views/tfa_slice.lef" \
+  BLOCK_LIBS_SLOW="$(ECO_PNR_slice)/views/tfa_slice_slow.lib" BLOCK_LIBS_TYP="$(ECO_PNR_slice)/views/tfa_slice_typ.lib" \
+  BLOCK_LIBS_FAST="$(ECO_PNR_slice)/views/tfa_slice_fast.lib" SLICE_INSERTION=$(ECO_PNR_slice)/reports/12_final_insertion.txt)
+eco_run = $(call eco_env,$(1)) $(PNR) -exit $(2) > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+
+# the start is release 1.1's database as it stands; a copy keeps it apart from the ECO's stages
+$(ECO_PNR_slice)/eco_start.odb: $(PNR_DIR)/slice/12_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_PNR_slice)/eco_probe_placed.sum: flow/slice/eco_probe_place.tcl $(ECO_SETTINGS) $(ECO_PNR_slice)/eco_start.odb pnr-always
+	@$(call pnr_stamp,$@,$(filter-out pnr-always,$^))
+$(ECO_PNR_slice)/eco_probe_placed.odb: $(ECO_PNR_slice)/eco_probe_placed.sum
+	$(call eco_run,slice,flow/slice/eco_probe_place.tcl,$(ECO_PNR_slice)/eco_probe_placed)
+
+$(ECO_PNR_slice)/11_eco.sum: flow/slice/eco_probe_route.tcl $(ECO_SETTINGS) $(ECO_PNR_slice)/eco_probe_placed.odb pnr-always
+	@$(call pnr_stamp,$@,$(filter-out pnr-always,$^))
+$(ECO_PNR_slice)/11_eco.odb: $(ECO_PNR_slice)/11_eco.sum
+	$(call eco_run,slice,flow/slice/eco_probe_route.tcl,$(ECO_PNR_slice)/11_eco)
+
+$(ECO_PNR_slice)/12_final.sum: flow/final.tcl flow/extract.tcl $(ECO_SETTINGS) $(ECO_PNR_slice)/11_eco.odb pnr-always
+	@$(call pnr_stamp,$@,$(filter-out pnr-always,$^))
+$(ECO_PNR_slice)/12_final.odb: $(ECO_PNR_slice)/12_final.sum
+	$(call eco_run,slice,flow/final.tcl,$(ECO_PNR_slice)/12_final)
+$(ECO_PNR_slice)/final.def $(ECO_PNR_slice)/final.v $(foreach corner,$(PNR_CORNERS),$(ECO_PNR_slice)/spef/$(corner).spef): \
+  $(ECO_PNR_slice)/12_final.odb ;
+
+# the top keeps release 1.1's routed database; its views, hand-off constraints
+# and GDS are made again with the ECO'd slice's
+$(ECO_PNR_top)/12_final.odb: $(PNR_DIR)/top/12_final.odb $(PNR_DIR)/top/final.def $(PNR_DIR)/top/final.v \
+    $(foreach corner,$(PNR_CORNERS),$(PNR_DIR)/top/spef/$(corner).spef)
+	rm -rf $(ECO_PNR_top)
+	mkdir -p $(ECO_PNR_top)/spef $(ECO_PNR_top)/reports
+	cp $(PNR_DIR)/top/12_final.odb $(PNR_DIR)/top/final.def $(PNR_DIR)/top/final.v $(ECO_PNR_top)/
+	cp $(PNR_DIR)/top/spef/*.spef $(ECO_PNR_top)/spef/
+$(ECO_PNR_top)/final.def $(ECO_PNR_top)/final.v $(foreach corner,$(PNR_CORNERS),$(ECO_PNR_top)/spef/$(corner).spef): \
+  $(ECO_PNR_top)/12_final.odb ;
+
+ECO_SLICE_VIEWS := $(ECO_PNR_slice)/views/tfa_slice.lef $(foreach corner,$(PNR_CORNERS),$(ECO_PNR_slice)/views/tfa_slice_$(corner).lib)
+
+define eco_view
+$(ECO_PNR_$(1))/abstract_$(2).sum: flow/abstract.tcl flow/common.tcl flow/settings/place.tcl $(PNR_SDC_$(1)) \
+    $(PNR_SDC_SOURCES) $(ECO_PNR_$(1))/12_final.odb $(if $(filter top,$(1)),$(ECO_SLICE_VIEWS)) pnr-always
+	@$$(call pnr_stamp,$$@,$$(filter-out pnr-always,$$^))
+$(ECO_PNR_$(1))/views/tfa_$(1)_$(2).lib $(if $(filter slow,$(2)),$(ECO_PNR_$(1))/views/tfa_$(1).lef) &: \
+    $(ECO_PNR_$(1))/abstract_$(2).sum
+	CORNER=$(2) $$(call eco_run,$(1),flow/abstract.tcl,$(ECO_PNR_$(1))/abstract_$(2))
+endef
+$(foreach level,slice top,$(foreach corner,$(PNR_CORNERS),$(eval $(call eco_view,$(level),$(corner)))))
+
+# hand-off constraints of each mode
+define eco_handoff_sdc
+$(ECO_PNR_$(1))/handoff_$(2).sum: flow/handoff_sdc.tcl flow/common.tcl $(PNR_SDC_SOURCES) $(ECO_PNR_$(1))/12_final.odb \
+    $(foreach corner,$(PNR_CORNERS),$(ECO_PNR_$(1))/spef/$(corner).spef) $(if $(filter top,$(1)),$(ECO_SLICE_VIEWS)) pnr-always
+	@$$(call pnr_stamp,$$@,$$(filter-out pnr-always,$$^))
+$(ECO_PNR_$(1))/handoff/tfa_$(1)_$(2).sdc: $(ECO_PNR_$(1))/handoff_$(2).sum
+	@mkdir -p $$(@D)
+	MODE=$(2) HANDOFF_SDC=$$@ HANDOFF_COMMIT=$$(PNR_COMMIT) \
+	  $$(call eco_run,$(1),flow/handoff_sdc.tcl,$(ECO_PNR_$(1))/handoff_$(2))
+endef
+$(foreach level,slice top,$(foreach mode,$(PNR_MODES),$(eval $(call eco_handoff_sdc,$(level),$(mode)))))
+
+# GDS of each level, the top's with the ECO'd slice inside
+ECO_LEFS_slice := $(PNR_LEFS_slice)
+ECO_LEFS_top := $(filter-out $(PNR_SLICE_LEF),$(PNR_LEFS_top)) $(ECO_PNR_slice)/views/tfa_slice.lef
+ECO_GDS_CELLS_slice := $(PNR_GDS_CELLS_slice)
+ECO_GDS_CELLS_top := $(filter-out $(PNR_DIR)/slice/final.gds,$(PNR_GDS_CELLS_top)) $(ECO_PNR_slice)/final.gds
+
+define eco_gds
+$(ECO_PNR_$(1))/final_gds.sum: flow/gds_merge.py $(ECO_PNR_$(1))/12_final.odb $(ECO_GDS_CELLS_$(1)) pnr-always
+	@$$(call pnr_stamp,$$@,$$(filter-out pnr-always,$$^) $(ECO_LEFS_$(1)))
+$(ECO_PNR_$(1))/final.gds: $(ECO_PNR_$(1))/final_gds.sum
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd design=$(PNR_DESIGN_$(1)) -rd def_file=$(ECO_PNR_$(1))/final.def \
+	  -rd out_file=$$@ -rd tech_file=$(PNR_PLATFORM)/sg13g2.lyt -rd map_file=$(PNR_PLATFORM)/sg13g2.map \
+	  -rd lef_files="$(ECO_LEFS_$(1))" -rd gds_files="$(ECO_GDS_CELLS_$(1))" \
+	  > $(ECO_PNR_$(1))/final_gds.log 2>&1 && test -s $$@ || { rm -f $$@; tail -20 $(ECO_PNR_$(1))/final_gds.log; exit 1; }
+endef
+$(foreach level,slice top,$(eval $(call eco_gds,$(level))))
+
+.PHONY: eco-slice eco-top
+eco-slice: eco-synth-slice $(ECO_PNR_slice)/final.gds $(ECO_SLICE_VIEWS) \
+  $(foreach mode,$(PNR_MODES),$(ECO_PNR_slice)/handoff/tfa_slice_$(mode).sdc)
+eco-top: eco-slice $(ECO_PNR_top)/final.gds $(ECO_PNR_top)/views/tfa_top.lef \
+  $(foreach corner,$(PNR_CORNERS),$(ECO_PNR_top)/views/tfa_top_$(corner).lib) \
+  $(foreach mode,$(PNR_MODES),$(ECO_PNR_top)/handoff/tfa_top_$(mode).sdc)
