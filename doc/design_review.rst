@@ -13,8 +13,10 @@ are counterexamples of the record model (the specification, section Model
 checking), and row TFA-R16 was found while that model was written. Rows
 TFA-R17 to TFA-R21 come from a reading of the release 1.1 changes (a south band
 of 8 rows and sign-off's parasitics in the flow and the hand-off) against the
-figures of release 1.0. Later changes to the architecture are reviewed the same
-way and added here.
+figures of release 1.0. Rows TFA-R22 to TFA-R25 come from a reading of the
+release 1.2 change against the requirements and the released project, with
+cases worked through the rule, the ECO and its sign-off. Later changes to the
+architecture are reviewed the same way and added here.
 
 Runs of the slice and top testbenches are named by their ``+test`` value.
 
@@ -278,3 +280,59 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
        to 38 scan nets at each cut, none below the slices); shift simulation
        through every chain on the final netlists (run record
        ``release_1_1``)
+   * - TFA-R22
+     - A late window update turns the sender's next segments into false
+       events if every data pass into a zero window is held. With the edge at
+       1000 and a window of 0, the receiver opens the window to 8192, but the
+       two directions arrive on different ports and the slice takes the
+       segments 1000 to 2460 and 2460 to 3920 before the update and 3920 to
+       5380 after it. The edge stays at 1000, and the second and third
+       segments are flagged OUT_OF_ORDER.
+     - medium
+     - Only a one-byte pass into a zero window is held. A longer segment is
+       taken as in release 1.1, because a sender sends one only after it has
+       seen the window open (specification, section Data pass).
+     - slice runs of the zero-window patch, both orders of a window update;
+       the specification, section Requests that meet
+   * - TFA-R23
+     - No fixed bound on a configuration read holds in every case. With
+       ``exp_ready`` low for 2,000 cycles the export buffer fills and the merge
+       chain stops. Slice 0's event queue fills and its held pass waits, so a
+       read of slice 0 waits until ``exp_ready`` rises. An instrumented copy
+       of release 1.1's RTL measured 93 cycles from ``cfg_req`` to
+       ``cfg_ack`` against the bound of 26 with the chain saturated (top
+       testbench run ``registers``, verification document, section Known
+       gaps).
+     - medium
+     - The 26-cycle bound counts from the cycle in which the slice's held
+       pass takes its event queue entry (interface specification, section
+       Configuration read). The top has a second bound with
+       ``exp_ready`` held high, derived from slice 0's share of a saturated
+       chain. Both bounds are asserted.
+     - assertions in the patched slice and top testbenches
+   * - TFA-R24
+     - The integrator's views of the slice are to stay unchanged, but no check
+       shows it. An ECO route that lets the router move neighbouring nets and
+       the clock trunks shifts the insertion at the ports and breaks the count
+       of rerouted nets.
+     - medium
+     - Only the nets that the patch touches are routed, with every other net
+       held. The slice's port arcs in its three Liberty views are tabled
+       before and after the ECO, and the integration manual states which views
+       change. The top's ECO sign-off with the new slice views shows that the
+       top still closes.
+     - sign-off's frozen figure of rerouted nets, the table of port arcs, the
+       top's ECO sign-off
+   * - TFA-R25
+     - One engineer could write the RTL term and the expected results alike. A
+       term placed on the rebase advance that the receiver pass shares would
+       keep the acknowledgment of a probe (edge 1000, ``highest`` 1001,
+       acknowledgment 1001, window 0) from moving the edge, in the RTL and in a
+       model written to match it, and every check would pass.
+     - medium
+     - The test patch is written from the specification apart from the RTL
+       patch. Its new runs are seen to fail on release 1.1's RTL, and the
+       locked testbench files stay unchanged beneath it. A directed run checks
+       that the acknowledgment moves the edge.
+     - that directed run, and the patched testbench on release 1.1's RTL with
+       its failures recorded

@@ -319,6 +319,15 @@ The exact conditions are given in the specification, section Classification. A
 data pass event carries a subset of flags 0 to 2, or flag 5 alone or with flag 6.
 A receiver pass event carries flag 7 with exactly one of flags 3 and 4.
 
+From release 1.2 a one-byte data pass into a zero window moves neither the edge
+nor the ranges. The events of a repeated zero-window probe of the same byte
+therefore carry WINDOW_STALLED each time and not RETRANSMIT, as long as the
+window stays zero and no acknowledgment covers the byte. In release 1.1 the
+first probe moved the edge and every later one carried RETRANSMIT. A repeated
+one-byte pass above the edge into a zero window likewise carries OUT_OF_ORDER
+again where release 1.1 flagged RETRANSMIT. Each pass still makes one event, so
+SLICE_EVENTS and EXPORT_RECORDS count as before.
+
 
 AHB-Lite slave
 ==============
@@ -497,6 +506,13 @@ section Records.
      - {``retransmissions``, ``out_of_order``}
    * - 7
      - ``stall_time_us``
+
+From release 1.2 the ``retransmissions`` counter in word 6 no longer counts
+repeated zero-window probes, and ``out_of_order`` counts every repeat of a
+one-byte pass above the edge into a zero window. While a probe is held, word 0
+returns an edge that stays at or below the probe's sequence number, and word 1
+returns a ``highest`` beyond it. The edge passes the byte when the sender sends it again
+after the window opens or when the receiver acknowledges it.
 
 
 Slice ports
@@ -773,3 +789,15 @@ of the fourth beat, a read of slice s takes 8 + 2s core cycles plus the cycles
 from ``cfg_req`` to ``cfg_ack`` (section Configuration read). Serialization
 accounts for four of them, one for the second request beat and three for the
 later answer beats. One read is open at a time.
+
+
+Release 1.2
+===========
+
+Release 1.2 changes one classification rule of the slice, given in the
+specification, section Data pass. No port, register, field position or timing
+budget changes. What an integrator sees is confined to the flags of repeated
+zero-window probes, the record's retransmission and out-of-order counters and the edge read while a
+probe is held (sections Event record and Record words). The slice was changed
+by an ECO on its routed database, and the integration manual names the views
+that change.

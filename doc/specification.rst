@@ -324,11 +324,17 @@ against the record before any update. Each flag is decided on its own.
 
 A segment lies wholly inside a range [start, end) when the range is not empty,
 seq - edge >= start and end - edge <= the range's end. WINDOW_STALLED combines
-with the other flags and also catches a zero-window probe. The serial compare
-end > edge keeps a segment that lies wholly below the edge from being flagged,
-since its unsigned difference end - edge would wrap to a large number.
+with the other flags and also catches a zero-window probe. Because the probe
+does not move the edge (below), a probe of the same byte that is repeated while
+the window stays zero and no acknowledgment covers it is flagged WINDOW_STALLED
+each time, and not RETRANSMIT. The serial compare end > edge keeps a segment
+that lies wholly below the edge from being flagged, since its unsigned
+difference end - edge would wrap to a large number.
 
-The record is then updated in this order:
+The record is then updated in the order below. In release 1.2, steps 1 and 2
+apply except for a one-byte pass into a zero window, which is a data pass with
+L = 1 to a record with win_valid = 1 and window = 0, whatever wscale. Steps 3
+and 4 apply to every pass.
 
 1. When end > edge and seq <= edge, the edge moves to end and the ranges are
    rebased.
@@ -336,6 +342,27 @@ The record is then updated in this order:
 3. When end > highest, highest = end.
 4. ``retransmissions`` counts RETRANSMIT and ``out_of_order`` counts
    OUT_OF_ORDER.
+
+A receiver drops data sent into a zero window, so the byte of a zero-window
+probe is not taken, and the edge must not pass it. A longer segment into a zero
+window is taken as before, because a sender sends one only after it has seen
+the window open, and the window update may reach the slice after the data when
+the two directions arrive on different ports (section Requests that meet).
+
+A one-byte pass into a zero window is classified like any other pass and makes
+its event under the same rule. A one-byte pass above the edge inserts no range
+either, so a repeat of it is flagged OUT_OF_ORDER again, and not RETRANSMIT.
+Record creation is unchanged, even when L = 1. The receiver pass is
+unchanged as well. When the receiver takes the probe, its acknowledgment
+(a = edge + 1, window still 0) moves the edge in step 4 of section Receiver
+pass, and the window stays zero.
+
+For example, take a record with the edge and ``highest`` at 1000 and a window
+of 0. A probe covering 1000 to 1001 is flagged WINDOW_STALLED, the edge stays at
+1000 and ``highest`` becomes 1001. The same probe again is flagged
+WINDOW_STALLED again and leaves the record as it was. An acknowledgment 1001
+with the window still 0 then moves the edge to 1001 and makes no event, because
+the stall is already open.
 
 A data pass makes an event when RETRANSMIT, OUT_OF_ORDER or WINDOW_STALLED is
 set, and always when it creates a record.
@@ -904,6 +931,32 @@ Requests that meet
        port is kept and the order between ports is free. This includes the two
        directions of one connection seen on two ports, which are classified in
        the order in which the slice takes them.
+   * - A window update and the sender's data after it (two directions of one
+       connection on two ports)
+     - Either order gives the same record. For example, with the edge at 1000
+       and a window of 0, the receiver opens the window to 8192 and the
+       sender's segments 1000 to 2460, 2460 to 3920 and 3920 to 5380 follow.
+       When the slice takes the first two segments before the update, they are
+       flagged WINDOW_STALLED and still move the edge, because only a one-byte
+       pass into a zero window is held (section Data pass). In both orders the
+       edge and ``highest`` end at 5380 with the window at 8192, and no segment
+       is flagged OUT_OF_ORDER.
+   * - A one-byte zero-window probe against the window update that opens the
+       window (two ports)
+     - The outcome depends on the order. A probe classified before the update
+       is held and flagged WINDOW_STALLED, and the edge stays until the sender
+       sends the byte again or the receiver acknowledges it. If the receiver
+       took the byte, the sender's next segment lies above the edge and is
+       flagged OUT_OF_ORDER until that acknowledgment arrives. A probe
+       classified after the update is taken and moves the edge without a flag.
+   * - A one-byte zero-window probe against the receiver's acknowledgment of it
+       (a = edge + 1, window still 0, two ports)
+     - A probe classified first is held and flagged WINDOW_STALLED, and the
+       acknowledgment then moves the edge past it (section Receiver pass, step
+       4). An acknowledgment classified first moves the edge to a, and the
+       probe then lies wholly below the edge and is flagged RETRANSMIT alone.
+       Both orders leave the same edge, ``highest`` and ranges, and only the
+       second counts a retransmission.
    * - Two slices' events at a merge node
      - The node takes turns between upstream and its own slice. The records of
        one slice keep their order, and the order between slices is free.
@@ -1222,6 +1275,17 @@ Changes from the first architecture
      - at most one per pass, an entry reserved per pass
      - the two passes of a segment update two records, and each event names
        one record
+   * - One-byte data pass into a zero window
+     - moves the edge or inserts a range like any data pass (releases 1.0 and
+       1.1), so a repeated probe of the same byte is flagged RETRANSMIT
+     - moves neither the edge nor the ranges (release 1.2, section Data pass)
+     - the receiver drops a probe into a zero window, and longer segments stay
+       as before because the window update may reach the slice after the data
+       (design review, rows TFA-R22 and TFA-R25)
+
+Release 1.2 makes only the last change. It was made as an ECO on the routed
+database of the slice, and the top takes the slice's new views. The ECO is
+described in the integration manual.
 
 
 Model checking
