@@ -139,3 +139,38 @@ eco-slice: eco-synth-slice $(ECO_PNR_slice)/final.gds $(ECO_SLICE_VIEWS) \
 eco-top: eco-slice $(ECO_PNR_top)/final.gds $(ECO_PNR_top)/views/tfa_top.lef \
   $(foreach corner,$(PNR_CORNERS),$(ECO_PNR_top)/views/tfa_top_$(corner).lib) \
   $(foreach mode,$(PNR_MODES),$(ECO_PNR_top)/handoff/tfa_top_$(mode).sdc)
+
+# release 1.2's hand-off: each level's views from its ECO build, its parasitics
+# from the ECO configuration's whole sign-off run, the chain definitions and a
+# manifest that names that run first
+define eco_handoff
+.PHONY: handoff-eco-$(1)
+handoff-eco-$(1): $(if $(filter top,$(1)),handoff-eco-slice) $(ECO_PNR_$(1))/final.gds $(ECO_PNR_$(1))/final.def \
+    $(ECO_PNR_$(1))/final.v $(ECO_PNR_$(1))/views/tfa_$(1).lef \
+    $(foreach corner,$(PNR_CORNERS),$(ECO_PNR_$(1))/views/tfa_$(1)_$(corner).lib) \
+    $(foreach mode,$(PNR_MODES),$(ECO_PNR_$(1))/handoff/tfa_$(1)_$(mode).sdc)
+	rm -rf $(HANDOFF_DIR)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1)/lib $(HANDOFF_DIR)/$(1)/spef $(HANDOFF_DIR)/$(1)/sdc
+	python3 scripts/signoff_parasitics.py --design tfa_$(1) --run $(SIGNOFF_DIR)/tfa_$(1)_eco \
+	  --config signoff/tfa_$(1)_eco.toml --def $(ECO_PNR_$(1))/final.def --gds $(ECO_PNR_$(1))/final.gds \
+	  $$(foreach corner,$(PNR_CORNERS),--corner $$(corner)=$$(SIGNOFF_CORNER_$$(corner))) \
+	  --out $(HANDOFF_DIR)/$(1)/spef --record $(HANDOFF_DIR)/$(1)/signoff_run.txt || { rm -rf $(HANDOFF_DIR)/$(1); exit 1; }
+	cp $(ECO_PNR_$(1))/final.gds $(HANDOFF_DIR)/$(1)/tfa_$(1).gds
+	cp $(ECO_PNR_$(1))/12_final.odb $(HANDOFF_DIR)/$(1)/tfa_$(1).odb
+	cp $(ECO_PNR_$(1))/final.def $(HANDOFF_DIR)/$(1)/tfa_$(1).def
+	cp $(ECO_PNR_$(1))/final.v $(HANDOFF_DIR)/$(1)/tfa_$(1).v
+	cp $(ECO_PNR_$(1))/views/tfa_$(1).lef $(HANDOFF_DIR)/$(1)/tfa_$(1).lef
+	cp $(foreach corner,$(PNR_CORNERS),$(ECO_PNR_$(1))/views/tfa_$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/lib/
+	cp $(foreach mode,$(PNR_MODES),$(ECO_PNR_$(1))/handoff/tfa_$(1)_$(mode).sdc) $(HANDOFF_DIR)/$(1)/sdc/
+	$(MAKE) --no-print-directory TEST_STAGE=final scan-chains-$(1)
+	cd $(HANDOFF_DIR)/$(1) && { sed 's/^/# /' signoff_run.txt; \
+	  find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum; } > MANIFEST.sha256
+endef
+$(foreach level,slice top,$(eval $(call eco_handoff,$(level))))
+
+.PHONY: handoff-eco
+handoff-eco: handoff-eco-slice handoff-eco-top
+
+# make handoff gives release 1.2's views; make handoff-1.1 gives release 1.1's
+.PHONY: handoff
+handoff: handoff-eco

@@ -1,7 +1,10 @@
-.PHONY: signoff
+# release 1.2, the ECO on release 1.1's databases; release 1.1's own sign-off stays one target away
+.PHONY: signoff signoff-1.1
 signoff:
-	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff_all.sh
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff_eco.sh
 
+signoff-1.1:
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff_all.sh
 # each level's whole sign-off run, and sign-off's names of the flow's corners
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_RUN = $(SIGNOFF_DIR)/tfa_$(1)
