@@ -51,6 +51,7 @@ eco-synth-slice: eco-src
 # only the nets that it touches routed, then the frozen final stage and views
 ECO_PNR_slice := $(PNR_DIR)/slice_eco
 ECO_PNR_top := $(PNR_DIR)/top_eco
+ECO_SLICE_VIEWS := $(ECO_PNR_slice)/views/tfa_slice.lef $(foreach corner,$(PNR_CORNERS),$(ECO_PNR_slice)/views/tfa_slice_$(corner).lib)
 ECO_SETTINGS := flow/common.tcl $(addprefix flow/settings/,place.tcl route.tcl cts.tcl eco.tcl) $(PNR_SDC_SOURCES)
 eco_env = LEVEL=$(1) DESIGN=$(PNR_DESIGN_$(1)) PNR_DIR=$(ECO_PNR_$(1)) REPORTS=$(ECO_PNR_$(1))/reports \
   THREADS=$(PNR_THREADS) NETLIST=$(PNR_NETLIST_$(1)) SDC=$(PNR_SDC_$(1)) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) \
@@ -81,18 +82,22 @@ $(ECO_PNR_slice)/12_final.odb: $(ECO_PNR_slice)/12_final.sum
 $(ECO_PNR_slice)/final.def $(ECO_PNR_slice)/final.v $(foreach corner,$(PNR_CORNERS),$(ECO_PNR_slice)/spef/$(corner).spef): \
   $(ECO_PNR_slice)/12_final.odb ;
 
-# the top keeps release 1.1's routed database; its views, hand-off constraints
-# and GDS are made again with the ECO'd slice's
-$(ECO_PNR_top)/12_final.odb: $(PNR_DIR)/top/12_final.odb $(PNR_DIR)/top/final.def $(PNR_DIR)/top/final.v \
-    $(foreach corner,$(PNR_CORNERS),$(PNR_DIR)/top/spef/$(corner).spef)
-	rm -rf $(ECO_PNR_top)
-	mkdir -p $(ECO_PNR_top)/spef $(ECO_PNR_top)/reports
-	cp $(PNR_DIR)/top/12_final.odb $(PNR_DIR)/top/final.def $(PNR_DIR)/top/final.v $(ECO_PNR_top)/
-	cp $(PNR_DIR)/top/spef/*.spef $(ECO_PNR_top)/spef/
+# the top keeps release 1.1's routed database; its final stage runs again with
+# the ECO'd slice's views, which times it and checks its clock balance against
+# them, and its views, hand-off constraints and GDS are made again
+$(ECO_PNR_top)/11_eco.odb: $(PNR_DIR)/top/12_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_PNR_top)/12_final.sum: flow/final.tcl flow/extract.tcl flow/top/clock_balance.tcl $(ECO_SETTINGS) \
+    $(ECO_PNR_top)/11_eco.odb $(ECO_SLICE_VIEWS) $(ECO_PNR_slice)/reports/12_final_insertion.txt pnr-always
+	@$(call pnr_stamp,$@,$(filter-out pnr-always,$^))
+$(ECO_PNR_top)/12_final.odb: $(ECO_PNR_top)/12_final.sum
+	$(call eco_run,top,flow/final.tcl,$(ECO_PNR_top)/12_final)
 $(ECO_PNR_top)/final.def $(ECO_PNR_top)/final.v $(foreach corner,$(PNR_CORNERS),$(ECO_PNR_top)/spef/$(corner).spef): \
   $(ECO_PNR_top)/12_final.odb ;
+$(ECO_PNR_slice)/reports/12_final_insertion.txt: $(ECO_PNR_slice)/12_final.odb ;
 
-ECO_SLICE_VIEWS := $(ECO_PNR_slice)/views/tfa_slice.lef $(foreach corner,$(PNR_CORNERS),$(ECO_PNR_slice)/views/tfa_slice_$(corner).lib)
 
 define eco_view
 $(ECO_PNR_$(1))/abstract_$(2).sum: flow/abstract.tcl flow/common.tcl flow/settings/place.tcl $(PNR_SDC_$(1)) \
@@ -174,3 +179,27 @@ handoff-eco: handoff-eco-slice handoff-eco-top
 # make handoff gives release 1.2's views; make handoff-1.1 gives release 1.1's
 .PHONY: handoff
 handoff: handoff-eco
+
+# the top's layout is release 1.1's, byte for byte: the DEF and netlist that the
+# ECO configuration reads against those of the frozen build; this stands in for
+# sign-off's frozen check, which refuses a start equal to the final layout
+ECO_TOP_KEPT := final.def final.v
+eco_top_compare = status=0; for file in $(ECO_TOP_KEPT); do \
+	  if cmp -s $(1)/$$file $(2)/$$file; then echo "kept $$file sha256 $$(sha256sum < $(2)/$$file | cut -c1-64)"; \
+	  else echo "FAIL $$file of $(2) differs from $(1)"; status=1; fi; done; exit $$status
+
+.PHONY: eco-top-kept eco-top-kept-selftest
+eco-top-kept: $(ECO_PNR_top)/12_final.odb
+	@$(call test_need,$(foreach file,$(ECO_TOP_KEPT),$(PNR_DIR)/top/$(file) $(ECO_PNR_top)/$(file)))
+	@$(call eco_top_compare,$(PNR_DIR)/top,$(ECO_PNR_top))
+
+# a DEF with one component placed elsewhere must fail the comparison
+eco-top-kept-selftest: $(ECO_PNR_top)/12_final.odb
+	@rm -rf $(SELFTEST_DIR)/top_kept
+	@mkdir -p $(SELFTEST_DIR)/top_kept
+	@cp $(ECO_PNR_top)/final.v $(SELFTEST_DIR)/top_kept/
+	@awk 'moved == 0 && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "&0"); moved = 1 } { print }' \
+	  $(ECO_PNR_top)/final.def > $(SELFTEST_DIR)/top_kept/final.def
+	@$(call test_must_fail,eco-top-kept-selftest,\
+	  ( $(call eco_top_compare,$(PNR_DIR)/top,$(SELFTEST_DIR)/top_kept) ) > $(SELFTEST_DIR)/top_kept.log 2>&1,\
+	  $(SELFTEST_DIR)/top_kept.log,^FAIL final.def)

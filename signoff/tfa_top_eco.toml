@@ -11,7 +11,8 @@ synth = "build/synth/tfa_top.v"
 def = "build/pnr/top_eco/final.def"
 gds = "build/pnr/top_eco/final.gds"
 
-# release 1.1's final top, whose layout the ECO keeps as it is
+# release 1.1's final top, whose layout the ECO keeps as it is; sign-off refuses a start equal
+# to the final layout (signoff/pending), so make eco-top-kept compares the two byte for byte
 [frozen]
 start = "build/pnr/top/final.def"
 keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
@@ -96,20 +97,3 @@ reason = "in capture the reset roots pass rst_n itself, which the tester drives 
 scheme = "reset"
 from = ["rst_n"]
 reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer and the registered reset stages"
-
-# the ECO's own targets on the frozen figures: the top's layout does not change
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
