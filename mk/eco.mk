@@ -203,3 +203,21 @@ eco-top-kept-selftest: $(ECO_PNR_top)/12_final.odb
 	@$(call test_must_fail,eco-top-kept-selftest,\
 	  ( $(call eco_top_compare,$(PNR_DIR)/top,$(SELFTEST_DIR)/top_kept) ) > $(SELFTEST_DIR)/top_kept.log 2>&1,\
 	  $(SELFTEST_DIR)/top_kept.log,^FAIL final.def)
+
+# the slice's port arcs in its three Liberty views, release 1.1 against the ECO
+ECO_ARCS := $(ECO_DIR)/port_arcs.tsv
+eco_arcs = python3 scripts/port_arcs.py $(foreach corner,$(PNR_CORNERS),--corner $(corner)=$(1)/tfa_slice_$(corner).lib,$(2)/tfa_slice_$(corner).lib)
+
+.PHONY: eco-port-arcs eco-port-arcs-selftest
+eco-port-arcs: $(foreach corner,$(PNR_CORNERS),$(call PNR_SLICE_LIB,$(corner))) $(ECO_SLICE_VIEWS)
+	$(call eco_arcs,$(PNR_DIR)/slice/views,$(ECO_PNR_slice)/views) --out $(ECO_ARCS)
+
+# a view cut off in the middle of a table must fail as unread
+eco-port-arcs-selftest: $(ECO_SLICE_VIEWS)
+	@rm -rf $(SELFTEST_DIR)/arcs
+	@mkdir -p $(SELFTEST_DIR)/arcs
+	@for corner in $(PNR_CORNERS); do \
+	  head -n 4000 $(ECO_PNR_slice)/views/tfa_slice_$$corner.lib > $(SELFTEST_DIR)/arcs/tfa_slice_$$corner.lib; done
+	@$(call test_must_fail,eco-port-arcs-selftest,\
+	  $(call eco_arcs,$(ECO_PNR_slice)/views,$(SELFTEST_DIR)/arcs) --out $(SELFTEST_DIR)/arcs.tsv > $(SELFTEST_DIR)/arcs.log,\
+	  $(SELFTEST_DIR)/arcs.log,^FAIL group .* is not closed)

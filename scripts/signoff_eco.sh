@@ -37,6 +37,7 @@ step handoff-slice make handoff-eco-slice
 step drop-slice-shift signoff run signoff/tfa_slice_eco.toml -D workload=shift --only power,ir --out $out/tfa_slice_eco-shift
 step eco-top make eco-top
 step top-kept make eco-top-kept eco-top-kept-selftest
+step port-arcs make eco-port-arcs eco-port-arcs-selftest
 step signoff-top signoff run signoff/tfa_top_eco.toml "${whole_args[@]}"
 step handoff-top make handoff-eco-top
 step drop-top-shift signoff run signoff/tfa_top_eco.toml -D workload=shift --only power,ir --out $out/tfa_top_eco-shift
