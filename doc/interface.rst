@@ -728,6 +728,64 @@ queue credit while ``evt_ready`` is held low.
 The returned word reflects every pass of the segments taken before the read, as
 given in the specification, section Requests that meet.
 
+At the top a REC_WORD read of slice s has a fixed bound while ``exp_ready`` is
+held high from at least 16 core cycles before its address phase. It is counted
+from the ``ahb_hclk`` edge that takes the address phase to the edge that completes
+the transfer. The export buffer then never holds the chain, and a saturated merge
+chain moves one beat per cycle. Each merge node takes a record from upstream and
+one of its own slice in turn, so a record of slice 0 or 1 leaves at least once
+every R = 64 cycles, of slice 2 every 32 and of slice 3 every 16. The slice stops
+taking segments 16 cycles into the wait, and the segment it holds then has at most
+two passes. Each can wait for an event queue credit, which returns one to two
+cycles after a record of the slice leaves, so ``cfg_ack`` comes at most 26 + 2(R +
+2) cycles after ``cfg_req`` (cycle n in the table above). The configuration path
+adds 9 + 2s core cycles to the fourth answer beat and the ``ack`` register
+(section Links along the north band) and the ``req`` synchronizer 2. When the
+transfer follows another at once, the AHB side first waits for the earlier ``ack``
+to fall, at most 3 core cycles and 2 ``ahb_hclk`` cycles. Raising ``req`` takes
+one ``ahb_hclk`` cycle, and four more pass from ``ack`` to the completing edge
+(two synchronizer stages, the response register and the sampling edge). The bound
+is thus 6 ``ahb_hclk`` cycles plus 14 + 2s + 26 + 2(R + 2) core cycles. At 115 MHz
+and 100 MHz it comes to the following, where the wait states are the ``ahb_hclk``
+cycles of the data phase with ``ahb_hreadyout`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - R (cycles)
+     - ``cfg_req`` to ``cfg_ack`` (cycles)
+     - Core cycles in all
+     - Bound
+     - Wait states
+   * - 0
+     - 64
+     - 158
+     - 172
+     - 1,555.5 ns
+     - 154
+   * - 1
+     - 64
+     - 158
+     - 174
+     - 1,572.9 ns
+     - 156
+   * - 2
+     - 32
+     - 94
+     - 112
+     - 1,033.8 ns
+     - 102
+   * - 3
+     - 16
+     - 62
+     - 82
+     - 773.0 ns
+     - 76
+
+With ``exp_ready`` held low the export buffer fills, the chain stops, and a read
+of slice 0 can wait without bound behind a pass that has no queue credit.
+
 
 Links along the north band
 ==========================
