@@ -310,6 +310,117 @@ release 1.0 already, and more often with the 16-bit chain.
 No top run resets the core while a configuration answer is on its way, because
 the reads beside traffic are stopped before every core reset and the handshake
 runs reset the core during register accesses. A lost reset on the beat counters
-of the configuration path (``rsp_beat`` in ``tfa_regs``, ``sending`` and
-``answer_beat`` in ``tfa_cfg_node``) would put every later answer out of step,
-and the benches would not see it. None of these was drawn in the fourth run.
+of the configuration path (``rsp_beat`` in ``tfa_regs`` and ``answer_beat`` in
+``tfa_cfg_node``) would put every later answer out of step, and the benches would
+not see it. None of these was drawn in the fourth run.
+
+Top runs of release 1.2
+-----------------------
+
+The test patch of the top bench for release 1.2
+(``eco/30-tb-top-read-bound.patch``) closes both gaps. It adds the runs
+``read_bound`` and ``answer_reset`` and holds record reads to a latency bound in
+every run. The patched bench runs on the patched copy with ``make sim-top-eco``
+and in Verilator as sign-off runs it.
+
+Every REC_WORD read that ends OKAY with no reset during it, and with
+``exp_ready`` high at every ``clk`` edge from 16 cycles before its address phase
+to its completion, is held to the bound of its slice (interface specification,
+section Configuration read). A longer wait fails the run. The bench takes the
+slice from the last REC_SEL write that ended OKAY, and the largest bound when a
+write may or may not have landed. Each run prints the number of such reads per
+slice and the longest wait.
+
+In ``read_bound`` each port sends only to its own slice, so no slice waits behind
+another at the ingress. The traffic is mostly retransmissions that carry an
+acknowledgment, whose data pass makes an event and whose receiver pass takes a
+queue credit as well. With every port offering in every cycle and ``exp_ready``
+high, the run reads 96 records of slice 0 that the traffic no longer touches (768
+REC_WORD reads) and checks every word. It fails unless the chain moved one record
+every eight cycles during the reads. With seed 1 in the simulator the chain moved
+6,877 records in 55,019 cycles, 860, 860, 1,719 and 3,438 of them from slices 0
+to 3, which are the shares of the specification, section Merge chain and export
+buffer.
+
+In ``answer_reset`` a REC_WORD read of a written record goes to each slice s in
+turn, and ``rst_n`` falls k ``clk`` edges after the edge that takes the slice's
+``cfg_ack``, for k from 0 to 5 + s. The reset falls 20% to 80% into the cycle
+and is held for 2 to 6 cycles. The answer leaves the slice's node one edge after
+``cfg_ack`` and its fourth beat reaches ``tfa_regs`` 4 + s edges later, so the
+resets at k up to 4 + s fall while the answer is on its way, after 0 to 3 beats
+have reached the register block, and must end the transfer with ERROR
+(specification, section Resets during an access). The last falls after the
+fourth beat and may end OKAY, then only with the read's own word. After every
+reset the run waits for the core, checks the reset values, sends traffic again
+and reads all eight words of up to two written records of every slice. The bench
+watches two nets inside the top, the slices' ``cfg_ack`` and the answer beats at
+``tfa_regs``, only to place the reset and count the beats. All 26 resets within
+an answer ended ERROR in both simulators. Of the four after the fourth beat,
+slice 1's ended OKAY with its own word and the others ERROR, and every later
+read returned the right words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slice 0, simulator
+     - Slice 0, Verilator
+     - Slices 1 to 3, simulator
+   * - ``read_bound``, seed 1
+     - 139 of 154
+     - 139 of 154
+     - 23, 25, 26
+   * - ``read_bound``, seed 2
+     - 143 of 154
+     - not run
+     - 23, 25, 26
+   * - ``answer_reset``
+     - 21
+     - 21
+     - 23, 25, 26
+   * - ``workload``
+     - 21
+     - stopped at the first
+       model mismatch
+     - 23, 25, 26
+   * - ``saturation``
+     - none
+     - stopped at the first
+       model mismatch
+     - 40, 25, 26
+
+The table gives the longest wait in ``ahb_hclk`` cycles of the reads held to the
+bound, on the release 1.2 RTL. ``workload`` and ``saturation`` fail there on the
+reference model (see below) and gave the same waits on the release 1.1 RTL. The
+bounds of slices 1 to 3 are 156, 102 and 76. The other earlier runs make no such
+read in the simulator, because ``exp_ready`` is random or low while they read,
+and ``handshake_core`` made two of slice 2 in Verilator, the longer waiting 23
+cycles. An instrumented copy of the bench, which was not kept, measured in
+``read_bound`` (seeds 1 and 2, simulator) the gaps between records leaving the
+slices' event queues at 64, 64, 32 and 16 cycles at most for slices 0 to 3, as
+derived, and slice 0's time from ``cfg_req`` to ``cfg_ack`` at 142 and 147
+cycles at most, against the derived 158.
+
+Each new check was seen to fail on a bad input, in copies that were not kept.
+With one queue credit instead of two in the bound (97 wait states for slice 0),
+``read_bound`` fails at 110. With the saturating traffic on port 0 alone the
+chain moved one record every 10.02 cycles and the run fails its saturation
+check. A copy of ``tfa_regs`` in which ``rsp_beat`` keeps its value through a
+reset fails ``answer_reset`` at the reset two edges after ``cfg_ack``, with every
+later word out of step by a beat. A copy of ``tfa_cfg_node`` in which
+``answer_beat`` keeps its value fails it with a later read that waits more than
+5,000 cycles. A copy in which the AHB side ignores ``core_ready`` while it waits
+and the register block never sets the error bit fails the ERROR check.
+
+A copy in which ``sending`` keeps its value through a reset passes
+``answer_reset``. After the release the node sends a whole four-beat answer,
+which the register block drops because no read waits, and ``rsp_beat`` wraps
+back to 0. No later answer is out of step, so that lost reset cannot be seen at
+the ports, unlike the other two counters.
+
+On the release 1.2 RTL the earlier runs that send one-byte passes into a zero
+window fail at export records and record words until the reference model takes
+the zero-window probe rule (eight of the twelve in the simulator, nine in
+Verilator). None of them failed on the read bound. The patched bench on the
+release 1.1 RTL passed all twelve earlier runs and both new ones, each new run
+with seeds 1 and 2, in the simulator.
