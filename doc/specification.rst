@@ -1235,7 +1235,11 @@ state count and PASS or FAIL, and it fails on an assertion, an invariant, a
 deadlock, a liveness property, a cover that is never reached, or a time-out. It
 runs outside CI. Each check was seen to fail once on a deliberately broken copy
 of its model, 12 copies of the record model and 11 of the pipeline model, each
-caught by the check it aimed at.
+caught by the check it aimed at. The three properties that release 1.2 adds
+and its cover of a repeated probe were seen to fail in the same way (section
+Results). ``make model-eco`` runs the same target
+on the release 1.2 sources, which are the release 1.1 sources with the patches of
+the release applied.
 
 Record model
 ------------
@@ -1248,6 +1252,12 @@ classification and update are written as the RTL computes them, with serial
 compares and unsigned differences at the model's width. Beside them the model
 keeps the absolute value of every sequence number it has sent.
 
+In release 1.2 the model's data pass holds a one-byte pass into a zero window,
+as section Data pass states. Such a pass is classified as before and moves
+``highest``, but the edge and both ranges stay as they were. The constant
+``PROBE_LENGTH`` (1) is the longest pass that is held, so that a broken copy can
+hold every pass into a zero window. A held probe does not count as seen data.
+
 A message is unexpected, and an error, when it lies half the sequence space or
 more from the edge or from ``highest``, because no serial compare can then be
 decided. After every pass the model checks the following properties:
@@ -1256,13 +1266,30 @@ decided. After every pass the model checks the following properties:
 * ranges never overlap, touch each other or touch the edge, and no offset
   exceeds the clip limit
 * every byte that the edge passes was seen in a data pass or acknowledged, and
-  every byte of a range was seen
+  every byte of a range was seen. In release 1.2 the edge passes the byte of a
+  held probe only on an acknowledgment, and the property holds in that form.
 * the flags equal those of a reference function that applies the rules of
   section Classification over unbounded integers to the decoded record
 * the range list after an insertion or an edge advance equals the one computed
   from the set of covered offsets (merged, clipped, the two ranges nearest the
   edge kept)
 * STALL_START and STALL_END alternate within the lifetime of a record
+
+Release 1.2 adds three properties:
+
+* a one-byte data pass into a zero window leaves the edge and both ranges
+  unchanged
+* a repeated probe of the same byte into a zero window is flagged WINDOW_STALLED
+  and never RETRANSMIT, as long as no other data pass and no acknowledgment
+  beyond that byte came in between
+* OUT_OF_ORDER is never flagged while the byte at the edge has been covered by a
+  data pass other than a held probe
+
+The first is checked against the rule itself rather than the model's update, and
+the third catches a false OUT_OF_ORDER behind a held segment. Four covers make
+sure that the messages reach the new cases: a repeated probe, a held probe
+acknowledged with the window still zero, a window that opens after a held probe,
+and a segment of two or three bytes into a zero window.
 
 .. list-table::
    :header-rows: 1
@@ -1299,7 +1326,8 @@ data that it never saw. The model leaves out timestamps, the stall duration,
 the counters and their saturation, the fields of the event record, the
 difference between SYN, FIN and other segments (only the length L is
 modelled), tags other than its own and one other, and more than one connection
-per record.
+per record. It does not know whether the receiver took a probe, and it treats
+every held probe as dropped until an acknowledgment covers it.
 
 Pipeline model
 --------------
@@ -1368,29 +1396,65 @@ Results
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Release
+     - Run
      - Rules
      - States
      - Time
      - Result
-   * - ``record``
+   * - 1.1
+     - ``record``
      - as now specified, with both changes below
      - 194,461
      - 29 s
      - PASS
-   * - ``pipeline``
+   * - 1.1
+     - ``pipeline``
      - reservation held until the event enters the queue
      - 2,475,530
      - 106 s
      - PASS
-   * - ``record-first-rules``
+   * - 1.1
+     - ``record-first-rules``
      - as first written, without both changes below (must fail)
      - 392 (the checker stops at the first error)
      - under 1 s
      - FAIL, WINDOW_STALLED differs from the reference function
+   * - 1.2
+     - ``record``
+     - a one-byte pass into a zero window held
+     - 797,053
+     - 156 s
+     - PASS
+   * - 1.2
+     - ``pipeline``
+     - model unchanged
+     - 2,475,530
+     - 135 s
+     - PASS
+   * - 1.2
+     - ``record-first-rules``
+     - as first written, with the hold (must fail)
+     - 286 (the checker stops at the first error)
+     - under 1 s
+     - FAIL, WINDOW_STALLED differs from the reference function
+   * - 1.2
+     - ``record-hold-all``
+     - every pass into a zero window held (must fail)
+     - 2,436 (the checker stops at the first error)
+     - under 1 s
+     - FAIL, OUT_OF_ORDER flagged although the byte at the edge was seen
 
-The three runs come from ``make model`` on 4 threads, which passes only when the
-first two pass and the third fails.
+The release 1.1 rows come from ``make model`` on 4 threads, which passes only
+when the first two runs pass and the third fails. The release 1.2 rows come from
+``make model-eco`` on 4 threads at the commit that added the record model's
+patch (commit 2b2d203), which also requires ``record-hold-all`` to fail on the
+property named in the table. That run was made on another machine, where
+``make model`` of release 1.1 found the same state counts in 37 s and 142 s, so
+times compare only within one release. The record model of release 1.2 has
+about four times the states of release 1.1, because a held probe lets
+``highest`` run ahead of the edge while the window is zero. Its run takes about
+half of the limit of 300 s, and nothing was cut from the model to fit.
 
 The record model found two faults in the rules as first written, and each has
 a testbench case:
@@ -1412,6 +1476,128 @@ reading the event holds no entry while it waits in the event register, and the
 model shows the queue overflowing at depth 4 with five back-to-back events. The
 rule is therefore that the reservation is held until the event enters the
 queue, and with it the model finds no overflow.
+
+The record model of release 1.2 passed at its first run, so the rule as
+specified gave no counterexample against the properties above. Broken copies of
+the model and a stricter property gave the four cases below, and each is to be a
+directed run of the slice testbench. Sequence numbers are the model's plus 1000.
+Every acknowledgment is a pure acknowledgment of the stream's receiver with
+wscale 0, and the first data pass creates the record. The flags and the record
+after each pass are those of release 1.2, and ranges are given as offsets from
+the edge.
+
+* Held longer segment (run ``record-hold-all``). A copy that holds every pass
+  into a zero window leaves the edge at 1005 after pass 3 and flags pass 4
+  OUT_OF_ORDER.
+* Probe moves the edge (a copy with ``PROBE_LENGTH`` 0, the release 1.1 update).
+  The property that a one-byte pass into a zero window leaves the edge and the
+  ranges unchanged fails at pass 3, where release 1.1 moves the edge to 1006.
+* Repeated probe (a copy with ``PROBE_LENGTH`` 0 and without that property).
+  Release 1.1 moves the edge to 1004 at pass 4 and flags the repeat at pass 5
+  RETRANSMIT.
+* Consecutive one-byte segments (the rule as specified, with a stricter property
+  that counts a held probe as seen data). Pass 4 is flagged OUT_OF_ORDER,
+  although release 1.1 flags no OUT_OF_ORDER here. This is the weakness given
+  at the end of section Decisions, and the run shows it rather than a fault.
+
+The last three were development runs and are not part of ``make model``. A
+further copy that never records a held probe stopped on the cover of a repeated
+probe (1,026,141 states, 173 s). The WINDOW_STALLED half of the repeated-probe
+property was not seen to fail on its own, because a copy that breaks it is
+stopped first by the reference function of the flags. No broken copy was made
+for the other three covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Pass
+     - Flags
+     - Record after the pass
+   * - held longer segment
+     - 1: data [1002, 1005)
+     - NEW_CONN
+     - edge 1005, highest 1005
+   * -
+     - 2: ack 1000, window 0
+     - STALL_START
+     - edge 1005, highest 1005
+   * -
+     - 3: data [1003, 1006)
+     - RETRANSMIT, WINDOW_STALLED
+     - edge 1006, highest 1006
+   * -
+     - 4: data [1006, 1007)
+     - WINDOW_STALLED
+     - edge 1006, highest 1007
+   * - probe moves the edge
+     - 1: data [1002, 1005)
+     - NEW_CONN
+     - edge 1005, highest 1005
+   * -
+     - 2: ack 1000, window 0
+     - STALL_START
+     - edge 1005, highest 1005
+   * -
+     - 3: data [1005, 1006)
+     - WINDOW_STALLED
+     - edge 1005, highest 1006
+   * - repeated probe
+     - 1: data [1000, 1003)
+     - NEW_CONN
+     - edge 1003, highest 1003
+   * -
+     - 2: data [1005, 1007)
+     - OUT_OF_ORDER
+     - edge 1003, highest 1007, r0 [2, 4)
+   * -
+     - 3: ack 1000, window 0
+     - STALL_START
+     - edge 1003, highest 1007, r0 [2, 4)
+   * -
+     - 4: data [1003, 1004)
+     - WINDOW_STALLED
+     - edge 1003, highest 1007, r0 [2, 4)
+   * -
+     - 5: data [1003, 1004)
+     - WINDOW_STALLED
+     - edge 1003, highest 1007, r0 [2, 4)
+   * - consecutive one-byte segments
+     - 1: data [1002, 1005)
+     - NEW_CONN
+     - edge 1005, highest 1005
+   * -
+     - 2: ack 1000, window 0
+     - STALL_START
+     - edge 1005, highest 1005
+   * -
+     - 3: data [1005, 1006)
+     - WINDOW_STALLED
+     - edge 1005, highest 1006
+   * -
+     - 4: data [1006, 1007)
+     - OUT_OF_ORDER, WINDOW_STALLED
+     - edge 1005, highest 1007
+   * -
+     - 5: ack 1005, window 2
+     - STALL_END
+     - edge 1005, highest 1007
+   * -
+     - 6: ack 1007, window 2
+     - none
+     - edge 1007, highest 1007
+
+Ranges not given are empty. The traces of the checker end at the pass that
+fails, and passes 5 and 6 of the last case were added to show the recovery. The
+flags and records were computed from the rules of section Classification with a
+short script written for this document, not taken from the traces, which show
+the broken copies.
+
+The two worked cases of review row TFA-R22 were worked by hand from the rule and
+not found by the checker. The first, three segments of 1460 bytes around a late
+window update, is the held longer segment at full size, and a copy that holds
+every pass flags [2460, 3920) and [3920, 5380) OUT_OF_ORDER. The second, a probe
+acknowledged with the window still zero, is reached by the model as a cover.
 
 Decisions
 ---------
@@ -1460,10 +1646,19 @@ be checked again.
   its time.
 
 Two further weaknesses of the rules were seen while the record model was
-written. A repeated one-byte zero-window probe of the same byte is flagged
-WINDOW_STALLED only the first time, because the first probe moves the edge
-although the receiver dropped it; the later probes are flagged RETRANSMIT. This
-stays as specified. A reused 5-tuple with a new initial sequence number kept its
+written. In release 1.1 a repeated one-byte zero-window probe of the same byte
+is flagged WINDOW_STALLED only the first time, because the first probe moves the
+edge although the receiver dropped it, and the later probes are flagged
+RETRANSMIT. Release 1.2 holds a one-byte pass into a zero window instead (section
+Data pass, review row TFA-R22). The hold is decided on the length alone, so it
+also holds a one-byte segment that the receiver takes. When the window update
+reaches the slice after the sender's next data, or the receiver takes a probe
+and its acknowledgment arrives after the next segment, the segments after the
+held byte are flagged OUT_OF_ORDER until an acknowledgment moves the edge past
+it (the case of consecutive one-byte segments in section Results). Holding
+every pass into a zero window would flag full-size segments in the same way
+whenever the window update is late, so only one-byte passes are held. A reused
+5-tuple with a new initial sequence number kept its
 tag and was classified against the old edge; a SYN that ends beyond ``highest``
 now creates the record again (section Data pass). A new connection whose initial
 sequence number lies below the old one's is still classified against the old
