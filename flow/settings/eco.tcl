@@ -25,3 +25,7 @@ set eco_search_um 60
 # keeps more in hand than the flow's margin
 set eco_hold_threshold 0.1
 set record_buffer sg13g2_buf_1
+
+# the libraries' fanout limit, and the scan data pin of the scan flops
+set max_fanout 8
+set scan_data_pin SCD

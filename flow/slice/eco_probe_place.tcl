@@ -196,8 +196,25 @@ foreach {msb lsb} $held_record_fields {
     set record [register u_classify.merge_record\[$bit\]]
     set record_copy [new_net ${eco_prefix}_record$bit]
     lassign [$record getLocation] x y
-    lappend record_buffers [new_cell $record_buffer ${eco_prefix}_record$bit $x $y \
-      [list A [register_q u_classify.merge_record\[$bit\]] X $record_copy]]
+    set record_q [register_q u_classify.merge_record\[$bit\]]
+    lappend record_buffers [new_cell $record_buffer ${eco_prefix}_record$bit $x $y [list A $record_q X $record_copy]]
+
+    # a register already at the libraries' fanout hands its scan successor to
+    # the buffer, which only the shift path uses and whose hold it lengthens
+    if {[llength [$record_q getITerms]] - 1 > $max_fanout} {
+      set moved 0
+      foreach iterm [$record_q getITerms] {
+        if {[[$iterm getMTerm] getName] eq $scan_data_pin} {
+          $iterm disconnect
+          $iterm connect $record_copy
+          set moved 1
+          break
+        }
+      }
+      if {!$moved} {
+        error "eco: u_classify.merge_record\[$bit\] is at its fanout and feeds no scan data pin"
+      }
+    }
     lassign [$flop getLocation] x y
     set mux [new_cell sg13g2_mux2_1 ${eco_prefix}_mux$bit $x $y [list A0 $next_state A1 $record_copy X $mux_out]]
     lappend muxes $mux
