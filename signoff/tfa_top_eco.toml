@@ -1,4 +1,4 @@
-include = ["signoff/tfa_top.limits.toml", "signoff/power_$workload.toml", "signoff/tfa_top_slices_$workload.toml"]
+include = ["signoff/tfa_top.limits.toml", "signoff/power_$workload.toml", "signoff/tfa_top_eco_slices_$workload.toml"]
 design = "designs/tfa_top_eco.json"
 patience = 3
 
