@@ -718,12 +718,16 @@ low, so it never answers one request twice.
 
 The read takes the next free read slot of the slice. When 16 cycles pass without
 one, the slice holds ``seg_ready`` low for one segment slot and serves the read in
-that slot. ``cfg_ack`` is therefore 1 at most 26 cycles after the first rising
-edge at which ``cfg_req`` is 1. The bound is made of 16 cycles of waiting for a
-free slot, 2 cycles for the stolen segment slot and 8 cycles through the read
-pipeline. It holds while the event queue has room, because a read does not
-overtake a pass of a segment already taken, and such a pass waits for an event
-queue credit while ``evt_ready`` is held low.
+that slot. A read never overtakes a pass of a segment that the slice has already
+taken. Such a pass needs an event queue entry, and it waits for one while at least
+``EVENT_QUEUE_DEPTH`` events of earlier passes are still in the slice, so the read
+waits as long as ``evt_ready`` is held low. The pass takes its entry at the event
+transfer after which fewer than ``EVENT_QUEUE_DEPTH`` such events remain.
+
+``cfg_ack`` is 1 at most 26 cycles after the first rising edge at which
+``cfg_req`` is 1, or after the rising edge of that event transfer when it comes
+later. The bound is made of 16 cycles of waiting for a free slot, 2 cycles for
+the stolen segment slot and 8 cycles through the read pipeline.
 
 The returned word reflects every pass of the segments taken before the read, as
 given in the specification, section Requests that meet.
