@@ -28,6 +28,286 @@ Testbenches
        ``handshake_core``, ``handshake_ahb``, ``backpressure``, ``saturation``,
        ``registers``, ``random`` with seeds 1 and 2, ``ranges``
 
+Release 1.2 slice runs
+----------------------
+
+Release 1.2 changes the data pass for a one-byte pass into a zero window
+(specification, section Data pass). The test patch
+``eco/20-tb-slice-zero-window.patch`` changes the reference model to that rule
+and adds eight runs to the slice bench. It was written from the specification and
+the rule alone, without the RTL patch. ``make sim-slice-eco`` runs the patched
+bench on the patched RTL and ``make sim-slice-eco-frozen-rtl`` runs it on the RTL
+of release 1.1, both with the runs named in ``ECO_SLICE_RUNS``.
+
+Every directed case is sent twice: once with three idle cycles before each
+segment and the record read after each step, and once back to back with
+``evt_ready`` toggling in long stretches. A case states its own events, edge,
+highest, ranges and counters, and the bench checks every event and record word
+against the model as well. The receiver's segments come through another port than
+the data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Cases
+   * - ``probes``
+     - Four probes of the byte at the edge of a zero window, each WINDOW_STALLED
+       and never RETRANSMIT, with an empty list, with a range from offset 1 that
+       an edge advance would take, and with the edge at ffffffff. One-byte
+       passes to a record that has seen no window move the edge. Then 700 random
+       segments on eight connections with mostly zero windows, one-byte and SYN
+       passes at, below and above the edge, and acknowledgments of edge + 1,
+       checked against the model.
+   * - ``acked_probe``
+     - The rule's second worked case. With the edge at 1000, a probe leaves edge
+       1000 and highest 1001, and an acknowledgment of 1001 with the window still
+       0 moves the edge to 1001. The same with a range from offset 1, which the
+       acknowledgment takes along. A second probe is taken the same way, an old
+       byte is a retransmission, and the window opens for in-order data.
+   * - ``closed_window``
+     - Passes longer than one byte into a zero window, taken as in release 1.1:
+       in order (1,460 and 2 bytes), partly old, and one payload byte with FIN
+       (L = 2). Out-of-order data with one-byte passes above the edge, touching
+       its range and inside it, which leave the list as it was, and a two-byte
+       pass that extends the range.
+   * - ``scaled_zero``
+     - Zero windows with the scales 7, 14 and 0 hold the probe. A window of 1
+       with the same scale then lets one byte through without an event, and one
+       byte more than it allows is stalled and taken.
+   * - ``old_probe``
+     - One-byte passes below the edge (RETRANSMIT only) across the sequence
+       wrap. Partly old passes of two bytes made of payload, FIN or SYN. A SYN of
+       L = 1 at the edge that ends below highest (WINDOW_STALLED, nothing moves),
+       and others below the edge, inside a range and touching it. A SYN of L = 1
+       that ends beyond highest restarts the record, and one of another tag
+       replaces it, after which one-byte passes move the edge again.
+   * - ``reopen``
+     - The window reopens after a probe that the receiver did not take, with the
+       probe taken by the acknowledgment that opens it, to a window smaller than
+       the next segment before closing again, and after a probe above the edge,
+       which leaves no range.
+   * - ``update_order``
+     - The rule's first worked case, with edge 1000 and a zero window, a window
+       update to 8192 and the segments [1000, 2460), [2460, 3920) and
+       [3920, 5380). The update comes after the second segment in one order and
+       before the first in the other. Both orders end at edge and highest 5380 with no range and no
+       OUT_OF_ORDER.
+   * - ``held_reads``
+     - Twelve configuration reads behind an event queue full of probe events,
+       while ``evt_ready`` is held low for up to 400 cycles.
+
+A one-byte pass is never partly old. It lies wholly below the edge, starts at
+the edge or starts above it, and ``old_probe`` covers the three. The partly old
+cases of the rule are therefore passes of two bytes or more, which the rule leaves
+as they were.
+
+On the RTL of release 1.1, the patched bench fails seven of the eight new runs
+and two of the old ones (``make sim-slice-eco-frozen-rtl`` with all twenty
+runs). The first message of each failing run is given below. ``update_order``
+passes there, because release 1.1 already takes passes longer than one byte into
+a zero window. It fails when the rule is applied to every length (mutant table
+below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - First message on the RTL of release 1.1
+   * - ``probes``
+     - repeated probes, kind 0, spaced: record 64 word 0 read 00010402,
+       expected 00010401
+   * - ``acked_probe``
+     - acknowledged probe, kind 0, spaced: record 128 word 0 read 000003e9,
+       expected 000003e8
+   * - ``closed_window``
+     - data into a zero window, kind 1, spaced: record 196 word 0 read 00040004,
+       expected 00040003
+   * - ``scaled_zero``
+     - event 3: got flags=01 (RETRANSMIT) for the repeated probe, expected
+       flags=04 (WINDOW_STALLED)
+   * - ``old_probe``
+     - old probes and syn, kind 0, spaced: record 320 word 0 read 00000003,
+       expected 00000002
+   * - ``reopen``
+     - window reopens, kind 0, spaced: record 384 word 0 read 00050002,
+       expected 00050001
+   * - ``held_reads``
+     - event 5: got flags=01, expected flags=04, as in ``scaled_zero``
+   * - ``random``, seed 1
+     - record 120 word 0: read b8a741e6, expected b8a741e5
+   * - ``random``, seed 2
+     - event 1319: got flags=05, expected flags=04
+
+The other eleven old runs pass on both RTLs.
+
+The mutants below were made by hand on scratch copies of the patched RTL, after
+the runs were written, in the term that marks a one-byte pass into a zero window
+and in its use. Each copy was run with all twenty runs in the simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Mutant
+     - Change
+     - Failing runs
+   * - L = 1 dropped
+     - every pass into a zero window is held
+     - ``probes``, ``closed_window``, ``old_probe``, ``update_order``,
+       ``workload``, ``shift``, ``collide``, ``random`` (both seeds)
+   * - ``win_valid`` dropped
+     - a one-byte pass to a record that has seen no window is held
+     - ``probes``, ``old_probe``, ``shift``, ``random`` (both seeds),
+       ``ranges``
+   * - window test dropped
+     - every one-byte pass to a record with a window is held
+     - ``probes``, ``scaled_zero``, ``reopen``, ``shift``, ``random`` (both
+       seeds)
+   * - term on the receiver pass
+     - the receiver pass's edge advance is also gated by the term
+     - none, because a receiver pass reaches the merge stage with length 0, so
+       the term is 0 there and the mutant is equivalent
+   * - record's zero window on the receiver pass
+     - the receiver pass's edge advance is gated by ``win_valid`` and window 0
+       of the record
+     - ``probes``, ``acked_probe``, ``reopen``, ``random`` (both seeds)
+   * - new zero window on the receiver pass
+     - the receiver pass's edge advance is gated by its own window of 0
+     - ``probes``, ``acked_probe``, ``shift``, ``collide``, ``random`` (both
+       seeds)
+   * - term inverted
+     - every pass but a one-byte pass into a zero window is held
+     - all twenty runs
+   * - edge only
+     - the range insert is not gated
+     - ``probes``, ``closed_window``, ``old_probe``, ``reopen``
+   * - ranges only
+     - the edge advance is not gated
+     - ``probes``, ``acked_probe``, ``closed_window``, ``scaled_zero``,
+       ``old_probe``, ``reopen``, ``held_reads``, ``random`` (both seeds)
+
+Configuration read bound
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification, section Configuration read, counts the 26-cycle
+bound from the first edge with ``cfg_req`` at 1, or from the event transfer that
+gives a waiting pass its queue entry when that comes later. The slice bench holds
+every read of every run to it and fails the run on a longer wait. It finds the
+transfer at the slice's ports alone. From the model it counts the events of taken
+segments that have not yet been transferred, and the events of the last pass of
+the last segment taken. No further segment is taken while that pass waits. While
+a read waits and at least ``EVENT_QUEUE_DEPTH`` events of earlier passes are
+outstanding, the pass cannot hold an entry, and the transfer after which fewer
+remain gives it the entry. ``held_reads`` fails when a read made after the slice
+has stopped taking segments, behind a queue held for more than 40 cycles, is not
+seen to wait for such a pass. The check replaces the bench's earlier one, which
+held only the reads of ``cfg_saturated`` to 26 cycles from the request.
+
+The check was seen to fail on two bad inputs. A copy of the RTL with the slot
+wait raised from 16 to 24 cycles failed ``cfg_saturated`` (a read answered 29
+cycles after the request), and a copy of the bench that never found the entry
+failed ``held_reads`` (a read answered 300 cycles after the request).
+
+Each run prints its longest wait so counted, its longest wait from the request
+and the number of reads that waited for a held pass. The figures below come from
+``make sim-slice-eco`` with all twenty runs in the simulator. The same runs were
+started in Verilator with ``make sim-slice-verilator`` in the patched copy, as
+sign-off runs them, but the build was still compiling when a 50-minute time
+limit stopped it, so no Verilator run of the patched bench has a result. The build of the release
+1.1 bench alone took 35 minutes on the same machine, and the patched bench makes
+a generated model about 50% larger (16.2 MB against 10.8 MB for its largest file).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Longest wait
+     - Longest from the request
+     - Reads behind a held pass
+   * - ``workload``
+     - 6
+     - 6
+     - 0
+   * - ``shift``
+     - 8
+     - 8
+     - 0
+   * - ``collide``
+     - 6
+     - 6
+     - 0
+   * - ``cfg_saturated``
+     - 22
+     - 22
+     - 0
+   * - ``depth``
+     - 6
+     - 6
+     - 0
+   * - ``random``, seed 1
+     - 13
+     - 88
+     - 25
+   * - ``random``, seed 2
+     - 14
+     - 96
+     - 13
+   * - ``bidir``
+     - 6
+     - 6
+     - 0
+   * - ``far_ooo``
+     - 6
+     - 6
+     - 0
+   * - ``stall``
+     - 9
+     - 26
+     - 1
+   * - ``ranges``
+     - 6
+     - 6
+     - 0
+   * - ``passes``
+     - 8
+     - 24
+     - 2
+   * - ``probes``
+     - 7
+     - 20
+     - 1
+   * - ``acked_probe``
+     - 6
+     - 6
+     - 0
+   * - ``closed_window``
+     - 7
+     - 20
+     - 1
+   * - ``scaled_zero``
+     - 6
+     - 6
+     - 0
+   * - ``old_probe``
+     - 6
+     - 6
+     - 0
+   * - ``reopen``
+     - 8
+     - 8
+     - 0
+   * - ``update_order``
+     - 6
+     - 6
+     - 0
+   * - ``held_reads``
+     - 10
+     - 392
+     - 6
+
 Mutation runs
 =============
 
@@ -305,7 +585,11 @@ release 1.0 (run ``ranges``), 28 with the narrow configuration path alone and 93
 at ``f1699d1`` (run ``registers``, slice 0, which gets the smallest share of a
 saturated chain). The
 26-cycle bound of the interface specification is therefore exceeded in
-release 1.0 already, and more often with the 16-bit chain.
+release 1.0 already, and more often with the 16-bit chain. Release 1.2 counts
+the slice's bound from the event transfer that gives a waiting pass its queue
+entry when that comes after the request, and the slice bench holds every read to
+it in that form (section Configuration read bound). The top bench is not changed
+by this.
 
 No top run resets the core while a configuration answer is on its way, because
 the reads beside traffic are stopped before every core reset and the handshake
