@@ -221,3 +221,12 @@ eco-port-arcs-selftest: $(ECO_SLICE_VIEWS)
 	@$(call test_must_fail,eco-port-arcs-selftest,\
 	  $(call eco_arcs,$(ECO_PNR_slice)/views,$(SELFTEST_DIR)/arcs) --out $(SELFTEST_DIR)/arcs.tsv > $(SELFTEST_DIR)/arcs.log,\
 	  $(SELFTEST_DIR)/arcs.log,^FAIL group .* is not closed)
+
+# picture of the ECO'd slice: its cells in grey, the patch's cells in red and
+# the wires of the nets that the ECO routed in blue
+.PHONY: eco-image
+eco-image: doc/images/slice_eco.png
+doc/images/slice_eco.png: $(ECO_PNR_slice)/12_final.odb scripts/eco_image.py
+	$(PYTHON_EXE) scripts/eco_image.py $(ECO_PNR_slice)/final.def "$(filter-out %tech.lef,$(PNR_LEFS_slice))" \
+	  $(ECO_PNR_slice)/reports/eco_probe_nets.txt eco_probe $(ECO_DIR)/slice_eco.png 1000
+	convert $(ECO_DIR)/slice_eco.png -colors 64 $@
