@@ -342,22 +342,32 @@ every eight cycles during the reads. With seed 1 in the simulator the chain move
 to 3, which are the shares of the specification, section Merge chain and export
 buffer.
 
-In ``answer_reset`` a REC_WORD read of a written record goes to each slice s in
-turn, and ``rst_n`` falls k ``clk`` edges after the edge that takes the slice's
-``cfg_ack``, for k from 0 to 5 + s. The reset falls 20% to 80% into the cycle
-and is held for 2 to 6 cycles. The answer leaves the slice's node one edge after
-``cfg_ack`` and its fourth beat reaches ``tfa_regs`` 4 + s edges later, so the
-resets at k up to 4 + s fall while the answer is on its way, after 0 to 3 beats
-have reached the register block, and must end the transfer with ERROR
-(specification, section Resets during an access). The last falls after the
-fourth beat and may end OKAY, then only with the read's own word. After every
-reset the run waits for the core, checks the reset values, sends traffic again
-and reads all eight words of up to two written records of every slice. The bench
-watches two nets inside the top, the slices' ``cfg_ack`` and the answer beats at
-``tfa_regs``, only to place the reset and count the beats. All 26 resets within
-an answer ended ERROR in both simulators. Of the four after the fourth beat,
-slice 1's ended OKAY with its own word and the others ERROR, and every later
-read returned the right words.
+In ``answer_reset`` the bench places a core reset within a configuration answer
+from the top's ports alone, so the run holds on the synthesized and final
+netlists as well. For each slice s in turn, with the ports quiet, it first makes
+eight REC_WORD reads of a written record and counts the ``clk`` edges from the
+``ahb_hclk`` edge that takes the address phase to the edge that completes the
+read. The shortest and longest count give the sweep. The ``ack`` register is at
+least 5 edges (four ``ahb_hclk`` periods at the ``clk`` period) before the
+completing edge, and the answer's beats leave the slice's node 5 + s edges
+before the ``ack`` register (interface specification, section Links along the
+north band). ``rst_n`` then falls k edges after the address phase for every k
+from 13 + s edges before the shortest count to 2 edges after the longest,
+at 17%, 50% and 83% of the ``clk`` period, and is held for 2 to 6 cycles. The
+address phase is asynchronous to ``clk`` and the sweep covers the counts' spread,
+so every position of the reset within the answer's beats is hit.
+
+A reset that falls more than 6 edges before the shortest count comes before the
+``ack`` register can be set and must end the transfer with ERROR (specification,
+section Resets during an access). Every later reset may end OKAY, then only with
+the read's own word, or ERROR. After every reset the run waits for the core,
+checks the reset values, sends traffic again and reads all eight words of one
+written record of every slice, through the same beat counters. With seed 1 the
+reads took 21 to 23, 23 to 26, 25 to 28 and 26 to 29 cycles for slices 0 to 3 in
+the simulator. Of the 243 resets, 141 ended ERROR and 102 OKAY with the read's own
+word, no reset that had to end ERROR ended OKAY, and every later read returned
+the right words. For slice 0 the last ERROR came 18 edges after the address
+phase and the first OKAY at 18 edges and 83%.
 
 .. list-table::
    :header-rows: 1
@@ -406,14 +416,17 @@ With one queue credit instead of two in the bound (97 wait states for slice 0),
 ``read_bound`` fails at 110. With the saturating traffic on port 0 alone the
 chain moved one record every 10.02 cycles and the run fails its saturation
 check. A copy of ``tfa_regs`` in which ``rsp_beat`` keeps its value through a
-reset fails ``answer_reset`` at the reset two edges after ``cfg_ack``, with every
-later word out of step by a beat. A copy of ``tfa_cfg_node`` in which
-``answer_beat`` keeps its value fails it with a later read that waits more than
-5,000 cycles. A copy in which the AHB side ignores ``core_ready`` while it waits
-and the register block never sets the error bit fails the ERROR check.
+reset fails ``answer_reset`` (seed 1, simulator) at the reset 14 edges and 17%
+after the address phase of a slice 0 read, with every later word out of step by
+a beat. A copy of ``tfa_cfg_node`` in which ``answer_beat`` keeps its value fails
+it at the reset 13 edges and 50% after the address phase of a slice 0 read, with
+a later read that waits more than 5,000 cycles. A copy in which the AHB side
+ignores ``core_ready`` while it waits and the register block never sets the
+error bit failed the ERROR check of an earlier version of the run and was not
+run against the sweep from the ports.
 
 A copy in which ``sending`` keeps its value through a reset passes
-``answer_reset``. After the release the node sends a whole four-beat answer,
+``answer_reset`` with the sweep as well (seed 1, simulator). After the release the node sends a whole four-beat answer,
 which the register block drops because no read waits, and ``rsp_beat`` wraps
 back to 0. No later answer is out of step, so that lost reset cannot be seen at
 the ports, unlike the other two counters.
@@ -423,4 +436,5 @@ window fail at export records and record words until the reference model takes
 the zero-window probe rule (eight of the twelve in the simulator, nine in
 Verilator). None of them failed on the read bound. The patched bench on the
 release 1.1 RTL passed all twelve earlier runs and both new ones, each new run
-with seeds 1 and 2, in the simulator.
+with seeds 1 and 2, in the simulator. That was before ``answer_reset`` took the
+sweep from the ports, which has not run on the release 1.1 RTL.

@@ -31,18 +31,7 @@
      logic [63:0] state;
 --- a/tb/top/tfa_top_tb.sv
 +++ b/tb/top/tfa_top_tb.sv
-@@ -117,6 +117,10 @@
-     .scan_out(scan_out)
-   );
- 
-+  // inside the top, watched only to place a core reset within a configuration answer
-+  wire [SLICES-1:0] slice_answer = dut.slice_cfg_ack;
-+  wire answer_beat_in = dut.cfg_rsp_valid[0];
-+
-   // bench state
-   string test_name;
-   int unsigned seed;
-@@ -160,6 +164,9 @@
+@@ -160,6 +160,9 @@
    realtime window_last [PORTS];
    longint port_wait_worst;
  
@@ -52,7 +41,7 @@
    // clocks
    initial begin
      string text;
-@@ -220,6 +227,9 @@
+@@ -220,6 +223,9 @@
      end
      reset_pulse = 1'b0;
      taken = desc_valid & desc_ready;
@@ -62,7 +51,7 @@
  
      // edges from the rst_n release up to the first one that sees a ready port
      if (rst_n && !ready_seen && desc_ready != '0) begin
-@@ -277,6 +287,10 @@
+@@ -277,6 +283,10 @@
      end
    end
  
@@ -73,7 +62,7 @@
    // descriptor drivers
    always @(posedge clk) begin
      logic [PORTS-1:0] taken;
-@@ -354,6 +368,10 @@
+@@ -354,6 +364,10 @@
      longint last_cycle;
      realtime data_start;
      realtime data_end;
@@ -84,7 +73,7 @@
    } ahb_transfer_t;
  
    ahb_transfer_t ahb_list [$];
-@@ -366,6 +384,56 @@
+@@ -366,6 +380,56 @@
    event ahb_data_phase;
    int ahb_wait_worst;
  
@@ -141,7 +130,7 @@
    assign ahb_hready = ahb_hreadyout && !other_wait;
  
    task automatic ahb_idle();
-@@ -428,11 +496,17 @@
+@@ -428,11 +492,17 @@
            if (waited > ahb_wait_worst) begin
              ahb_wait_worst = waited;
            end
@@ -159,7 +148,7 @@
            if (ahb_list[issued].selected) begin
              in_data = issued;
              waited = 0;
-@@ -491,6 +565,10 @@
+@@ -491,6 +561,10 @@
      t.last_cycle = 0;
      t.data_start = 0.0;
      t.data_end = 0.0;
@@ -170,7 +159,7 @@
      return t;
    endfunction
  
-@@ -583,6 +661,7 @@
+@@ -583,6 +657,7 @@
    task automatic core_reset_assert();
      rst_n = 1'b0;
      board.core_reset();
@@ -178,7 +167,7 @@
    endtask
  
    task automatic ahb_reset_assert();
-@@ -601,6 +680,7 @@
+@@ -601,6 +676,7 @@
      rst_n = 1'b0;
      ahb_hresetn = 1'b0;
      board.core_reset();
@@ -186,7 +175,7 @@
      repeat (12) @(posedge clk);
      reset_checks_on = 1'b1;
      ahb_checks_on = 1'b1;
-@@ -942,6 +1022,10 @@
+@@ -942,6 +1018,10 @@
  
    task automatic finish_bench();
      $display("%0d register reads beside the traffic, longest AHB wait %0d hclk cycles", background_reads, ahb_wait_worst);
@@ -197,7 +186,7 @@
      if (board.time_known) begin
        $display("test %s seed %0d: %0d segments accepted, %0d records checked, stamps %0d to %0d cycles from the rst_n release",
                 test_name, seed, board.segments, board.exported, board.offset_low, board.offset_high);
-@@ -997,6 +1081,13 @@
+@@ -997,6 +1077,13 @@
      exp_ready = 1'b0;
      window_on = 1'b0;
      port_wait_worst = 0;
@@ -213,7 +202,7 @@
      ahb_checks_on = 1'b0;
 --- a/tb/top/tfa_top_tests.svh
 +++ b/tb/top/tfa_top_tests.svh
-@@ -987,6 +987,204 @@
+@@ -987,6 +987,266 @@
      check_records(16, "ranges, openings");
    endtask
  
@@ -315,97 +304,159 @@
 +    check_records(12, "read bound");
 +  endtask
 +
-+  // a REC_WORD read of slice s with rst_n falling a number of clock edges after the slice's cfg_ack, while the
-+  // answer's four beats are on their way to the register block
++  // core reset during a REC_WORD read, placed from the ports alone so that the run also holds on a netlist
++  localparam int ANSWER_PHASES = 3;
++  localparam int ANSWER_MARGIN = 2;
++  localparam int ANSWER_SAMPLES = 8;
++
++  logic [INDEX_W-1:0] answer_index [SLICES];
 +  string answer_table [$];
 +
-+  task automatic answer_trial(input int slice, input int offset);
++  // a written record of every slice, read whole, for the trials and as the check after each reset
++  task automatic answer_records(input string what);
 +    int slices [$];
 +    logic [INDEX_W-1:0] indices [$];
-+    logic [INDEX_W-1:0] index;
++    int last_slice;
++
++    set_ports(PORT_RANDOM, 40, 4);
++    fill_ports(6);
++    drain(what);
++    pick_written_records(slices, indices);
++    last_slice = -1;
++    foreach (slices[i]) begin
++      if (slices[i] != last_slice) begin
++        answer_index[slices[i]] = indices[i];
++        check_record(slices[i], indices[i], what);
++        last_slice = slices[i];
++      end
++    end
++  endtask
++
++  // core cycles from the hclk edge that takes the address phase to the edge that completes the read, quiet ports
++  task automatic answer_latency(input int slice, output int shortest, output int longest);
++    logic [31:0] data;
++    int result;
++    int word;
++    int cycles;
++
++    shortest = 0;
++    longest = 0;
++    reg_write(REC_SEL, {21'd0, 2'(slice), answer_index[slice]});
++    for (int n = 0; n < ANSWER_SAMPLES; n++) begin
++      word = rng.range(0, 7);
++      ahb_single(1'b0, REC_WORD + 12'(4 * word), 32'd0, data, result);
++      cycles = int'(ahb_last_cycle - ahb_first_cycle);
++      if (result != AHB_OKAY || data !== board.word_of(slice, answer_index[slice], word)) begin
++        fail($sformatf("answer reset: slice %0d word %0d ended %s with %h, expected OKAY with %h", slice, word,
++                       result_text(result), data, board.word_of(slice, answer_index[slice], word)));
++      end
++      if (n == 0 || cycles < shortest) begin
++        shortest = cycles;
++      end
++      if (cycles > longest) begin
++        longest = cycles;
++      end
++    end
++  endtask
++
++  task automatic answer_trial(input int slice, input int offset, input real phase, input bit must_error,
++                              output int result);
++    logic [11:0] address;
 +    logic [31:0] want;
 +    logic [31:0] data;
 +    int word;
-+    int result;
-+    int beats;
-+    int in_flight;
-+    bit reset_done;
 +    string what;
 +
-+    // records with content, so that an answer out of step shows in the words
-+    set_ports(PORT_RANDOM, 40, 4);
-+    fill_ports(6);
-+    drain($sformatf("answer reset, slice %0d edge %0d", slice, offset));
-+    pick_written_records(slices, indices);
-+    foreach (slices[i]) begin
-+      if (slices[i] == slice) begin
-+        index = indices[i];
-+      end
-+    end
 +    word = rng.range(0, 7);
-+    want = board.word_of(slice, index, word);
-+    reg_write(REC_SEL, {21'd0, 2'(slice), index});
++    want = board.word_of(slice, answer_index[slice], word);
++    address = REC_WORD + 12'(4 * word);
++    reg_write(REC_SEL, {21'd0, 2'(slice), answer_index[slice]});
++    what = $sformatf("slice %0d, rst_n %0d.%0d clk periods after the address phase", slice, offset, int'(phase * 100.0));
 +
-+    // the answer leaves the slice's node on the edge after cfg_ack, and its fourth beat reaches the register
-+    // block 4 + s edges after that
-+    in_flight = 4 + slice;
-+    what = $sformatf("slice %0d, rst_n %0d edges after cfg_ack", slice, offset);
-+    reset_done = 1'b0;
-+    beats = 0;
 +    fork
-+      ahb_single(1'b0, REC_WORD + 12'(4 * word), 32'd0, data, result);
++      ahb_single(1'b0, address, 32'd0, data, result);
 +      begin
-+        @(posedge clk iff slice_answer[slice]);
-+        for (int n = 0; n < offset; n++) begin
++        @(posedge ahb_hclk iff ahb_hsel && ahb_htrans[1] && ahb_hready && !ahb_hwrite && ahb_haddr == address);
++        repeat (offset) begin
 +          @(posedge clk);
-+          if (answer_beat_in) begin
-+            beats++;
-+          end
 +        end
-+        #(period_ns * real'(rng.range(20, 80)) / 100.0);
++        #(period_ns * phase);
 +        core_reset_assert();
-+        reset_done = 1'b1;
 +        wait_cycles(rng.range(2, 6));
 +        #(period_ns * 0.3);
 +        rst_n = 1'b1;
 +      end
 +    join
 +
-+    if (!reset_done) begin
-+      fail($sformatf("answer reset %s: no reset", what));
-+    end else if (offset <= in_flight && result != AHB_ERROR) begin
-+      fail($sformatf("answer reset %s: %s with %h, expected ERROR for a core reset before the ack", what,
++    if (result != AHB_OKAY && result != AHB_ERROR) begin
++      fail($sformatf("answer reset %s: no response", what));
++    end else if (must_error && result != AHB_ERROR) begin
++      fail($sformatf("answer reset %s: %s with %h, expected ERROR for a core reset before the ack can rise", what,
 +                     result_text(result), data));
 +    end else if (result == AHB_OKAY && data !== want) begin
 +      fail($sformatf("answer reset %s: OKAY with %h, expected its own word %h", what, data, want));
-+    end else if (result != AHB_OKAY && result != AHB_ERROR) begin
-+      fail($sformatf("answer reset %s: no response", what));
 +    end
-+    answer_table.push_back($sformatf("%s: %0d of 4 beats at the register block, %s", what, beats,
-+                                     result_text(result)));
 +
-+    // later reads through the same counters, of every slice
++    // later reads through the same beat counters
 +    wait_core_ready($sformatf("answer reset %s", what));
 +    check_reset_values($sformatf("answer reset %s", what));
-+    set_ports(PORT_RANDOM, 40, 4);
-+    fill_ports(6);
-+    drain($sformatf("answer reset %s, after", what));
-+    pick_written_records(slices, indices);
-+    foreach (slices[i]) begin
-+      check_record(slices[i], indices[i], $sformatf("answer reset %s, later read", what));
++    answer_records($sformatf("answer reset %s, later reads", what));
++  endtask
++
++  // every core-cycle offset over the answer's way from cfg_ack to the ack at the AHB side, with a margin
++  task automatic answer_sweep(input int slice);
++    int shortest;
++    int longest;
++    int ack_path;
++    int first;
++    int last;
++    int error_below;
++    int result;
++    int errors;
++    int okays;
++    string line;
++
++    answer_latency(slice, shortest, longest);
++
++    // the ack register is at least ack_path edges before the completing edge, and the answer's beats leave
++    // the slice's node 5 + s edges before the ack
++    ack_path = int'($ceil(4.0 * AHB_PERIOD / period_ns));
++    error_below = shortest - 1 - ack_path;
++    first = error_below - (5 + slice) - ANSWER_MARGIN;
++    if (first < 0) begin
++      first = 0;
 +    end
++    last = longest + ANSWER_MARGIN;
++    answer_table.push_back($sformatf("slice %0d: reads of %0d to %0d cycles, resets from edge %0d to %0d, ERROR required below %0d",
++                                     slice, shortest, longest, first, last, error_below));
++
++    errors = 0;
++    okays = 0;
++    for (int offset = first; offset <= last; offset++) begin
++      line = $sformatf("slice %0d edge %0d:", slice, offset);
++      for (int p = 0; p < ANSWER_PHASES; p++) begin
++        answer_trial(slice, offset, (0.5 + real'(p)) / real'(ANSWER_PHASES), offset < error_below, result);
++        line = {line, " ", result_text(result)};
++        if (result == AHB_ERROR) begin
++          errors++;
++        end else if (result == AHB_OKAY) begin
++          okays++;
++        end
++      end
++      answer_table.push_back(line);
++    end
++    answer_table.push_back($sformatf("slice %0d: %0d ERROR, %0d OKAY with the read's own word", slice, errors, okays));
 +  endtask
 +
 +  task automatic test_answer_reset();
-+    watchdog_ns = 3000000.0;
++    watchdog_ns = 40000000.0;
 +    traffic.profile.window = 0;
 +    traffic.profile.probe = 0;
 +    add_connections(6, -1, 1, 0);
 +    start_checked("answer reset");
++    answer_records("answer reset, set-up");
 +    for (int s = 0; s < SLICES; s++) begin
-+      for (int offset = 0; offset <= 5 + s; offset++) begin
-+        answer_trial(s, offset);
-+      end
++      answer_sweep(s);
 +    end
 +    foreach (answer_table[i]) begin
 +      $display("answer reset: %s", answer_table[i]);
@@ -418,7 +469,7 @@
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
-@@ -1000,6 +1198,8 @@
+@@ -1000,6 +1260,8 @@
        "registers": test_registers();
        "random": test_random();
        "ranges": test_ranges();
