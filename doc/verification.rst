@@ -363,8 +363,8 @@ section Resets during an access). Every later reset may end OKAY, then only with
 the read's own word, or ERROR. After every reset the run waits for the core,
 checks the reset values, sends traffic again and reads all eight words of one
 written record of every slice, through the same beat counters. With seed 1 the
-reads took 21 to 23, 23 to 26, 25 to 28 and 26 to 29 cycles for slices 0 to 3 in
-the simulator. Of the 243 resets, 141 ended ERROR and 102 OKAY with the read's own
+reads took 21 to 23, 23 to 26, 25 to 28 and 26 to 29 cycles for slices 0 to 3,
+the same in the simulator and in Verilator. In both, of the 243 resets, 141 ended ERROR and 102 OKAY with the read's own
 word, no reset that had to end ERROR ended OKAY, and every later read returned
 the right words. For slice 0 the last ERROR came 18 edges after the address
 phase and the first OKAY at 18 edges and 83%.
