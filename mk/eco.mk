@@ -230,3 +230,12 @@ doc/images/slice_eco.png: $(ECO_PNR_slice)/12_final.odb scripts/eco_image.py
 	$(PYTHON_EXE) scripts/eco_image.py $(ECO_PNR_slice)/final.def "$(filter-out %tech.lef,$(PNR_LEFS_slice))" \
 	  $(ECO_PNR_slice)/reports/eco_probe_nets.txt eco_probe $(ECO_DIR)/slice_eco.png 1000
 	convert $(ECO_DIR)/slice_eco.png -colors 64 $@
+
+# the integration manual's tables and drop map, from release 1.2's databases and ECO sign-off runs
+.PHONY: integration-tables-eco
+integration-tables-eco:
+	$(MAKE) --no-print-directory integration-tables integration-drop-map \
+	  INTEG_DB='$(PNR_DIR)/LEVEL_eco/12_final.odb' INTEG_DEF='$(PNR_DIR)/LEVEL_eco/final.def' \
+	  INTEG_LEF='$(PNR_DIR)/LEVEL_eco/views/tfa_LEVEL.lef' INTEG_NETLIST='$(PNR_DIR)/LEVEL_eco/final.v' \
+	  INTEG_SIGNOFF_FUNC='$(SIGNOFF_DIR)/tfa_LEVEL_eco' INTEG_SIGNOFF_SHIFT='$(SIGNOFF_DIR)/tfa_LEVEL_eco-shift' \
+	  INTEG_RUN="$(INTEG_RUN)"
