@@ -34,10 +34,41 @@ Release 1.2 slice runs
 Release 1.2 changes the data pass for a one-byte pass into a zero window
 (specification, section Data pass). The test patch
 ``eco/20-tb-slice-zero-window.patch`` changes the reference model to that rule
-and adds eight runs to the slice bench. It was written from the specification and
-the rule alone, without the RTL patch. ``make sim-slice-eco`` runs the patched
-bench on the patched RTL and ``make sim-slice-eco-frozen-rtl`` runs it on the RTL
-of release 1.1, both with the runs named in ``ECO_SLICE_RUNS``.
+and adds nine case groups to the slice bench. It was written from the
+specification and the rule alone, without the RTL patch. ``make sim-slice-eco``
+runs the patched bench on the patched RTL and ``make sim-slice-eco-frozen-rtl``
+runs it on the RTL of release 1.1, both with the runs named in
+``ECO_SLICE_RUNS``.
+
+Sign-off takes at most 12 runs per bench, and the 12 runs of release 1.1 already
+fill that. The patched bench therefore takes a comma-separated list in
+``+test`` and runs the named tests one after the other in one simulation. Before
+each test after the first, the bench lets go of the ports, builds its model and
+random generators afresh from the seed and the test's own name, and resets the
+slice, so that every test runs as it does alone. ``+test=zero_window`` stands for
+the nine case groups in the order of the table below. The twelve runs of release
+1.2 are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Tests
+   * - ``workload``, ``shift``, ``collide``, ``cfg_saturated``, ``depth``,
+       ``stall``, ``ranges``, ``passes``
+     - one each, as in release 1.1
+   * - ``random`` with seeds 1 and 2
+     - ``random``
+   * - ``bidir,far_ooo``
+     - ``bidir``, then ``far_ooo``
+   * - ``zero_window``
+     - the nine case groups
+
+In ``ECO_SLICE_RUNS`` the shared run is the word ``bidir,far_ooo``, which the
+make rules pass unchanged to ``+test``. A group can still be run alone by its
+name. The error limit of 20 holds for a whole run, so a test that reaches it
+ends the run, and the tests after it in the list are not run.
 
 Every directed case is sent twice: once with three idle cycles before each
 segment and the record read after each step, and once back to back with
@@ -50,7 +81,7 @@ the data.
    :header-rows: 1
    :widths: 18 82
 
-   * - Run
+   * - Group
      - Cases
    * - ``probes``
      - Four probes of the byte at the edge of a zero window, each WINDOW_STALLED
@@ -92,29 +123,54 @@ the data.
      - The rule's first worked case, with edge 1000 and a zero window, a window
        update to 8192 and the segments [1000, 2460), [2460, 3920) and
        [3920, 5380). The update comes after the second segment in one order and
-       before the first in the other. Both orders end at edge and highest 5380 with no range and no
-       OUT_OF_ORDER.
+       before the first in the other. Both orders end at edge and highest 5380
+       with no range and no OUT_OF_ORDER.
    * - ``held_reads``
      - Twelve configuration reads behind an event queue full of probe events,
-       while ``evt_ready`` is held low for up to 400 cycles.
+       while ``evt_ready`` is held low for up to 400 cycles, each held to the
+       read bound below.
+   * - ``counterexamples``
+     - The record model's four counterexamples (specification, section Model
+       checking), pass by pass with the flags and records given there: the held
+       longer segment, the probe that moves the edge, the repeated probe below
+       the range [2, 4), and the consecutive one-byte segments. Sequence numbers
+       are absolute, and every acknowledgment is a pure acknowledgment with
+       wscale 0. The spaced case reads edge, highest and ranges after every pass,
+       and both cases read all eight words at the end.
+
+Each expectation of the four counterexamples was worked again from the
+specification's sections Data pass, Range list and Receiver pass before it was
+encoded, and none contradicts them. The last case shows a weakness of the rule
+rather than a fault. Its second one-byte segment, one byte above the edge, is
+held as well, so it is flagged OUT_OF_ORDER and WINDOW_STALLED, leaves no
+range, and the edge passes it only with the acknowledgment of 1007. The case
+checks this as the rule states it.
 
 A one-byte pass is never partly old. It lies wholly below the edge, starts at
 the edge or starts above it, and ``old_probe`` covers the three. The partly old
 cases of the rule are therefore passes of two bytes or more, which the rule leaves
 as they were.
 
-On the RTL of release 1.1, the patched bench fails seven of the eight new runs
-and two of the old ones (``make sim-slice-eco-frozen-rtl`` with all twenty
-runs). The first message of each failing run is given below. ``update_order``
-passes there, because release 1.1 already takes passes longer than one byte into
-a zero window. It fails when the rule is applied to every length (mutant table
-below).
+The groups of ``zero_window`` and the tests of ``bidir,far_ooo`` print the same
+notes as their runs of their own (segments, events, reads, cycles and read
+waits), line for line. A copy of the reference model that flags OUT_OF_ORDER only
+60,000 bytes or more above the edge failed ``bidir`` and ``far_ooo`` alone with
+the same messages as in ``bidir,far_ooo`` and ``far_ooo,bidir``. That copy was
+not committed.
+
+On the RTL of release 1.1, the patched bench fails ``zero_window`` and the two
+``random`` runs and passes the other nine
+(``make sim-slice-eco-frozen-rtl``). ``zero_window`` reaches the error limit in
+its first group, so the first message of every other group was taken from a run
+of that group alone. ``update_order`` passes there, because release 1.1 already
+takes passes longer than one byte into a zero window. It fails when the rule is
+applied to every length (mutant table below).
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
-   * - Run
+   * - Run or group
      - First message on the RTL of release 1.1
    * - ``probes``
      - repeated probes, kind 0, spaced: record 64 word 0 read 00010402,
@@ -136,16 +192,21 @@ below).
        expected 00050001
    * - ``held_reads``
      - event 5: got flags=01, expected flags=04, as in ``scaled_zero``
+   * - ``counterexamples``
+     - record model counterexample 1, spaced: record 32 word 0 read 000003ef,
+       expected 000003ee. Each of the four cases fails in its spaced form before
+       the error limit ends the run.
    * - ``random``, seed 1
      - record 120 word 0: read b8a741e6, expected b8a741e5
    * - ``random``, seed 2
      - event 1319: got flags=05, expected flags=04
 
-The other eleven old runs pass on both RTLs.
-
 The mutants below were made by hand on scratch copies of the patched RTL, after
 the runs were written, in the term that marks a one-byte pass into a zero window
-and in its use. Each copy was run with all twenty runs in the simulator.
+and in its use. Each copy was run in the simulator with the earlier list of
+twenty runs, in which every group but ``counterexamples`` was a run of its own.
+They were not run again with the twelve runs or with ``counterexamples``. Every
+group named below now fails ``zero_window``.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +214,7 @@ and in its use. Each copy was run with all twenty runs in the simulator.
 
    * - Mutant
      - Change
-     - Failing runs
+     - Failing runs and groups
    * - L = 1 dropped
      - every pass into a zero window is held
      - ``probes``, ``closed_window``, ``old_probe``, ``update_order``,
@@ -211,19 +272,21 @@ wait raised from 16 to 24 cycles failed ``cfg_saturated`` (a read answered 29
 cycles after the request), and a copy of the bench that never found the entry
 failed ``held_reads`` (a read answered 300 cycles after the request).
 
-Each run prints its longest wait so counted, its longest wait from the request
-and the number of reads that waited for a held pass. The figures below come from
-``make sim-slice-eco`` with all twenty runs in the simulator. The same runs were
-started in Verilator with ``make sim-slice-verilator`` in the patched copy, as
-sign-off runs them, but the build was still compiling when a 50-minute time
-limit stopped it, so no Verilator run of the patched bench has a result. The build of the release
-1.1 bench alone took 35 minutes on the same machine, and the patched bench makes
-a generated model about 50% larger (16.2 MB against 10.8 MB for its largest file).
+Each test prints its longest wait so counted, its longest wait from the request
+and the number of reads that waited for a held pass, so a run of several tests
+prints these for each. The figures below come from ``make sim-slice-eco`` with
+the twelve runs in the simulator, and each test gives the same figures in its
+run of its own. The same twelve runs were started in Verilator with
+``make sim-slice-verilator`` in the patched copy, as sign-off runs them, but the
+build was still compiling after 23 minutes, so no Verilator run of the patched
+bench has a result. An earlier build of the patched bench was stopped still
+compiling at 50 minutes, and the build of the release 1.1 bench alone took 35
+minutes on the same machine.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Test
      - Longest wait
      - Longest from the request
      - Reads behind a held pass
@@ -307,6 +370,10 @@ a generated model about 50% larger (16.2 MB against 10.8 MB for its largest file
      - 10
      - 392
      - 6
+   * - ``counterexamples``
+     - 6
+     - 6
+     - 0
 
 Mutation runs
 =============

@@ -25,8 +25,10 @@ $(ECO_SRC)/.applied: $(ECO_DIR)/src.sum
 .PHONY: eco-src sim-slice-eco sim-top-eco sim-slice-eco-frozen-rtl
 eco-src: $(ECO_SRC)/.applied
 
-# runs added by the test patch
-ECO_SLICE_RUNS ?= $(SIM_SLICE_RUNS)
+# the slice bench's twelve runs with the test patch: bidir and far_ooo share a run, and zero_window holds the
+# case groups of the zero-window rule
+ECO_SLICE_RUNS ?= workload shift collide cfg_saturated depth random.1 random.2 bidir,far_ooo stall ranges passes \
+  zero_window
 ECO_TOP_RUNS ?= $(SIM_TOP_RUNS)
 
 # the patched benches on the patched RTL, built and run inside the copy
