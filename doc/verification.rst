@@ -69,6 +69,9 @@ In ``ECO_SLICE_RUNS`` the shared run is the word ``bidir,far_ooo``, which the
 make rules pass unchanged to ``+test``. A group can still be run alone by its
 name. The error limit of 20 holds for a whole run, so a test that reaches it
 ends the run, and the tests after it in the list are not run.
+Flip-flops of the slice without a reset keep what the test before left in
+them, where a run of its own starts them unknown, so a fault that shows only from
+unknown start values is seen in the first test of a run alone.
 
 Every directed case is sent twice: once with three idle cycles before each
 segment and the record read after each step, and once back to back with
@@ -278,8 +281,9 @@ prints these for each. The figures below come from ``make sim-slice-eco`` with
 the twelve runs in the simulator, and each test gives the same figures in its
 run of its own. The same twelve runs were started in Verilator with
 ``make sim-slice-verilator`` in the patched copy, as sign-off runs them, but the
-build was still compiling after 23 minutes, so no Verilator run of the patched
-bench has a result. An earlier build of the patched bench was stopped still
+build was stopped at a 25-minute limit while the compiler was still on its
+largest generated file (18.2 MB, 24 minutes on it), so no Verilator run of the
+patched bench has a result. An earlier build of the patched bench was stopped still
 compiling at 50 minutes, and the build of the release 1.1 bench alone took 35
 minutes on the same machine.
 
