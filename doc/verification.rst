@@ -607,6 +607,78 @@ The test patch of the top bench for release 1.2
 every run. The patched bench runs on the patched copy with ``make sim-top-eco``
 and in Verilator as sign-off runs it.
 
+Sign-off takes at most twelve bench runs per configuration, so the fourteen
+tests of the patched bench share twelve runs. A ``+test`` value may name several
+tests separated by commas, and the bench runs them one after another in one
+simulation. ``ahb_reset`` and ``read_bound`` share a run, and so do
+``handshake_core`` and ``handshake_ahb``. ``answer_reset`` runs alone, because
+it takes about 30 s of sign-off's 40 s per run in Verilator. The runs that print
+FIGURE lines (``workload``, ``shift`` and ``saturation``) also run alone, because
+those lines give absolute simulation times. ``ECO_TOP_RUNS`` in ``mk/eco.mk``
+and the bench's plusargs in ``designs/tfa_top_eco.json`` name the twelve runs.
+
+Before each further test of a list, the bench sets all of its variables to their
+values at time 0 and starts a new random generator, traffic generator and
+scoreboard from the run's seed. It then waits for a falling ``clk`` edge that
+lies on a whole ``ahb_hclk`` period, where both clocks stand as at time 0, so the
+two clock domains meet at the same offsets as in a run of that test alone. The
+test then resets the core and the AHB side at power-on as it does alone, and the
+watchdog counts from its start. Each test prints its own summary and number of
+mismatches, and the run ends with one ``BENCH PASS`` or ``BENCH FAIL`` for all
+of its tests. An unknown name in a list fails the run.
+
+Every test of a shared run printed the same lines as in a run of its own
+(``make sim-top-eco``, simulator), and the same held in Verilator for both
+shared runs. All six FIGURE lines are printed once each. The table gives each
+run's wall time on a shared machine. The simulator's come from
+``make sim-top-eco``. Verilator's come from ``make sim-top-verilator`` in the
+patched copy, except those of ``ahb_reset,read_bound`` and ``answer_reset``,
+which ran the same build directly with the same plusargs. In that build
+``read_bound,answer_reset`` as one run took 31.8 s, too close to the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulator (s)
+     - Verilator (s)
+   * - ``workload``
+     - 1.7
+     - 1.2
+   * - ``shift``
+     - 1.3
+     - 0.9
+   * - ``core_reset``
+     - 2.5
+     - 1.7
+   * - ``backpressure``
+     - 1.8
+     - 1.3
+   * - ``saturation``
+     - 1.7
+     - 0.9
+   * - ``registers``
+     - 1.4
+     - 1.1
+   * - ``random``, seed 1
+     - 1.0
+     - 0.6
+   * - ``random``, seed 2
+     - 1.1
+     - 0.6
+   * - ``ranges``
+     - 1.8
+     - 1.6
+   * - ``ahb_reset,read_bound``
+     - 7.4
+     - 3.8
+   * - ``handshake_core,handshake_ahb``
+     - 2.3
+     - 1.8
+   * - ``answer_reset``
+     - 21.7
+     - 31.6
+
 Every REC_WORD read that ends OKAY with no reset during it, and with
 ``exp_ready`` high at every ``clk`` edge from 16 cycles before its address phase
 to its completion, is held to the bound of its slice (interface specification,

@@ -31,7 +31,22 @@
      logic [63:0] state;
 --- a/tb/top/tfa_top_tb.sv
 +++ b/tb/top/tfa_top_tb.sv
-@@ -160,6 +160,9 @@
+@@ -118,10 +118,14 @@
+   );
+ 
+   // bench state
++  string test_list;
++  string test_names [$];
+   string test_name;
+   int unsigned seed;
+   realtime period_ns;
++  realtime test_start;
+   realtime watchdog_ns;
++  int test_errors;
+   bench_random rng;
+   traffic_generator traffic;
+   export_scoreboard board;
+@@ -160,6 +164,9 @@
    realtime window_last [PORTS];
    longint port_wait_worst;
  
@@ -41,7 +56,18 @@
    // clocks
    initial begin
      string text;
-@@ -220,6 +223,9 @@
+@@ -191,9 +198,8 @@
+ 
+   // watchdog
+   initial begin
+-    watchdog_ns = 3.0e6;
+     #1;
+-    while ($realtime < watchdog_ns) begin
++    while ($realtime - test_start < watchdog_ns) begin
+       #1000;
+     end
+     fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+@@ -220,6 +226,9 @@
      end
      reset_pulse = 1'b0;
      taken = desc_valid & desc_ready;
@@ -51,7 +77,7 @@
  
      // edges from the rst_n release up to the first one that sees a ready port
      if (rst_n && !ready_seen && desc_ready != '0) begin
-@@ -277,6 +283,10 @@
+@@ -277,6 +286,10 @@
      end
    end
  
@@ -62,7 +88,7 @@
    // descriptor drivers
    always @(posedge clk) begin
      logic [PORTS-1:0] taken;
-@@ -354,6 +364,10 @@
+@@ -354,6 +367,10 @@
      longint last_cycle;
      realtime data_start;
      realtime data_end;
@@ -73,7 +99,7 @@
    } ahb_transfer_t;
  
    ahb_transfer_t ahb_list [$];
-@@ -366,6 +380,56 @@
+@@ -366,6 +383,56 @@
    event ahb_data_phase;
    int ahb_wait_worst;
  
@@ -130,7 +156,7 @@
    assign ahb_hready = ahb_hreadyout && !other_wait;
  
    task automatic ahb_idle();
-@@ -428,11 +492,17 @@
+@@ -428,11 +495,17 @@
            if (waited > ahb_wait_worst) begin
              ahb_wait_worst = waited;
            end
@@ -148,7 +174,7 @@
            if (ahb_list[issued].selected) begin
              in_data = issued;
              waited = 0;
-@@ -491,6 +561,10 @@
+@@ -491,6 +564,10 @@
      t.last_cycle = 0;
      t.data_start = 0.0;
      t.data_end = 0.0;
@@ -159,7 +185,7 @@
      return t;
    endfunction
  
-@@ -583,6 +657,7 @@
+@@ -583,6 +660,7 @@
    task automatic core_reset_assert();
      rst_n = 1'b0;
      board.core_reset();
@@ -167,7 +193,7 @@
    endtask
  
    task automatic ahb_reset_assert();
-@@ -601,6 +676,7 @@
+@@ -601,6 +679,7 @@
      rst_n = 1'b0;
      ahb_hresetn = 1'b0;
      board.core_reset();
@@ -175,9 +201,12 @@
      repeat (12) @(posedge clk);
      reset_checks_on = 1'b1;
      ahb_checks_on = 1'b1;
-@@ -942,6 +1018,10 @@
+@@ -940,8 +1019,12 @@
+     scan_clk_top = 1'b0;
+   endtask
  
-   task automatic finish_bench();
+-  task automatic finish_bench();
++  task automatic report_test();
      $display("%0d register reads beside the traffic, longest AHB wait %0d hclk cycles", background_reads, ahb_wait_worst);
 +    for (int s = 0; s < SLICES; s++) begin
 +      $display("read bound, slice %0d: %0d REC_WORD reads with exp_ready held high, longest wait %0d of %0d hclk cycles",
@@ -186,7 +215,49 @@
      if (board.time_known) begin
        $display("test %s seed %0d: %0d segments accepted, %0d records checked, stamps %0d to %0d cycles from the rst_n release",
                 test_name, seed, board.segments, board.exported, board.offset_low, board.offset_high);
-@@ -997,6 +1077,13 @@
+@@ -949,18 +1032,39 @@
+       $display("test %s seed %0d: %0d segments accepted, %0d records checked, stamps unchecked after a TB_DIV write",
+                test_name, seed, board.segments, board.exported);
+     end
++    $display("test %s: %0d mismatches", test_name, bench_errors - test_errors);
++  endtask
++
++  task automatic finish_bench();
++    report_test();
+     if (bench_errors == 0) begin
+       $display("BENCH PASS");
+     end else begin
+       $display("BENCH FAIL");
+-      $error("%0d mismatches in test %s", bench_errors, test_name);
++      $error("%0d mismatches in +test=%s", bench_errors, test_list);
+     end
+     $finish;
+   endtask
+ 
+   `include "tfa_top_tests.svh"
+ 
+-  initial begin
++  // +test=a,b runs the named tests one after another
++  function automatic void split_tests(input string list, ref string names [$]);
++    int start;
++    start = 0;
++    for (int i = 0; i <= list.len(); i++) begin
++      if (i == list.len() || list[i] == ",") begin
++        names.push_back(list.substr(start, i - 1));
++        start = i + 1;
++      end
++    end
++  endfunction
++
++  // bench state as at time 0, with fresh draws from the seed, so each test of a list runs as it would alone
++  task automatic bench_init();
++    test_start = $realtime;
++    watchdog_ns = 3.0e6;
++    test_errors = bench_errors;
+     cycle = 0;
+     epoch = 0;
+     clock_held = 1'b0;
+@@ -997,6 +1101,13 @@
      exp_ready = 1'b0;
      window_on = 1'b0;
      port_wait_worst = 0;
@@ -200,6 +271,66 @@
      ahb_lock = 1'b0;
      other_wait = 1'b0;
      ahb_checks_on = 1'b0;
+@@ -1016,18 +1127,52 @@
+     scan_clk_s2 = 1'b0;
+     scan_clk_s3 = 1'b0;
+     scan_in = '0;
++    for (int p = 0; p < PORTS; p++) begin
++      port_queue[p].delete();
++    end
++    ahb_list.delete();
++    frozen.delete();
++    handshake_table.delete();
++    answer_table.delete();
++    rng = new(seed);
++    traffic = new(rng);
++    board = new();
++  endtask
++
++  // the next test starts on a falling clk edge that lies on a whole ahb_hclk period, where both clocks stand as
++  // they did at time 0, so the two clock domains meet at the same offsets as in a run of that test alone
++  task automatic align_clocks();
++    realtime phase;
++    for (int n = 0; n < 100000; n++) begin
++      @(negedge clk);
++      phase = $realtime - AHB_PERIOD * $floor($realtime / AHB_PERIOD);
++      if (phase < 0.0005 || phase > AHB_PERIOD - 0.0005) begin
++        return;
++      end
++    end
++    fail("no falling clk edge on a whole ahb_hclk period within 100000 cycles");
++    finish_bench();
++  endtask
+ 
+-    if (!$value$plusargs("test=%s", test_name)) begin
+-      test_name = "random";
++  initial begin
++    if (!$value$plusargs("test=%s", test_list)) begin
++      test_list = "random";
+     end
+     if (!$value$plusargs("seed=%d", seed)) begin
+       seed = 1;
+     end
+-    rng = new(seed);
+-    traffic = new(rng);
+-    board = new();
+-    #1.0;
+-    run_test();
++    split_tests(test_list, test_names);
++    foreach (test_names[i]) begin
++      if (i > 0) begin
++        report_test();
++        bench_init();
++        align_clocks();
++      end
++      test_name = test_names[i];
++      bench_init();
++      #1.0;
++      run_test();
++    end
+     finish_bench();
+   end
+ 
 --- a/tb/top/tfa_top_tests.svh
 +++ b/tb/top/tfa_top_tests.svh
 @@ -987,6 +987,266 @@

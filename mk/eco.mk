@@ -25,9 +25,10 @@ $(ECO_SRC)/.applied: $(ECO_DIR)/src.sum
 .PHONY: eco-src sim-slice-eco sim-top-eco sim-slice-eco-frozen-rtl
 eco-src: $(ECO_SRC)/.applied
 
-# runs added by the test patch
+# runs added by the test patch; the tests of a comma list share one simulation
 ECO_SLICE_RUNS ?= $(SIM_SLICE_RUNS)
-ECO_TOP_RUNS ?= $(SIM_TOP_RUNS)
+ECO_TOP_RUNS ?= $(filter-out ahb_reset handshake_core handshake_ahb,$(SIM_TOP_RUNS)) ahb_reset,read_bound handshake_core,handshake_ahb \
+  answer_reset
 
 # the patched benches on the patched RTL, built and run inside the copy
 sim-slice-eco: eco-src
