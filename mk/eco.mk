@@ -25,11 +25,12 @@ $(ECO_SRC)/.applied: $(ECO_DIR)/src.sum
 .PHONY: eco-src sim-slice-eco sim-top-eco sim-slice-eco-frozen-rtl
 eco-src: $(ECO_SRC)/.applied
 
-# the slice bench's twelve runs with the test patch: bidir and far_ooo share a run, and zero_window holds the
-# case groups of the zero-window rule
+# the benches' twelve runs each with the test patch; the tests of a comma list share one simulation, and
+# zero_window holds the case groups of the zero-window rule
 ECO_SLICE_RUNS ?= workload shift collide cfg_saturated depth random.1 random.2 bidir,far_ooo stall ranges passes \
   zero_window
-ECO_TOP_RUNS ?= $(SIM_TOP_RUNS)
+ECO_TOP_RUNS ?= $(filter-out ahb_reset handshake_core handshake_ahb,$(SIM_TOP_RUNS)) ahb_reset,read_bound handshake_core,handshake_ahb \
+  answer_reset
 
 # the patched benches on the patched RTL, built and run inside the copy
 sim-slice-eco: eco-src
