@@ -292,8 +292,10 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
      - Only a one-byte pass into a zero window is held. A longer segment is
        taken as in release 1.1, because a sender sends one only after it has
        seen the window open (specification, section Data pass).
-     - slice runs of the zero-window patch, both orders of a window update;
-       the specification, section Requests that meet
+     - slice bench run ``zero_window``, case groups ``update_order`` (both orders
+       of a window update and the data after it) and ``counterexamples``; the
+       record model's run ``record-hold-all``, which must fail; the
+       specification, section Requests that meet
    * - TFA-R23
      - No fixed bound on a configuration read holds in every case. With
        ``exp_ready`` low for 2,000 cycles the export buffer fills and the merge
@@ -309,7 +311,9 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
        Configuration read). The top has a second bound with
        ``exp_ready`` held high, derived from slice 0's share of a saturated
        chain. Both bounds are asserted.
-     - assertions in the patched slice and top testbenches
+     - assertions in every run of the patched slice and top testbenches; slice
+       bench case group ``held_reads`` (run ``zero_window``), top bench runs
+       ``ahb_reset,read_bound`` and ``answer_reset``
    * - TFA-R24
      - The integrator's views of the slice are to stay unchanged, but no check
        shows it. An ECO route that lets the router move neighbouring nets and
@@ -321,7 +325,8 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
        before and after the ECO, and the integration manual states which views
        change. The top's ECO sign-off with the new slice views shows that the
        top still closes.
-     - sign-off's frozen figure of rerouted nets, the table of port arcs, the
+     - sign-off's frozen figure of rerouted nets with its goal in the slice's
+       ECO configuration, the table of port arcs (``make eco-port-arcs``), the
        top's ECO sign-off
    * - TFA-R25
      - One engineer could write the RTL term and the expected results alike. A
@@ -334,5 +339,6 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
        patch. Its new runs are seen to fail on release 1.1's RTL, and the
        locked testbench files stay unchanged beneath it. A directed run checks
        that the acknowledgment moves the edge.
-     - that directed run, and the patched testbench on release 1.1's RTL with
-       its failures recorded
+     - case group ``acked_probe`` of slice bench run ``zero_window``, and the
+       patched testbench on release 1.1's RTL with its failures recorded
+       (verification document)

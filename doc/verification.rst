@@ -659,15 +659,18 @@ saturated chain). The
 release 1.0 already, and more often with the 16-bit chain. Release 1.2 counts
 the slice's bound from the event transfer that gives a waiting pass its queue
 entry when that comes after the request, and the slice bench holds every read to
-it in that form (section Configuration read bound). The top bench is not changed
-by this.
+it in that form (section Configuration read bound). The top bench holds every
+record read with ``exp_ready`` high to a second bound of its own (section Top
+runs of release 1.2).
 
 No top run resets the core while a configuration answer is on its way, because
 the reads beside traffic are stopped before every core reset and the handshake
 runs reset the core during register accesses. A lost reset on the beat counters
 of the configuration path (``rsp_beat`` in ``tfa_regs`` and ``answer_beat`` in
 ``tfa_cfg_node``) would put every later answer out of step, and the benches would
-not see it. None of these was drawn in the fourth run.
+not see it. None of these was drawn in the fourth run. This holds for release
+1.1's benches; release 1.2 adds the run ``answer_reset`` (section Top runs of
+release 1.2).
 
 Top runs of release 1.2
 -----------------------
