@@ -159,7 +159,7 @@ handoff-eco-$(1): $(if $(filter top,$(1)),handoff-eco-slice) $(ECO_PNR_$(1))/fin
     $(foreach mode,$(PNR_MODES),$(ECO_PNR_$(1))/handoff/tfa_$(1)_$(mode).sdc)
 	rm -rf $(HANDOFF_DIR)/$(1)
 	mkdir -p $(HANDOFF_DIR)/$(1)/lib $(HANDOFF_DIR)/$(1)/spef $(HANDOFF_DIR)/$(1)/sdc
-	python3 scripts/signoff_parasitics.py --design tfa_$(1) --run $(SIGNOFF_DIR)/tfa_$(1)_eco \
+	python3 scripts/signoff_parasitics.py --design tfa_$(1) --run $(BUILD)/signoff/tfa_$(1)_eco \
 	  --config signoff/tfa_$(1)_eco.toml --def $(ECO_PNR_$(1))/final.def --gds $(ECO_PNR_$(1))/final.gds \
 	  $$(foreach corner,$(PNR_CORNERS),--corner $$(corner)=$$(SIGNOFF_CORNER_$$(corner))) \
 	  --out $(HANDOFF_DIR)/$(1)/spef --record $(HANDOFF_DIR)/$(1)/signoff_run.txt || { rm -rf $(HANDOFF_DIR)/$(1); exit 1; }
