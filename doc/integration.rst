@@ -441,6 +441,103 @@ alone. The current per tap is an even share of the rail current over the five
 taps, an estimate, because the real share depends on the chip grid.
 
 
+Release 1.2
+===========
+
+Release 1.2 changes one classification rule of the slice (specification,
+section Data pass) as an ECO on release 1.1's routed slice. Release 1.1's RTL,
+scripts and testbenches are kept, and ``make signoff`` rebuilds release 1.1's
+databases from them before it applies the ECO. The RTL change, the test changes
+and the record model's change are patches in ``eco/``, which ``make eco-src``
+applies to a copy under ``build/eco/src``.
+
+The slice ECO adds 224 cells and changes no other cell. A mux ahead of each of
+the 96 register bits of the edge and the ranges selects the record as it came
+into the merge stage while a one-byte data pass meets a zero window. Fifteen
+gates form the term, 18 buffers carry its select, and a buffer beside each of
+the 96 record registers feeds its mux. The new cells take free sites, and fill
+is taken out only under them. Only the 455 nets whose pins changed are routed,
+with every other wire held in place. Placement, pins, pin order, outline and
+clock tree are those of release 1.1, as sign-off's frozen check of the slice's
+ECO configuration shows. The top's layout is release 1.1's byte for byte. It
+is timed and signed off again with the ECO'd slice's views, and its GDS takes
+the ECO'd slice's GDS.
+
+``make handoff`` writes release 1.2's views, each level's SPEF from the ECO
+configuration's whole sign-off run (``build/signoff/tfa_LEVEL_eco``).
+``make handoff-1.1`` writes release 1.1's. The integrator replaces the views
+that the table marks as changed.
+
+.. list-table:: Release 1.2 views against release 1.1 (SHA-256 of the release 1.2 hand-off and of a rebuild of release 1.1 from its frozen sources)
+   :header-rows: 1
+
+   * - View
+     - Slice
+     - Top
+   * - Layout (GDS)
+     - changed
+     - changed, since it holds the slice's
+   * - Abstract (LEF)
+     - as release 1.1, ``a8ec4fecb804c4ef13b315429b1dd343dd0f13a68f98f332ec9df8c26ebf9add``
+     - as release 1.1, ``b8cd4966f43389dd4f220a6efdef0c668d6c4668fe92b1522d5b336cd00f276e``
+   * - Timing (Liberty)
+     - changed
+     - changed, through the slice's arcs
+   * - Netlist
+     - changed
+     - as release 1.1, ``831f346166df2db5daa6cab6942a50ad7e0fb928ac27274165fdbb5430d323a1``
+   * - Parasitics (SPEF)
+     - changed
+     - taken again from the ECO configuration's run
+   * - Constraints (SDC)
+     - changed: the clock reference register and the commit named in the header
+     - changed: the commit named in the header
+   * - Database (ODB, DEF)
+     - changed
+     - DEF as release 1.1, ``2b67a96c8678b870c6f6600ea1a83fb8f6ce64bdc4442762eb1dc56721fe26f3``
+   * - Chain definitions
+     - not compared with release 1.1's
+     - not compared with release 1.1's
+
+The slice's pins, outline and chain order do not change, and the top's outline,
+pins, placement and wiring are release 1.1's.
+
+The slice's port arcs change because the new wires add coupling to held
+neighbours, on the clock trunks too, and its mean clock arrival moves by about
+9 ps. ``make eco-port-arcs`` compares every
+port arc of the three Liberty views at a slew of 0.1 ns and a load of 0.02 pF
+(``build/eco/port_arcs.tsv``). Both views have the same 1,926 arcs at each
+corner.
+
+.. list-table:: Slice port arcs, release 1.1 against release 1.2 (make eco-port-arcs, build of the release 1.2 run)
+   :header-rows: 1
+
+   * - Corner
+     - Arcs
+     - Arcs in groups that move 5 ps or less
+     - Largest increase
+     - Largest decrease
+   * - slow
+     - 1,926
+     - 1,198
+     - +63.1 ps, ``seg_first`` setup
+     - -29.7 ps, ``scan_in`` setup
+   * - typ
+     - 1,926
+     - 1,273
+     - +78.0 ps, ``clk`` minimum period
+     - -16.9 ps, ``scan_in`` setup
+   * - fast
+     - 1,926
+     - 1,723
+     - +43.1 ps, ``clk`` minimum period
+     - -9.9 ps, ``scan_in`` setup
+
+A group is one port (a bus counts once) and one kind of arc. The minimum period
+follows the slice's worst internal path at each corner, which the patch's muxes
+and the new wires' coupling lengthen.
+
+
 Not checked and estimates
 =========================
 

@@ -413,6 +413,11 @@ and 70% in control logic.
      - ``f1699d1``
      - not run
      - 27 of 30 / 16 of 20
+   * - Whole sign-off of the ECO configurations on the patched RTL and
+       benches (run record ``release_1_2``)
+     - ``6397a23``
+     - 29 of 30 / 19 of 20
+     - 27 of 30 / 16 of 20
 
 The second and third runs draw the same mutants. In the second run the slice's
 mutant 29 was left a survivor, because its proof reached its time limit while

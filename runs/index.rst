@@ -193,3 +193,30 @@ Runs
      - 19 (placed, run ``top_outline_1_1``)
      - 0
      - 761,511
+   * - Slice ECO for the zero-window probe rule (``slice_eco``)
+     - slice
+     - ECO placed and routed, final stage
+     - +0.602 (flow); +0.610 (sign-off, ``--only``)
+     - 0
+     - +0.071 (flow); +0.085 (sign-off)
+     - not run
+     - 0 router markers
+     - 310,827
+   * - Release 1.2 (``release_1_2``)
+     - slice
+     - ECO, GDS, views, SIGNOFF PASS, release PASS
+     - +0.610 (sign-off)
+     - 0
+     - +0.085 (sign-off, fast); 1,072 hold buffers
+     - not run
+     - 0
+     - 310,827
+   * - Release 1.2 (``release_1_2``)
+     - top
+     - release 1.1's layout, views and GDS with the ECO'd slice, SIGNOFF OPEN (frozen, tool)
+     - +0.661 (sign-off)
+     - 0
+     - +0.081 (sign-off, fast); 2,645 hold buffers
+     - 19 (placed, run ``top_outline_1_1``)
+     - 0
+     - 761,511

@@ -16,42 +16,46 @@ five staggered shift clocks, and both levels are signed off in the modes
 
 ![Routed top: north band, four slices, west and east columns](doc/images/top_routed.png)
 
-The picture shows the routed top of release 1.1 (5,774.88 x 1,194.48 um), drawn
+The picture shows the routed top of release 1.1, which release 1.2 keeps
+(5,774.88 x 1,194.48 um), drawn
 by `make doc-images`. The north band holds the ingress units, the crossbar, the
 merge chain and the configuration path, with the four slices below it and the
 control and export columns at the ends.
 
 ## Targets and results
 
-Figures are from release 1.1, commit `2267840`: `make signoff` on a clean
-checkout of that commit, then `make handoff` and `signoff run --release` at both
-levels (run record `release_1_1`, recorded in `runs/signoff.csv`). Sign-off
-figures are the `signoff` command's, on the routed layouts with its own
-extracted parasitics and 5% OCV. The project's figures are taken on the hand-off
-views, whose parasitics are sign-off's.
+Figures are from release 1.2, commit `3fa5b7d`: `make signoff` on a clean
+checkout, then `make handoff` and `signoff run --release` on the ECO
+configurations at both levels (run record `release_1_2`, recorded in
+`runs/signoff.csv`). Release 1.2 is an ECO of release 1.1's routed slice, and the
+top's layout is release 1.1's. Sign-off figures are the `signoff` command's, on
+the routed layouts with its own extracted parasitics and 5% OCV. The project's
+figures are taken on the hand-off views, whose parasitics are sign-off's.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner with 5% OCV | 115 MHz | worst slack slice +0.612 ns, top +0.655 ns (func; shift +1.737, capture +3.423) | sign-off `slack` |
-| Hold at every corner and mode | met | worst slack slice +0.084 ns, top +0.081 ns (fast corner) | sign-off `slack` |
-| Flat timing across the hierarchy | met in every mode and corner | worst setup +0.524 ns (func, slow), hold +0.081 ns (fast), capture setup +3.101 ns | flat-timing script |
+| Core clock, setup at the slow corner with 5% OCV | 115 MHz | worst slack slice +0.610 ns (release 1.1 +0.612), top +0.661 ns | sign-off `slack` |
+| Hold at every corner and mode | met | worst slack slice +0.085 ns, top +0.081 ns (fast corner) | sign-off `slack` |
+| Flat timing across the hierarchy | met in every mode and corner | worst setup +0.529 ns (func, slow), hold +0.081 ns (fast), capture setup +3.069 ns | flat-timing script |
 | Slice rate, back-to-back segments of one connection | at least 500 per 1000 cycles | 500 | slice bench, run `workload` |
 | Slice port to slice event, worst slot parity | at most 8 cycles | 7 | slice bench, run `workload` |
 | Four ports of minimum frames, sustained | at least 5.95 M segments/s | 5.95 (offered rate, all accepted) | top bench, run `workload` |
 | Static IR drop, functional workload | slice 0.3%, top 1.3% | slice 0.035%, top 0.264% | sign-off `ir` |
-| Static IR drop, random-fill shift | slice 0.3%, top 1.3% | slice 0.028%, top 0.584% (estimate: the slices count with the 20.8 mW of their own shift run) | sign-off `ir`, workload `shift` |
-| Five shift phases' insertion | within 0.8 ns | 0.612 ns (slow), 0.456 (typ), 0.370 (fast) | flat-timing script |
-| Slice mean insertion against the top core | within 0.25 ns | -0.090 to +0.118 ns over the corners | flat-timing script |
-| Hold buffers | under 10% of cell area | slice 4.11%, top 4.65% | hold-share script |
+| Static IR drop, random-fill shift | slice 0.3%, top 1.3% | slice 0.028%, top 0.585% (estimate: the slices count with the 20.9 mW of their own shift run) | sign-off `ir`, workload `shift` |
+| Five shift phases' insertion | within 0.8 ns | 0.612 ns (slow), 0.451 (typ), 0.367 (fast) | flat-timing script |
+| Slice mean insertion against the top core | within 0.25 ns | -0.087 to +0.128 ns over the corners | flat-timing script |
+| Hold buffers | under 10% of cell area | slice 4.08%, top 4.65% | hold-share script |
 | Chains balanced, lockup latch at every phase crossing | within 10% | 16 chains of 1,212 to 1,220 flops, 4 latches each; shift simulation passes every chain | shift simulation on the final netlists |
 | No control output unknown after reset | none | none at either level | four-state simulation |
-| Utilization at RTL freeze | 52% slices, 55% top logic | slice 51.8%; top logic as a whole 55.7% (north band 55.6%, west column 55.8%, east column 56.7%) | outline script |
+| Utilization at RTL freeze | 52% slices, 55% top logic | slice 51.8% (52.3% with the ECO's cells); top logic as a whole 55.7% (north band 55.6%, west column 55.8%, east column 56.7%) | outline script |
 | Global route of the placed top | no overflow | 19 tracks over derated capacity (open); detailed routing clean | `make groute-top`, run record `top_outline_1_1` |
 | Channels between slices | at most 30 um | 30 um | floorplan check |
 | Line and branch coverage | at least 90% | slice 100% / 100%; top 98.5% / 97.6% | sign-off `coverage` |
-| Mutants caught | 85% all, 70% control | slice 30/30 (29 when a proof reaches its time limit, below), 19/20; top 27/30, 16/20 | sign-off `mutants` |
-| Placed cells over all levels | about 75,000 | 80,457 after placement (4 x 13,565 + 26,197); 91,740 routed (4 x 15,198 + 30,948), fill aside | cell count of the databases |
+| Mutants caught | 85% all, 70% control | slice 29/30 (mutant 29 is equivalent, its proof reached its time limit), 19/20; top 27/30, 16/20 | sign-off `mutants` |
+| Placed cells over all levels | about 75,000 | 80,457 after placement (4 x 13,565 + 26,197); 92,636 routed (4 x 15,422 + 30,948), fill aside | cell count of the databases |
 | DRC, LVS, antennas, routing | clean | clean at both levels, the kit's main and extra rules | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| ECO of the slice (release 1.2) | no start cell moved, cells added and removed under 2%, only the touched nets rerouted, setup within 0.10 ns of +0.612 ns | 224 cells added (2% is 303), none removed, resized or moved, 455 nets rerouted, the 455 whose pins changed; placement, pins, pin order, outline and clock tree kept | sign-off `frozen` and its goals |
+| Top kept in the ECO (release 1.2) | netlist, placement, pins, pin order, outline and clock tree kept | final DEF and netlist equal release 1.1's byte for byte; sign-off's `frozen` refuses this start (open) | `make eco-top-kept` |
 
 ## RTL freeze and outline
 
@@ -95,16 +99,28 @@ four-state simulation, flat timing, hold-buffer share, outline); RTL freeze;
 the integration notes (`doc/integration.rst`); release 1.0; the top's logic
 at 55% (release 1.1); sign-off's parasitics in the hand-off and the flow's
 extraction made equal to them (run record `parasitics_correlation`); release
-1.1.
+1.1; release 1.2, the zero-window probe rule as an ECO of the slice (patches in
+`eco/`, run records `slice_eco` and `release_1_2`), with the configuration read
+bounds stated and asserted at both levels and a top run that resets the core
+during a configuration answer.
 
-Sign-off: release 1.1 gave SIGNOFF PASS at `tfa_slice` and at `tfa_top`, in the
-whole runs and in `signoff run --release`, passed the drop checks in the shift
-workload at both levels and passed every project check on the hand-off views.
-The design is signed off; one target of the design review that the sign-off
-command does not judge stays open (below).
+Sign-off: release 1.2 gave SIGNOFF PASS at `tfa_slice_eco`, in the whole run
+and in `signoff run --release`. At `tfa_top_eco` the whole run ended SIGNOFF OPEN (30 passed; open: frozen),
+because sign-off's frozen check refuses a start that is the final layout
+itself, and the top's layout is release 1.1's byte for byte. That row stands in
+`signoff/pending` as a fault of the command (`tool:`), and `make eco-top-kept`,
+which compares the top's final DEF and netlist with release 1.1's and fails on a
+DEF with one component moved, stands in for it. The release run at `tfa_top_eco` ended SIGNOFF FAIL (31 passed; failed: frozen), since a release allows nothing open; that is the same refusal. Every other check of
+the top passed, as did the drop checks in the shift workload at both levels and
+every project check on the hand-off views. Release 1.1 stays signed off.
 
 Open:
 
+- The top's frozen check, above (`signoff/pending`, row `tfa_top_eco:frozen`).
+- CI (`make ci`) took 1,856 s on commit `3fa5b7d`, 12 steps passed, while the
+  top's release run shared the machine; the ECO configurations' function checks
+  add about 14 minutes to it, and it was not timed on an idle machine against
+  its 20-minute aim.
 - The global route of the placed top overflows its derated capacity by 19
   tracks (north band 9, east column 6, west column 1, elsewhere 3), where the
   design review (rows TFA-R1, TFA-R3, TFA-R17 and TFA-R18) asks for none. Every
@@ -113,38 +129,65 @@ Open:
   routing of both levels leaves no marker. Listed in `signoff/pending`.
 - Placed cells: 80,457 after placement against about 75,000, with
   `EVENT_QUEUE_DEPTH` at its floor of 4; the specification's planned sizes were
-  corrected rather than the function cut.
-- One slice fed from all four ports takes 173 segments per 1000 cycles (181 in
-  release 1.0), below the plan's 250 and 3.3 times the required rate.
-- A record or counter read waits behind a saturated merge chain: the slice's
-  time from `cfg_req` to `cfg_ack` reached 46 cycles in release 1.0 and 93 with
-  the 16-bit chain, against the 26-cycle bound of the interface specification,
-  which holds only while the event queue has room. The top bench holds reads to
-  no latency; its longest AHB wait rose from 54 to 97 `ahb_hclk` cycles
-  (verification document, section Known gaps).
-- No top run resets the core while a configuration answer is in flight, so a
-  lost reset on the beat counters of the configuration path would not be seen
-  (same section).
+  corrected rather than the function cut. The ECO adds 224 cells to each slice.
+- One slice fed from all four ports takes 173 segments per 1000 cycles, below
+  the plan's 250 and 3.3 times the required rate.
 - Seven of the top's mutants survive sign-off's mutation run (13, 17, 25, 91,
-  94, 103 and 111). Each is listed in the verification document, section
-  Surviving mutants, with an argument over the RTL that it changes no port
-  under the stimulus that the specification allows, and `make mutant-lockstep`
-  ran each beside the true RTL under all twelve bench runs with no mismatch.
-  These are arguments, not proofs: sign-off's proof of 103 and 111 did not
-  finish within its limit, and with the slices cut out and their events free,
-  mutant 103 does differ. The slice's mutant 29 is equivalent, but
-  its proof can reach its time limit on a loaded machine and then counts as a
-  survivor.
-- Known weaknesses of the rules, kept as specified: a repeated zero-window probe
-  of the same byte is flagged WINDOW_STALLED only the first time, and a record
-  replaced during an open stall drops its stall time.
+  94, 103 and 111), as in release 1.1. Each is listed in the verification
+  document, section Surviving mutants, with an argument over the RTL that it
+  changes no port under the stimulus that the specification allows. These are
+  arguments, not proofs. The slice's mutant 29 is equivalent, but its proof
+  reached its time limit in the release run, so it counted as a survivor (29 of
+  30). Sign-off's draw held no mutant of the new term. Mutants of it made by hand
+  (the length, window or win_valid test dropped, the term inverted, or moved to
+  the receiver pass's advance) each fail runs of the patched slice bench, and one
+  that adds the term as written to the receiver pass changes nothing, because a
+  receiver pass carries length 0.
+- `sending` in `tfa_cfg_node` keeping its value through a core reset is not seen
+  by the top bench: the node then sends one whole answer that `tfa_regs` drops.
+- Weaknesses of the rules, kept as specified: a record replaced during an open
+  stall drops its stall time. With release 1.2's rule, one-byte segments that
+  follow a held probe, or a probe that the receiver took before its window
+  update reached the slice, are flagged OUT_OF_ORDER until an acknowledgment
+  moves the edge, a repeated one-byte pass above the edge into a zero window is
+  flagged OUT_OF_ORDER each time, and an acknowledgment of a probe classified
+  before the probe makes the probe RETRANSMIT (specification, sections Data pass
+  and Requests that meet).
+- In the benches of release 1.2, tests that share a run (sign-off takes at most
+  12 runs a bench) start each later test from the design's unreset flip-flops as
+  the test before left them, and a run stops at its error limit in its first
+  failing test.
+- The bound on a top record read with `exp_ready` high (154 wait states for
+  slice 0) is an argument over the RTL; the runs reached 139 to 143.
 - Figures at the typical corner rest on the kit's typical SRAM views, and the
   top's shift-workload drop on the slices' stated shift power: both are
   estimates. The RTL check's 104 ingress hash registers rest on random cycles.
 
+## Release 1.2
+
+Release 1.2 is commit `3fa5b7d`. On a clean checkout, with the
+specification's locked limits beside it, `make signoff SIGNOFF_ARGS=--record`
+(3 h 33 min on 8 threads, most of it the top's DRC with the kit's extra rules),
+`make handoff` and `signoff run --release` on the ECO configurations gave SIGNOFF
+PASS at `tfa_slice_eco` (31 passed in the release run) and SIGNOFF FAIL (31 passed; failed: frozen, the refusal of the frozen check above) at
+`tfa_top_eco`. The `make signoff` run was started on `6397a23`, whose hand-off
+rule named the sign-off folder wrongly; `3fa5b7d` fixes only that rule and two
+documents, and the hand-off, its check, the netlist checks and the release runs
+ran on it (run record `release_1_2`). The integration manual, section Release
+1.2, says which hand-off views change.
+
+![ECO'd slice: the patch's cells in red, the nets it routed in blue](doc/images/slice_eco.png)
+
+The picture shows the ECO'd slice, drawn by `make eco-image`: release 1.1's
+cells in grey, the patch's 224 cells in red, and the wires of the 455 nets that
+the ECO routed in blue, with the SRAM column on the west side.
+
 ## Release 1.1
 
-Release 1.1 is commit `2267840`. On a clean checkout of it, with the
+Release 1.1 is commit `2267840`. It is rebuilt and signed off by `make
+signoff-1.1` and `make handoff-1.1` on release 1.2's checkout, whose frozen
+sources are release 1.1's, or by `make signoff` and `make handoff` on a checkout
+of `2267840`. On a clean checkout of it, with the
 specification's locked limits beside it, `make signoff SIGNOFF_ARGS=--record`
 (76 minutes on 8 threads), `make handoff` and `signoff run --release` at both
 levels gave SIGNOFF PASS at `tfa_slice` (30 passed) and at `tfa_top` (31
@@ -173,7 +216,9 @@ stood at 49.5% against 55%, and its global route overflowed by 21 tracks.
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs, with a count of passed and failed steps at the end:
 
-- `signoff run` with `lock,design,bench,mutants,coverage` at both levels;
+- `signoff run` with `lock,design,bench,mutants,coverage` at both levels, on
+  release 1.1's configurations and, after `make eco-src` makes the patched copy,
+  on release 1.2's ECO configurations;
 - the slice flow through detailed placement (`make place-slice`) with the stage
   check that fails on an unconstrained endpoint, a constraint that matches
   nothing, an illegal macro or an unconnected supply (`make place-check-slice`),
@@ -183,28 +228,33 @@ runs, with a count of passed and failed steps at the end:
 - `signoff run --early` on the placed slice and the synthesized top;
 - the floorplan and scan check with its self-test.
 
-`make signoff` rebuilds both levels from the sources to GDS, runs `signoff run`
-whole at `tfa_slice` and then at `tfa_top`, each followed by that level's
-hand-off views, runs
-sign-off's power and drop checks in the shift workload at both levels, reads
-the hand-off views in a plain timing session (`make handoff-check`) and runs the
-project's checks on them (`make test-scripts TEST_STAGE=final`). With
-`THREADS=8` it has taken from 76 minutes (release 1.1) and 79 minutes (release
-1.0) on an otherwise idle machine to about 3 hours on a slower or busier one
-(run record `release_1_1`, section Repeat). Most of the difference is the top's
-DRC with the kit's extra rules, which runs on one thread and took from under an
-hour to about 2 hours.
+`make signoff` builds release 1.2: it rebuilds release 1.1's databases of both
+levels from the frozen sources to GDS, applies the slice ECO (`make eco-slice`)
+and makes the top's views and GDS again with the ECO'd slice (`make eco-top`),
+compares the top's layout with release 1.1's (`make eco-top-kept`), tables the
+slice's port arcs (`make eco-port-arcs`), runs `signoff run` whole on
+`signoff/tfa_slice_eco.toml` and then on `signoff/tfa_top_eco.toml`, each followed
+by that level's hand-off views, runs sign-off's power and drop checks in the
+shift workload at both levels, reads the hand-off views in a plain timing session
+(`make handoff-check`) and runs the project's checks on them (`make test-scripts
+TEST_STAGE=final`). With `THREADS=8` it took 3 h 33 min for release 1.2, most
+of it the top's DRC with the kit's extra rules, which runs on one thread.
+`make signoff-1.1` runs release 1.1's own sign-off (76 minutes to about 3 hours,
+run record `release_1_1`). `make model-eco` runs the Murphi models of the
+patched copy, and `make sim-slice-eco` and `make sim-top-eco` its benches.
 
 The slice's mutant 29 is equivalent to the RTL, and its proof has a time limit.
 On an idle machine the proof finishes and sign-off counts 30 of 30 mutants
 caught; on a loaded machine it can reach the limit, and the mutant then counts
-as a survivor (29 of 30, still above the 85% bar).
+as a survivor (29 of 30, still above the 85% bar), as in release 1.2's run.
 
-`make handoff` writes, for each level, `build/handoff/LEVEL/` with the GDS, the
+`make handoff` writes release 1.2's views (`make handoff-1.1` release 1.1's),
+for each level, into `build/handoff/LEVEL/`: the GDS, the
 final database (ODB and DEF), the netlist, LEF, Liberty and SPEF at slow, typ
 and fast, SDC for `func`, `shift` and `capture`, and the chain definitions, all
 listed in `MANIFEST.sha256`. The SPEF is sign-off's, from the level's whole
-sign-off run, which must have been made from the same layout. The SDC names
+sign-off run (the ECO configuration's for release 1.2), which must have been
+made from the same layout. The SDC names
 the register clock pins that the port budgets count from, so it reads in a plain timing session with no other file.
 The integration notes describe every view.
 
@@ -233,6 +283,7 @@ hand-off views, KLayout merges the GDS, and ImageMagick reduces the pictures. Th
 
 | Folder | Contents |
 |---|---|
+| `eco/` | release 1.2's patches of the frozen RTL, testbenches and record model, which `make eco-src` applies to a copy under the build folder |
 | `doc/` | specification, interface, design review table, verification, netlist checks, integration manual with its generated tables |
 | `rtl/` | package, wrappers, slice and top RTL |
 | `tb/` | reference model, slice and top testbenches |
