@@ -15,7 +15,8 @@ TFA-R17 to TFA-R21 come from a reading of the release 1.1 changes (a south band
 of 8 rows and sign-off's parasitics in the flow and the hand-off) against the
 figures of release 1.0. Rows TFA-R22 to TFA-R25 come from a reading of the
 release 1.2 change against the requirements and the released project, with
-cases worked through the rule, the ECO and its sign-off. Later changes to the
+cases worked through the rule, the ECO and its sign-off, and row TFA-R26 from
+release 1.2's sign-off of the top. Later changes to the
 architecture are reviewed the same way and added here.
 
 Runs of the slice and top testbenches are named by their ``+test`` value.
@@ -342,3 +343,22 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
      - case group ``acked_probe`` of slice bench run ``zero_window``, and the
        patched testbench on release 1.1's RTL with its failures recorded
        (verification document)
+   * - TFA-R26
+     - Release 1.2's top configuration never compared its layout with release
+       1.1's. Its frozen table started from release 1.1's final top DEF, which
+       is the ECO's final DEF byte for byte, and sign-off refuses a start that
+       is the final layout itself. The top's bench, its two new runs and its
+       GDS belong to the ECO, so the configuration needs a frozen check and
+       goals of its own, and the top's release run failed without them.
+     - medium
+     - The frozen table starts from release 1.1's final top database (ODB), a
+       separate file of the same layout, and keeps the netlist, placement,
+       pins, pin order, outline and clock tree. Sign-off's OpenROAD cannot read
+       the router's database schema (0.139 against its 0.129), so ``make
+       eco-top`` reads release 1.1's final top DEF into an OpenROAD database
+       for it. Goals hold cells added,
+       removed, resized and moved and nets rerouted at 0. ``make
+       eco-top-kept`` stays as the integration manual's comparison of the
+       top's unchanged views.
+     - sign-off's ``frozen`` check and its goals in the whole and release runs
+       of ``tfa_top_eco`` (run record ``release_1_2_1``)

@@ -461,12 +461,18 @@ with every other wire held in place. Placement, pins, pin order, outline and
 clock tree are those of release 1.1, as sign-off's frozen check of the slice's
 ECO configuration shows. The top's layout is release 1.1's byte for byte. It
 is timed and signed off again with the ECO'd slice's views, and its GDS takes
-the ECO'd slice's GDS.
+the ECO'd slice's GDS. From release 1.2.1 on, sign-off's frozen check of the
+top's ECO configuration compares the top with release 1.1's final top database
+and finds no cell added, removed, resized or moved and no net rerouted.
 
 ``make handoff`` writes release 1.2's views, each level's SPEF from the ECO
 configuration's whole sign-off run (``build/signoff/tfa_LEVEL_eco``).
 ``make handoff-1.1`` writes release 1.1's. The integrator replaces the views
 that the table marks as changed.
+
+The table of views compares each hand-off view with release 1.1's. The top's
+netlist and DEF are compared byte for byte by ``make eco-top-kept``, which
+fails on a DEF with one component moved (``make eco-top-kept-selftest``).
 
 .. list-table:: Release 1.2 views against release 1.1 (SHA-256 of the release 1.2 hand-off and of a rebuild of release 1.1 from its frozen sources)
    :header-rows: 1

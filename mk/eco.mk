@@ -141,10 +141,23 @@ $(ECO_PNR_$(1))/final.gds: $(ECO_PNR_$(1))/final_gds.sum
 endef
 $(foreach level,slice top,$(eval $(call eco_gds,$(level))))
 
+# the start of the top's frozen check: release 1.1's final top database, read into
+# OpenROAD from its final DEF, because sign-off's OpenROAD reads an older database
+# schema than the router writes (0.129 against 0.139)
+ECO_TOP_START := $(PNR_DIR)/top/frozen_start.odb
+$(ECO_TOP_START:.odb=.sum): scripts/frozen_start.tcl $(PNR_DIR)/top/final.def pnr-always
+	@sha256sum $(filter-out pnr-always,$^) $(PNR_LEFS_top) > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_TOP_START): $(ECO_TOP_START:.odb=.sum)
+	START_LEFS="$(PNR_LEFS_top)" START_DEF=$(PNR_DIR)/top/final.def START_ODB=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/frozen_start.tcl > $(@:.odb=.log) 2>&1 \
+	  && test -s $@ || { rm -f $@; tail -20 $(@:.odb=.log); exit 1; }
+
 .PHONY: eco-slice eco-top
 eco-slice: eco-synth-slice $(ECO_PNR_slice)/final.gds $(ECO_SLICE_VIEWS) \
   $(foreach mode,$(PNR_MODES),$(ECO_PNR_slice)/handoff/tfa_slice_$(mode).sdc)
-eco-top: eco-slice $(ECO_PNR_top)/final.gds $(ECO_PNR_top)/views/tfa_top.lef \
+eco-top: eco-slice $(ECO_TOP_START) $(ECO_PNR_top)/final.gds $(ECO_PNR_top)/views/tfa_top.lef \
   $(foreach corner,$(PNR_CORNERS),$(ECO_PNR_top)/views/tfa_top_$(corner).lib) \
   $(foreach mode,$(PNR_MODES),$(ECO_PNR_top)/handoff/tfa_top_$(mode).sdc)
 
@@ -184,8 +197,8 @@ handoff-eco: handoff-eco-slice handoff-eco-top
 handoff: handoff-eco
 
 # the top's layout is release 1.1's, byte for byte: the DEF and netlist that the
-# ECO configuration reads against those of the frozen build; this stands in for
-# sign-off's frozen check, which refuses a start equal to the final layout
+# ECO configuration reads against those of the frozen build, for the integration
+# manual's table of unchanged views
 ECO_TOP_KEPT := final.def final.v
 eco_top_compare = status=0; for file in $(ECO_TOP_KEPT); do \
 	  if cmp -s $(1)/$$file $(2)/$$file; then echo "kept $$file sha256 $$(sha256sum < $(2)/$$file | cut -c1-64)"; \

@@ -12,9 +12,10 @@ def = "build/pnr/top_eco/final.def"
 gds = "build/pnr/top_eco/final.gds"
 
 # release 1.1's final top database, whose layout the ECO keeps as it is; its DEF is the final
-# layout byte for byte, which sign-off refuses as a start
+# layout byte for byte, which sign-off refuses as a start, and the router's own database has a
+# schema that sign-off cannot read, so make eco-top reads that DEF into an OpenROAD database
 [frozen]
-start = "build/pnr/top/12_final.odb"
+start = "build/pnr/top/frozen_start.odb"
 keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
 
 [[macro]]

@@ -116,7 +116,13 @@ every project check on the hand-off views. Release 1.1 stays signed off.
 
 Open:
 
-- The top's frozen check, above (`signoff/pending`, row `tfa_top_eco:frozen`).
+- The top's frozen check of release 1.2, above. The top's ECO configuration
+  now starts it from release 1.1's final top database, read into OpenROAD from
+  its final DEF because sign-off cannot read the router's database schema, with
+  goals of no cell added, removed, resized or moved and no net rerouted, and the
+  pending row is removed. The check alone (`signoff run --only frozen`) passed
+  on a build of commit `0e7b64e` with no change in any kept item; the whole and
+  release runs are release 1.2.1's.
 - CI (`make ci`) took 1,856 s on commit `3fa5b7d`, 12 steps passed, while the
   top's release run shared the machine; the ECO configurations' function checks
   add about 14 minutes to it, and it was not timed on an idle machine against
@@ -275,7 +281,7 @@ The `signoff` command (version 1.6d) is required: it is the project's sign-off,
 configured in `signoff/` for each level, and only SIGNOFF PASS counts as signed
 off. Synthesis, layout, simulation and the equivalence check use the team's
 tools, whose versions, options and steps are in [tools/README.rst](tools/README.rst).
-OpenROAD draws the pictures, runs the floorplan check and extracts the routed layouts as sign-off does, OpenSTA reads the
+OpenROAD draws the pictures, runs the floorplan check, extracts the routed layouts as sign-off does and writes the database that the top's frozen check starts from, OpenSTA reads the
 hand-off views, KLayout merges the GDS, and ImageMagick reduces the pictures. The kit is IHP SG13G2 as installed under
 `$PDK_ROOT`.
 
