@@ -468,7 +468,8 @@ and finds no cell added, removed, resized or moved and no net rerouted.
 ``make handoff`` writes release 1.2's views, each level's SPEF from the ECO
 configuration's whole sign-off run (``build/signoff/tfa_LEVEL_eco``).
 ``make handoff-1.1`` writes release 1.1's. The integrator replaces the views
-that the table marks as changed.
+that the table marks as changed. Release 1.2.1 hands off the same views as
+release 1.2, but for the commit named in the constraints' header.
 
 The table of views compares each hand-off view with release 1.1's. The top's
 netlist and DEF are compared byte for byte by ``make eco-top-kept``, which

@@ -220,3 +220,21 @@ Runs
      - 19 (placed, run ``top_outline_1_1``)
      - 0
      - 761,511
+   * - Release 1.2.1 (``release_1_2_1``)
+     - slice
+     - release 1.2's ECO, GDS, views, SIGNOFF PASS, release PASS
+     - +0.610 (sign-off)
+     - 0
+     - +0.085 (sign-off, fast); 1,072 hold buffers
+     - not run
+     - 0
+     - 310,827
+   * - Release 1.2.1 (``release_1_2_1``)
+     - top
+     - release 1.1's layout, views and GDS with the ECO'd slice, frozen check from release 1.1's database, SIGNOFF PASS, release PASS
+     - +0.661 (sign-off)
+     - 0
+     - +0.081 (sign-off, fast); 2,645 hold buffers
+     - 19 (placed, run ``top_outline_1_1``)
+     - 0
+     - 761,511

@@ -16,7 +16,7 @@ five staggered shift clocks, and both levels are signed off in the modes
 
 ![Routed top: north band, four slices, west and east columns](doc/images/top_routed.png)
 
-The picture shows the routed top of release 1.1, which release 1.2 keeps
+The picture shows the routed top of release 1.1, which releases 1.2 and 1.2.1 keep
 (5,774.88 x 1,194.48 um), drawn
 by `make doc-images`. The north band holds the ingress units, the crossbar, the
 merge chain and the configuration path, with the four slices below it and the
@@ -24,11 +24,12 @@ control and export columns at the ends.
 
 ## Targets and results
 
-Figures are from release 1.2, commit `3fa5b7d`: `make signoff` on a clean
+Figures are from release 1.2.1, commit `bf96260`: `make signoff` on a clean
 checkout, then `make handoff` and `signoff run --release` on the ECO
-configurations at both levels (run record `release_1_2`, recorded in
-`runs/signoff.csv`). Release 1.2 is an ECO of release 1.1's routed slice, and the
-top's layout is release 1.1's. Sign-off figures are the `signoff` command's, on
+configurations at both levels (run record `release_1_2_1`, recorded in
+`runs/signoff.csv`). Release 1.2.1 is release 1.2 with a frozen check at the top
+that runs. Release 1.2 is an ECO of release 1.1's routed slice, and the top's
+layout is release 1.1's. Sign-off figures are the `signoff` command's, on
 the routed layouts with its own extracted parasitics and 5% OCV. The project's
 figures are taken on the hand-off views, whose parasitics are sign-off's.
 
@@ -55,7 +56,7 @@ figures are taken on the hand-off views, whose parasitics are sign-off's.
 | Placed cells over all levels | about 75,000 | 80,457 after placement (4 x 13,565 + 26,197); 92,636 routed (4 x 15,422 + 30,948), fill aside | cell count of the databases |
 | DRC, LVS, antennas, routing | clean | clean at both levels, the kit's main and extra rules | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | ECO of the slice (release 1.2) | no start cell moved, cells added and removed under 2%, only the touched nets rerouted, setup within 0.10 ns of +0.612 ns | 224 cells added (2% is 303), none removed, resized or moved, 455 nets rerouted, the 455 whose pins changed; placement, pins, pin order, outline and clock tree kept | sign-off `frozen` and its goals |
-| Top kept in the ECO (release 1.2) | netlist, placement, pins, pin order, outline and clock tree kept | final DEF and netlist equal release 1.1's byte for byte; sign-off's `frozen` refuses this start (open) | `make eco-top-kept` |
+| Top kept in the ECO (release 1.2.1) | no cell added, removed, resized or moved, no net rerouted; netlist, placement, pins, pin order, outline and clock tree kept | 0 added, removed, resized and moved, 0 nets rerouted, every kept item unchanged; final DEF and netlist equal release 1.1's byte for byte | sign-off `frozen` and its goals; `make eco-top-kept` |
 
 ## RTL freeze and outline
 
@@ -102,29 +103,20 @@ extraction made equal to them (run record `parasitics_correlation`); release
 1.1; release 1.2, the zero-window probe rule as an ECO of the slice (patches in
 `eco/`, run records `slice_eco` and `release_1_2`), with the configuration read
 bounds stated and asserted at both levels and a top run that resets the core
-during a configuration answer.
+during a configuration answer; release 1.2.1, the top's frozen check of release
+1.2 (run record `release_1_2_1`).
 
-Sign-off: release 1.2 gave SIGNOFF PASS at `tfa_slice_eco`, in the whole run
-and in `signoff run --release`. At `tfa_top_eco` the whole run ended SIGNOFF OPEN (30 passed; open: frozen),
-because sign-off's frozen check refuses a start that is the final layout
-itself, and the top's layout is release 1.1's byte for byte. That row stands in
-`signoff/pending` as a fault of the command (`tool:`), and `make eco-top-kept`,
-which compares the top's final DEF and netlist with release 1.1's and fails on a
-DEF with one component moved, stands in for it. The release run at `tfa_top_eco` ended SIGNOFF FAIL (31 passed; failed: frozen), since a release allows nothing open; that is the same refusal. Every other check of
-the top passed, as did the drop checks in the shift workload at both levels and
-every project check on the hand-off views. Release 1.1 stays signed off.
+Sign-off: release 1.2.1 gave SIGNOFF PASS at `tfa_slice_eco` and at
+`tfa_top_eco`, in the whole runs and in `signoff run --release`, and both
+hand-off manifests name a whole run that passed. The drop checks in the shift
+workload at both levels and every project check on the hand-off views passed.
+Release 1.2 itself stays open at the top, whose frozen check sign-off refused
+(run record `release_1_2`). Release 1.1 stays signed off.
 
 Open:
 
-- The top's frozen check of release 1.2, above. The top's ECO configuration
-  now starts it from release 1.1's final top database, read into OpenROAD from
-  its final DEF because sign-off cannot read the router's database schema, with
-  goals of no cell added, removed, resized or moved and no net rerouted, and the
-  pending row is removed. The check alone (`signoff run --only frozen`) passed
-  on a build of commit `0e7b64e` with no change in any kept item; the whole and
-  release runs are release 1.2.1's.
-- CI (`make ci`) took 1,856 s on commit `3fa5b7d`, 12 steps passed, while the
-  top's release run shared the machine; the ECO configurations' function checks
+- CI (`make ci`) took 1,575 s on commit `bf96260`, 12 steps passed, while
+  release 1.2.1's `make signoff` shared the machine; the ECO configurations' function checks
   add about 14 minutes to it, and it was not timed on an idle machine against
   its 20-minute aim.
 - The global route of the placed top overflows its derated capacity by 19
@@ -169,9 +161,28 @@ Open:
   top's shift-workload drop on the slices' stated shift power: both are
   estimates. The RTL check's 104 ingress hash registers rest on random cycles.
 
+## Release 1.2.1
+
+Release 1.2.1 is commit `bf96260`. It keeps release 1.2's layouts, RTL, benches
+and slice configuration, and starts the top's frozen check from release 1.1's
+final top database. Sign-off refuses release 1.1's final DEF as a start, since
+it is the final layout itself, and its OpenROAD cannot read the router's own
+database (schema 0.139 against 0.129), so `make eco-top` reads that DEF into an
+OpenROAD database for it. The top's goals allow no cell added, removed,
+resized or moved and no net rerouted. On a clean checkout, with the
+specification's locked limits beside it, `make signoff SIGNOFF_ARGS=--record`
+(2 h 59 min on 8 threads), `make handoff` and `signoff run --release` on the ECO
+configurations gave SIGNOFF PASS at `tfa_slice_eco` (30 passed whole, 31 in the
+release run) and at `tfa_top_eco` (31 and 32), and both hand-off manifests name
+a whole run that passed. The top's frozen check found no change in any kept
+item, and every other figure equals release 1.2's (run record
+`release_1_2_1`). `make signoff` and `make handoff` on this checkout rebuild
+release 1.2.1.
+
 ## Release 1.2
 
-Release 1.2 is commit `3fa5b7d`. On a clean checkout, with the
+Release 1.2 is commit `3fa5b7d`, rebuilt by `make signoff` and `make handoff`
+on a checkout of that commit. On a clean checkout, with the
 specification's locked limits beside it, `make signoff SIGNOFF_ARGS=--record`
 (3 h 33 min on 8 threads, most of it the top's DRC with the kit's extra rules),
 `make handoff` and `signoff run --release` on the ECO configurations gave SIGNOFF
@@ -191,8 +202,8 @@ the ECO routed in blue, with the SRAM column on the west side.
 ## Release 1.1
 
 Release 1.1 is commit `2267840`. It is rebuilt and signed off by `make
-signoff-1.1` and `make handoff-1.1` on release 1.2's checkout, whose frozen
-sources are release 1.1's, or by `make signoff` and `make handoff` on a checkout
+signoff-1.1` and `make handoff-1.1` on the checkout of release 1.2 or 1.2.1,
+whose frozen sources are release 1.1's, or by `make signoff` and `make handoff` on a checkout
 of `2267840`. On a clean checkout of it, with the
 specification's locked limits beside it, `make signoff SIGNOFF_ARGS=--record`
 (76 minutes on 8 threads), `make handoff` and `signoff run --release` at both
@@ -234,16 +245,17 @@ runs, with a count of passed and failed steps at the end:
 - `signoff run --early` on the placed slice and the synthesized top;
 - the floorplan and scan check with its self-test.
 
-`make signoff` builds release 1.2: it rebuilds release 1.1's databases of both
+`make signoff` builds release 1.2.1: it rebuilds release 1.1's databases of both
 levels from the frozen sources to GDS, applies the slice ECO (`make eco-slice`)
-and makes the top's views and GDS again with the ECO'd slice (`make eco-top`),
+and makes the top's views and GDS again with the ECO'd slice and the start
+database of the top's frozen check (`make eco-top`),
 compares the top's layout with release 1.1's (`make eco-top-kept`), tables the
 slice's port arcs (`make eco-port-arcs`), runs `signoff run` whole on
 `signoff/tfa_slice_eco.toml` and then on `signoff/tfa_top_eco.toml`, each followed
 by that level's hand-off views, runs sign-off's power and drop checks in the
 shift workload at both levels, reads the hand-off views in a plain timing session
 (`make handoff-check`) and runs the project's checks on them (`make test-scripts
-TEST_STAGE=final`). With `THREADS=8` it took 3 h 33 min for release 1.2, most
+TEST_STAGE=final`). With `THREADS=8` it took 2 h 59 min for release 1.2.1, most
 of it the top's DRC with the kit's extra rules, which runs on one thread.
 `make signoff-1.1` runs release 1.1's own sign-off (76 minutes to about 3 hours,
 run record `release_1_1`). `make model-eco` runs the Murphi models of the
@@ -252,9 +264,9 @@ patched copy, and `make sim-slice-eco` and `make sim-top-eco` its benches.
 The slice's mutant 29 is equivalent to the RTL, and its proof has a time limit.
 On an idle machine the proof finishes and sign-off counts 30 of 30 mutants
 caught; on a loaded machine it can reach the limit, and the mutant then counts
-as a survivor (29 of 30, still above the 85% bar), as in release 1.2's run.
+as a survivor (29 of 30, still above the 85% bar), as in the runs of releases 1.2 and 1.2.1.
 
-`make handoff` writes release 1.2's views (`make handoff-1.1` release 1.1's),
+`make handoff` writes release 1.2.1's views, release 1.2's but for the commit named in the constraints (`make handoff-1.1` release 1.1's),
 for each level, into `build/handoff/LEVEL/`: the GDS, the
 final database (ODB and DEF), the netlist, LEF, Liberty and SPEF at slow, typ
 and fast, SDC for `func`, `shift` and `capture`, and the chain definitions, all
