@@ -186,7 +186,7 @@ on a checkout of that commit. On a clean checkout, with the
 specification's locked limits beside it, `make signoff SIGNOFF_ARGS=--record`
 (3 h 33 min on 8 threads, most of it the top's DRC with the kit's extra rules),
 `make handoff` and `signoff run --release` on the ECO configurations gave SIGNOFF
-PASS at `tfa_slice_eco` (31 passed in the release run) and SIGNOFF FAIL (31 passed; failed: frozen, the refusal of the frozen check above) at
+PASS at `tfa_slice_eco` (31 passed in the release run) and SIGNOFF FAIL (31 passed; failed: frozen, sign-off's refusal of a start equal to the final layout, which release 1.2.1 mends) at
 `tfa_top_eco`. The `make signoff` run was started on `6397a23`, whose hand-off
 rule named the sign-off folder wrongly; `3fa5b7d` fixes only that rule and two
 documents, and the hand-off, its check, the netlist checks and the release runs
