@@ -115,10 +115,10 @@ Release 1.2 itself stays open at the top, whose frozen check sign-off refused
 
 Open:
 
-- CI (`make ci`) took 1,575 s on commit `bf96260`, 12 steps passed, while
-  release 1.2.1's `make signoff` shared the machine; the ECO configurations' function checks
-  add about 14 minutes to it, and it was not timed on an idle machine against
-  its 20-minute aim.
+- CI (`make ci`) took 1,448 s (12 steps passed) on commit `507a114` on an
+  otherwise idle machine, and 1,575 s on `bf96260` beside release 1.2.1's
+  `make signoff`, against its 20-minute aim. The ECO configurations' function
+  checks take about 15 minutes of it.
 - The global route of the placed top overflows its derated capacity by 19
   tracks (north band 9, east column 6, west column 1, elsewhere 3), where the
   design review (rows TFA-R1, TFA-R3, TFA-R17 and TFA-R18) asks for none. Every
