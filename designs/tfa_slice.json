@@ -37,11 +37,11 @@
    "+test=depth",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=bidir",
-   "+test=far_ooo",
+   "+test=bidir,far_ooo",
    "+test=stall",
    "+test=ranges",
-   "+test=passes"
+   "+test=passes",
+   "+test=zero_window"
   ]
  },
  "spec": "doc/specification.rst",

@@ -72,15 +72,15 @@
    "+test=workload",
    "+test=shift",
    "+test=core_reset",
-   "+test=ahb_reset",
-   "+test=handshake_core",
-   "+test=handshake_ahb",
    "+test=backpressure",
    "+test=saturation",
    "+test=registers",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=ranges"
+   "+test=ranges",
+   "+test=ahb_reset,read_bound",
+   "+test=handshake_core,handshake_ahb",
+   "+test=answer_reset"
   ]
  },
  "spec": "doc/specification.rst",

@@ -402,6 +402,7 @@ package tfa_model_pkg;
       logic retransmit;
       logic out_of_order;
       logic stalled;
+      logic probe;
       record_t r;
       counters_t c;
 
@@ -439,9 +440,12 @@ package tfa_model_pkg;
         flags[EV_OUT_OF_ORDER] = out_of_order;
         flags[EV_WINDOW_STALLED] = stalled;
 
-        if (seq_gt(seg_end, edge_seq) && seq_le(s.seq, edge_seq)) begin
+        // a one-byte pass into a zero window moves neither the edge nor the ranges, so a repeated probe stays
+        // WINDOW_STALLED and only the receiver's acknowledgment moves the edge past it
+        probe = r.w2.win_valid && r.w2.window == 16'd0 && length == 32'd1;
+        if (!probe && seq_gt(seg_end, edge_seq) && seq_le(s.seq, edge_seq)) begin
           r = advance_edge(r, seg_end);
-        end else if (seq_gt(s.seq, edge_seq)) begin
+        end else if (!probe && seq_gt(s.seq, edge_seq)) begin
           r.w1 = insert_range(r.w1, s.seq - edge_seq, seg_end - edge_seq);
         end
 

@@ -130,6 +130,17 @@ module tfa_model_selftest;
     expect_word("stall word 5", model.cfg_read(addr(36, 5)), {24'hff_fff0, 4'd2, 4'b1110});
     model.apply_segment(seg(8'h12, 0, 16'hbeef, ACK, 1501, 1, 0, 0, 0, 32'h0100_0000));
     expect_event("probe", make_event(8'h04, 3, 9'd36, 1, 0, 1501, 32'h0100_0000));
+    expect_word("probe keeps the edge", model.cfg_read(addr(36, 0)), 1501);
+    expect_word("probe leaves highest", model.cfg_read(addr(36, 1)), 1611);
+    model.apply_segment(seg(8'h12, 0, 16'hbeef, ACK, 1501, 1, 0, 0, 0, 32'h0100_0001));
+    expect_event("probe again", make_event(8'h04, 3, 9'd36, 1, 0, 1501, 32'h0100_0001));
+    model.apply_segment(seg(8'h12, 0, 16'hbeef, ACK, 1503, 1, 0, 0, 0, 32'h0100_0002));
+    expect_event("probe above the edge", make_event(8'h06, 3, 9'd36, 1, 0, 1503, 32'h0100_0002));
+    expect_word("probe inserts no range", model.cfg_read(addr(36, 2)), 32'd0);
+    expect_word("probes counted", model.cfg_read(addr(36, 6)), 32'h0001_0005);
+    model.apply_segment(seg(8'h12, 1, 16'hbeef, ACK, 7, 0, 1502, 0, 2, 32'h0100_0003));
+    expect_quiet("probe taken, window still zero");
+    expect_word("edge past the probe", model.cfg_read(addr(36, 0)), 1502);
     model.apply_segment(seg(8'h12, 1, 16'hbeef, ACK, 7, 0, 1502, 1000, 2, 32'h0100_0010));
     expect_event("stall end", 128'h90312003e8000020000005de01000010);
     expect_word("stall time", model.cfg_read(addr(36, 7)), 32);
@@ -162,7 +173,7 @@ module tfa_model_selftest;
     expect_word("ack above highest, ranges", model.cfg_read(addr(36, 2)), 32'd0);
     model.apply_segment(seg(8'h12, 0, 16'hbeef, ACK, 1501, 1, 0, 0, 0, 32'h0100_0035));
     expect_event("old data against the window", make_event(8'h01, 3, 9'd36, 1, 0, 1501, 32'h0100_0035));
-    expect_word("counters before replace", model.cfg_read(addr(36, 6)), 32'h0003_0007);
+    expect_word("counters before replace", model.cfg_read(addr(36, 6)), 32'h0003_0008);
 
     // other tag
     model.apply_segment(seg(8'h12, 0, 16'h1234, ACK, 5, 10, 0, 0, 0, 32'h0100_0040));

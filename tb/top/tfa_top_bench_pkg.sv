@@ -18,6 +18,28 @@ package tfa_top_bench_pkg;
     end
   endfunction
 
+  // wait states of a REC_WORD read with exp_ready held high, derived in the interface specification, section
+  // Configuration read
+  function automatic int read_wait_bound(input int slice, input real core_period_ns, input real ahb_period_ns);
+    int records;
+    int slice_cycles;
+    int core_cycles;
+    real bound_ns;
+
+    // records that leave the saturated chain for each record of the slice
+    records = slice < 2 ? 8 : (slice == 2 ? 4 : 2);
+
+    // slot wait and read pipeline, then two event queue credits, each after one record of the slice leaves
+    slice_cycles = 26 + 2 * (records * CHAIN_BEATS + 2);
+
+    // ack of the request before, req synchronizer, request beats, answer beats and ack
+    core_cycles = 3 + 2 + 9 + 2 * slice + slice_cycles;
+
+    // two ahb_hclk cycles for the ack of the transfer before, one to raise req, four back
+    bound_ns = 6.0 * ahb_period_ns + real'(core_cycles) * core_period_ns;
+    return int'($floor(bound_ns / ahb_period_ns)) - 1;
+  endfunction
+
   // the same draws in every simulator, so a seed repeats a run anywhere
   class bench_random;
     logic [63:0] state;

@@ -118,10 +118,14 @@ module tfa_top_tb;
   );
 
   // bench state
+  string test_list;
+  string test_names [$];
   string test_name;
   int unsigned seed;
   realtime period_ns;
+  realtime test_start;
   realtime watchdog_ns;
+  int test_errors;
   bench_random rng;
   traffic_generator traffic;
   export_scoreboard board;
@@ -160,6 +164,9 @@ module tfa_top_tb;
   realtime window_last [PORTS];
   longint port_wait_worst;
 
+  longint export_low_cycle;
+  int ahb_resets;
+
   // clocks
   initial begin
     string text;
@@ -191,9 +198,8 @@ module tfa_top_tb;
 
   // watchdog
   initial begin
-    watchdog_ns = 3.0e6;
     #1;
-    while ($realtime < watchdog_ns) begin
+    while ($realtime - test_start < watchdog_ns) begin
       #1000;
     end
     fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
@@ -220,6 +226,9 @@ module tfa_top_tb;
     end
     reset_pulse = 1'b0;
     taken = desc_valid & desc_ready;
+    if (!rst_n || exp_ready !== 1'b1) begin
+      export_low_cycle = cycle;
+    end
 
     // edges from the rst_n release up to the first one that sees a ready port
     if (rst_n && !ready_seen && desc_ready != '0) begin
@@ -275,6 +284,10 @@ module tfa_top_tb;
     end else begin
       export_stalled = 1'b0;
     end
+  end
+
+  always @(negedge ahb_hresetn) begin
+    ahb_resets++;
   end
 
   // descriptor drivers
@@ -354,6 +367,10 @@ module tfa_top_tb;
     longint last_cycle;
     realtime data_start;
     realtime data_end;
+    longint start_cycle;
+    longint start_epoch;
+    int start_resets;
+    int slice;
   } ahb_transfer_t;
 
   ahb_transfer_t ahb_list [$];
@@ -365,6 +382,56 @@ module tfa_top_tb;
   bit ahb_checks_on;
   event ahb_data_phase;
   int ahb_wait_worst;
+
+  // REC_WORD reads held to the bound of the interface specification while exp_ready stays high
+  localparam int EXPORT_SETTLE = 16;
+  int selected_slice;
+  int bound_reads [SLICES];
+  int bound_worst [SLICES];
+
+  function automatic bit record_read(input ahb_transfer_t t);
+    return !t.write && t.addr[11:5] == REC_WORD[11:5];
+  endfunction
+
+  function automatic void check_read_bound(input ahb_transfer_t t, input int waited);
+    int limit;
+    int slice;
+    if (!record_read(t) || t.result != AHB_OKAY || epoch != t.start_epoch || ahb_resets != t.start_resets ||
+        export_low_cycle >= t.start_cycle - EXPORT_SETTLE) begin
+      return;
+    end
+    slice = t.slice;
+    limit = read_wait_bound(slice, period_ns, AHB_PERIOD);
+    if (slice < 0) begin
+      slice = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (read_wait_bound(s, period_ns, AHB_PERIOD) > limit) begin
+          limit = read_wait_bound(s, period_ns, AHB_PERIOD);
+          slice = s;
+        end
+      end
+    end
+    bound_reads[slice]++;
+    if (waited > bound_worst[slice]) begin
+      bound_worst[slice] = waited;
+    end
+    if (waited > limit) begin
+      fail($sformatf("REC_WORD read at %h of slice %0d waited %0d hclk cycles with exp_ready held high, bound %0d",
+                     t.addr, slice, waited, limit));
+    end
+  endfunction
+
+  // the slice of the REC_SEL value in the core, -1 when a write may or may not have landed
+  function automatic void track_selection(input ahb_transfer_t t);
+    if (!t.write || t.addr[11:2] != REC_SEL[11:2]) begin
+      return;
+    end
+    if (t.result == AHB_OKAY && epoch == t.start_epoch) begin
+      selected_slice = int'(t.wdata[10:9]);
+    end else if (epoch == t.start_epoch) begin
+      selected_slice = -1;
+    end
+  endfunction
 
   assign ahb_hready = ahb_hreadyout && !other_wait;
 
@@ -428,11 +495,17 @@ module tfa_top_tb;
           if (waited > ahb_wait_worst) begin
             ahb_wait_worst = waited;
           end
+          check_read_bound(ahb_list[in_data], waited);
+          track_selection(ahb_list[in_data]);
           in_data = -1;
         end
         if (presenting) begin
           ahb_list[issued].data_start = $realtime;
           ahb_list[issued].first_cycle = cycle - epoch;
+          ahb_list[issued].start_cycle = cycle;
+          ahb_list[issued].start_epoch = epoch;
+          ahb_list[issued].start_resets = ahb_resets;
+          ahb_list[issued].slice = selected_slice;
           if (ahb_list[issued].selected) begin
             in_data = issued;
             waited = 0;
@@ -491,6 +564,10 @@ module tfa_top_tb;
     t.last_cycle = 0;
     t.data_start = 0.0;
     t.data_end = 0.0;
+    t.start_cycle = 0;
+    t.start_epoch = 0;
+    t.start_resets = 0;
+    t.slice = -1;
     return t;
   endfunction
 
@@ -583,6 +660,7 @@ module tfa_top_tb;
   task automatic core_reset_assert();
     rst_n = 1'b0;
     board.core_reset();
+    selected_slice = 0;
   endtask
 
   task automatic ahb_reset_assert();
@@ -601,6 +679,7 @@ module tfa_top_tb;
     rst_n = 1'b0;
     ahb_hresetn = 1'b0;
     board.core_reset();
+    selected_slice = 0;
     repeat (12) @(posedge clk);
     reset_checks_on = 1'b1;
     ahb_checks_on = 1'b1;
@@ -940,8 +1019,12 @@ module tfa_top_tb;
     scan_clk_top = 1'b0;
   endtask
 
-  task automatic finish_bench();
+  task automatic report_test();
     $display("%0d register reads beside the traffic, longest AHB wait %0d hclk cycles", background_reads, ahb_wait_worst);
+    for (int s = 0; s < SLICES; s++) begin
+      $display("read bound, slice %0d: %0d REC_WORD reads with exp_ready held high, longest wait %0d of %0d hclk cycles",
+               s, bound_reads[s], bound_worst[s], read_wait_bound(s, period_ns, AHB_PERIOD));
+    end
     if (board.time_known) begin
       $display("test %s seed %0d: %0d segments accepted, %0d records checked, stamps %0d to %0d cycles from the rst_n release",
                test_name, seed, board.segments, board.exported, board.offset_low, board.offset_high);
@@ -949,18 +1032,39 @@ module tfa_top_tb;
       $display("test %s seed %0d: %0d segments accepted, %0d records checked, stamps unchecked after a TB_DIV write",
                test_name, seed, board.segments, board.exported);
     end
+    $display("test %s: %0d mismatches", test_name, bench_errors - test_errors);
+  endtask
+
+  task automatic finish_bench();
+    report_test();
     if (bench_errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
-      $error("%0d mismatches in test %s", bench_errors, test_name);
+      $error("%0d mismatches in +test=%s", bench_errors, test_list);
     end
     $finish;
   endtask
 
   `include "tfa_top_tests.svh"
 
-  initial begin
+  // +test=a,b runs the named tests one after another
+  function automatic void split_tests(input string list, ref string names [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // bench state as at time 0, with fresh draws from the seed, so each test of a list runs as it would alone
+  task automatic bench_init();
+    test_start = $realtime;
+    watchdog_ns = 3.0e6;
+    test_errors = bench_errors;
     cycle = 0;
     epoch = 0;
     clock_held = 1'b0;
@@ -997,6 +1101,13 @@ module tfa_top_tb;
     exp_ready = 1'b0;
     window_on = 1'b0;
     port_wait_worst = 0;
+    export_low_cycle = 0;
+    ahb_resets = 0;
+    selected_slice = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      bound_reads[s] = 0;
+      bound_worst[s] = 0;
+    end
     ahb_lock = 1'b0;
     other_wait = 1'b0;
     ahb_checks_on = 1'b0;
@@ -1016,18 +1127,52 @@ module tfa_top_tb;
     scan_clk_s2 = 1'b0;
     scan_clk_s3 = 1'b0;
     scan_in = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].delete();
+    end
+    ahb_list.delete();
+    frozen.delete();
+    handshake_table.delete();
+    answer_table.delete();
+    rng = new(seed);
+    traffic = new(rng);
+    board = new();
+  endtask
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "random";
+  // the next test starts on a falling clk edge that lies on a whole ahb_hclk period, where both clocks stand as
+  // they did at time 0, so the two clock domains meet at the same offsets as in a run of that test alone
+  task automatic align_clocks();
+    realtime phase;
+    for (int n = 0; n < 100000; n++) begin
+      @(negedge clk);
+      phase = $realtime - AHB_PERIOD * $floor($realtime / AHB_PERIOD);
+      if (phase < 0.0005 || phase > AHB_PERIOD - 0.0005) begin
+        return;
+      end
+    end
+    fail("no falling clk edge on a whole ahb_hclk period within 100000 cycles");
+    finish_bench();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "random";
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    rng = new(seed);
-    traffic = new(rng);
-    board = new();
-    #1.0;
-    run_test();
+    split_tests(test_list, test_names);
+    foreach (test_names[i]) begin
+      if (i > 0) begin
+        report_test();
+        bench_init();
+        align_clocks();
+      end
+      test_name = test_names[i];
+      bench_init();
+      #1.0;
+      run_test();
+    end
     finish_bench();
   end
 

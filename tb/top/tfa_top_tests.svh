@@ -987,6 +987,266 @@
     check_records(16, "ranges, openings");
   endtask
 
+  // every port feeds its own slice, so no slice waits behind another at the ingress and the chain saturates
+  task automatic add_slice_connections(input int per_port);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int n = 0; n < per_port; n++) begin
+        void'(traffic.add_connection(p, p, 8'd6));
+      end
+    end
+  endtask
+
+  task automatic test_read_bound();
+    frozen_t own [$];
+    frozen_t f;
+    bit ok;
+    longint start_cycle;
+    longint start_exported;
+    longint start_events [SLICES];
+    longint cycles;
+    longint exported;
+    int reads;
+
+    watchdog_ns = 1500000.0;
+    traffic.profile.window = 0;
+    traffic.profile.probe = 0;
+    add_slice_connections(10);
+    start_checked("read bound");
+    set_ports(PORT_RANDOM, 40, 4);
+    fill_ports(30);
+    drain("read bound, set-up");
+    for (int i = 0; i < RECORDS; i++) begin
+      if (board.model[0].present[i]) begin
+        f.slice = 0;
+        f.index = INDEX_W'(i);
+        for (int w = 0; w < 8; w++) begin
+          f.words[w * 32 +: 32] = board.word_of(0, INDEX_W'(i), w);
+        end
+        own.push_back(f);
+      end
+    end
+    if (own.size() < 4) begin
+      fail($sformatf("read bound: only %0d records of slice 0 after the set-up traffic", own.size()));
+      return;
+    end
+    traffic.forget_connections();
+
+    // retransmissions with an acknowledgment make two passes each, the first with an event, so every slice's
+    // event queue stays full and the held segment waits for two credits
+    traffic.profile.data = 5;
+    traffic.profile.ack = 5;
+    traffic.profile.retransmit = 60;
+    traffic.profile.out_of_order = 20;
+    traffic.profile.window = 0;
+    traffic.profile.probe = 0;
+    traffic.profile.handshake = 0;
+    add_slice_connections(12);
+    feeding = 1'b1;
+    set_ports(PORT_FULL, 0, 1);
+    wait_cycles(600);
+
+    start_cycle = cycle;
+    start_exported = board.exported;
+    for (int s = 0; s < SLICES; s++) begin
+      start_events[s] = board.slice_events[s];
+    end
+    reads = 0;
+    for (int n = 0; n < 96; n++) begin
+      f = own[rng.below(own.size())];
+      read_record(0, f.index, ok);
+      for (int w = 0; w < 8 && ok; w++) begin
+        if (record_words[w] !== f.words[w * 32 +: 32]) begin
+          fail($sformatf("read bound: slice 0 index %0d word %0d reads %h, expected %h", f.index, w, record_words[w],
+                         f.words[w * 32 +: 32]));
+        end
+      end
+      reads += 8;
+      repeat (rng.range(0, 40)) begin
+        @(posedge ahb_hclk);
+      end
+    end
+    cycles = cycle - start_cycle;
+    exported = board.exported - start_exported;
+
+    // the chain must have been saturated throughout, one record every eight cycles, for the reads to see the
+    // smallest share of slice 0
+    $display("read bound: %0d REC_WORD reads of slice 0 in %0d cycles, %0d records exported (%0.2f cycles each)",
+             reads, cycles, exported, real'(cycles) / real'(exported));
+    $display("read bound: records per slice %0d %0d %0d %0d", board.slice_events[0] - start_events[0],
+             board.slice_events[1] - start_events[1], board.slice_events[2] - start_events[2],
+             board.slice_events[3] - start_events[3]);
+    if (exported * 8 < cycles - 200) begin
+      fail($sformatf("read bound: %0d records in %0d cycles, the merge chain was not saturated", exported, cycles));
+    end
+    feeding = 1'b0;
+    wait_ports_idle();
+    drain("read bound");
+    check_counters("read bound");
+    check_records(12, "read bound");
+  endtask
+
+  // core reset during a REC_WORD read, placed from the ports alone so that the run also holds on a netlist
+  localparam int ANSWER_PHASES = 3;
+  localparam int ANSWER_MARGIN = 2;
+  localparam int ANSWER_SAMPLES = 8;
+
+  logic [INDEX_W-1:0] answer_index [SLICES];
+  string answer_table [$];
+
+  // a written record of every slice, read whole, for the trials and as the check after each reset
+  task automatic answer_records(input string what);
+    int slices [$];
+    logic [INDEX_W-1:0] indices [$];
+    int last_slice;
+
+    set_ports(PORT_RANDOM, 40, 4);
+    fill_ports(6);
+    drain(what);
+    pick_written_records(slices, indices);
+    last_slice = -1;
+    foreach (slices[i]) begin
+      if (slices[i] != last_slice) begin
+        answer_index[slices[i]] = indices[i];
+        check_record(slices[i], indices[i], what);
+        last_slice = slices[i];
+      end
+    end
+  endtask
+
+  // core cycles from the hclk edge that takes the address phase to the edge that completes the read, quiet ports
+  task automatic answer_latency(input int slice, output int shortest, output int longest);
+    logic [31:0] data;
+    int result;
+    int word;
+    int cycles;
+
+    shortest = 0;
+    longest = 0;
+    reg_write(REC_SEL, {21'd0, 2'(slice), answer_index[slice]});
+    for (int n = 0; n < ANSWER_SAMPLES; n++) begin
+      word = rng.range(0, 7);
+      ahb_single(1'b0, REC_WORD + 12'(4 * word), 32'd0, data, result);
+      cycles = int'(ahb_last_cycle - ahb_first_cycle);
+      if (result != AHB_OKAY || data !== board.word_of(slice, answer_index[slice], word)) begin
+        fail($sformatf("answer reset: slice %0d word %0d ended %s with %h, expected OKAY with %h", slice, word,
+                       result_text(result), data, board.word_of(slice, answer_index[slice], word)));
+      end
+      if (n == 0 || cycles < shortest) begin
+        shortest = cycles;
+      end
+      if (cycles > longest) begin
+        longest = cycles;
+      end
+    end
+  endtask
+
+  task automatic answer_trial(input int slice, input int offset, input real phase, input bit must_error,
+                              output int result);
+    logic [11:0] address;
+    logic [31:0] want;
+    logic [31:0] data;
+    int word;
+    string what;
+
+    word = rng.range(0, 7);
+    want = board.word_of(slice, answer_index[slice], word);
+    address = REC_WORD + 12'(4 * word);
+    reg_write(REC_SEL, {21'd0, 2'(slice), answer_index[slice]});
+    what = $sformatf("slice %0d, rst_n %0d.%0d clk periods after the address phase", slice, offset, int'(phase * 100.0));
+
+    fork
+      ahb_single(1'b0, address, 32'd0, data, result);
+      begin
+        @(posedge ahb_hclk iff ahb_hsel && ahb_htrans[1] && ahb_hready && !ahb_hwrite && ahb_haddr == address);
+        repeat (offset) begin
+          @(posedge clk);
+        end
+        #(period_ns * phase);
+        core_reset_assert();
+        wait_cycles(rng.range(2, 6));
+        #(period_ns * 0.3);
+        rst_n = 1'b1;
+      end
+    join
+
+    if (result != AHB_OKAY && result != AHB_ERROR) begin
+      fail($sformatf("answer reset %s: no response", what));
+    end else if (must_error && result != AHB_ERROR) begin
+      fail($sformatf("answer reset %s: %s with %h, expected ERROR for a core reset before the ack can rise", what,
+                     result_text(result), data));
+    end else if (result == AHB_OKAY && data !== want) begin
+      fail($sformatf("answer reset %s: OKAY with %h, expected its own word %h", what, data, want));
+    end
+
+    // later reads through the same beat counters
+    wait_core_ready($sformatf("answer reset %s", what));
+    check_reset_values($sformatf("answer reset %s", what));
+    answer_records($sformatf("answer reset %s, later reads", what));
+  endtask
+
+  // every core-cycle offset over the answer's way from cfg_ack to the ack at the AHB side, with a margin
+  task automatic answer_sweep(input int slice);
+    int shortest;
+    int longest;
+    int ack_path;
+    int first;
+    int last;
+    int error_below;
+    int result;
+    int errors;
+    int okays;
+    string line;
+
+    answer_latency(slice, shortest, longest);
+
+    // the ack register is at least ack_path edges before the completing edge, and the answer's beats leave
+    // the slice's node 5 + s edges before the ack
+    ack_path = int'($ceil(4.0 * AHB_PERIOD / period_ns));
+    error_below = shortest - 1 - ack_path;
+    first = error_below - (5 + slice) - ANSWER_MARGIN;
+    if (first < 0) begin
+      first = 0;
+    end
+    last = longest + ANSWER_MARGIN;
+    answer_table.push_back($sformatf("slice %0d: reads of %0d to %0d cycles, resets from edge %0d to %0d, ERROR required below %0d",
+                                     slice, shortest, longest, first, last, error_below));
+
+    errors = 0;
+    okays = 0;
+    for (int offset = first; offset <= last; offset++) begin
+      line = $sformatf("slice %0d edge %0d:", slice, offset);
+      for (int p = 0; p < ANSWER_PHASES; p++) begin
+        answer_trial(slice, offset, (0.5 + real'(p)) / real'(ANSWER_PHASES), offset < error_below, result);
+        line = {line, " ", result_text(result)};
+        if (result == AHB_ERROR) begin
+          errors++;
+        end else if (result == AHB_OKAY) begin
+          okays++;
+        end
+      end
+      answer_table.push_back(line);
+    end
+    answer_table.push_back($sformatf("slice %0d: %0d ERROR, %0d OKAY with the read's own word", slice, errors, okays));
+  endtask
+
+  task automatic test_answer_reset();
+    watchdog_ns = 40000000.0;
+    traffic.profile.window = 0;
+    traffic.profile.probe = 0;
+    add_connections(6, -1, 1, 0);
+    start_checked("answer reset");
+    answer_records("answer reset, set-up");
+    for (int s = 0; s < SLICES; s++) begin
+      answer_sweep(s);
+    end
+    foreach (answer_table[i]) begin
+      $display("answer reset: %s", answer_table[i]);
+    end
+    drain("answer reset");
+    check_counters("answer reset");
+    check_records(8, "answer reset");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1000,6 +1260,8 @@
       "registers": test_registers();
       "random": test_random();
       "ranges": test_ranges();
+      "read_bound": test_read_bound();
+      "answer_reset": test_answer_reset();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask

@@ -64,7 +64,9 @@ The RTL is frozen at commit `b8cd5dd`. Later RTL changes carry a reason from a
 report, a review or a failing test in their commit message. Release 1.1 changed
 the top's RTL alone, to narrow its merge chain and configuration path (pending
 row `outline-top-logic`, run record `top_closure`); the slice's RTL and every
-port of both levels are as frozen. The outline that 52% utilization in the
+port of both levels are as frozen. Release 1.3 takes release 1.2's signed-off ECO into the slice's
+merge stage (`rtl/slice/tfa_slice_merge.sv`, the zero-window probe), so its RTL is the
+function that release 1.2 signed off; no port changes. The outline that 52% utilization in the
 slices and 55% in the top's logic gives, from the outline script (`make
 outline`) on the final databases, is kept in `flow/settings/outline.txt`, and
 both floorplans take it from there. The specification's limits hold the die
