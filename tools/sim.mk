@@ -4,7 +4,8 @@ SIM_THREADS := 4
 SIM_TIMESCALE := 1ns/1ps
 
 # run name, then an optional seed after the dot
-SIM_SLICE_RUNS := workload shift collide cfg_saturated depth random.1 random.2 bidir far_ooo stall ranges passes
+SIM_SLICE_RUNS := workload shift collide cfg_saturated depth random.1 random.2 bidir,far_ooo stall ranges passes \
+	zero_window
 
 SIM_MODEL_FILES = rtl/tfa_pkg.sv tb/model/tfa_model_pkg.sv
 SIM_SLICE_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_COMMON) $(RTL_SLICE) \
@@ -75,8 +76,8 @@ sim-slice-verilator:
 # top bench
 
 SIM_TOP_DIR := $(BUILD)/sim_top
-SIM_TOP_RUNS := workload shift core_reset ahb_reset handshake_core handshake_ahb backpressure saturation registers \
-	random.1 random.2 ranges
+SIM_TOP_RUNS := workload shift core_reset backpressure saturation registers random.1 random.2 ranges \
+	ahb_reset,read_bound handshake_core,handshake_ahb answer_reset
 SIM_TOP_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) \
 	tb/model/tfa_model_pkg.sv tb/top/tfa_top_bench_pkg.sv tb/top/tfa_top_tb.sv
 
