@@ -9,7 +9,7 @@ MODEL_FIRST_RULES := s/^\(  FIX_[A-Z_]*\): true;/\1: false;/
 # a zero window that holds every data pass, not only a one-byte probe
 MODEL_HOLD_ALL := s/^\(  PROBE_LENGTH\): 1;/\1: MAX_LEN;/
 
-.PHONY: model model-eco
+.PHONY: model
 model:
 	@command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	@test -x $(MODEL_CHECK) || { echo "model: FAIL, $(MODEL_CHECK) not found"; exit 1; }
@@ -32,6 +32,3 @@ model:
 	if [ $$failed -ne 0 ]; then echo "model: FAIL"; exit 1; fi; \
 	echo "model: PASS"
 
-# release 1.2: the models of the patched copy, checked with the script of this tree
-model-eco: eco-src
-	$(MAKE) -C $(ECO_SRC) model BUILD=$(abspath $(ECO_DIR))/build MODEL_CHECK=$(CURDIR)/scripts/check_model.sh

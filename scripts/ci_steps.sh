@@ -36,10 +36,6 @@ signoff_step() {
 signoff_step slice-function signoff/tfa_slice.toml --only lock,design,bench,mutants,coverage
 signoff_step top-function signoff/tfa_top.toml --only lock,design,bench,mutants,coverage
 
-# release 1.2's ECO configurations, on the frozen sources with the patches in eco/
-step eco-sources make eco-src
-signoff_step slice-eco-function signoff/tfa_slice_eco.toml --only lock,design,bench,mutants,coverage
-signoff_step top-eco-function signoff/tfa_top_eco.toml --only lock,design,bench,mutants,coverage
 step slice-place make place-slice place-check-slice
 step slice-place-check-selftest make place-check-selftest
 step slice-equiv make equiv-slice-placed

@@ -1,1 +1,0 @@
-# in the functional workload each slice counts with the power of its own functional run
