@@ -199,12 +199,12 @@ handoff-$(1): $(if $(filter top,$(1)),handoff-slice) $(PNR_DIR)/$(1)/final.gds $
 endef
 $(foreach level,slice top,$(eval $(call pnr_handoff,$(level))))
 
-.PHONY: route-slice route-top gds-slice gds-top handoff-1.1
+.PHONY: route-slice route-top gds-slice gds-top handoff
 route-slice: $(PNR_DIR)/slice/12_final.odb
 gds-slice: $(PNR_DIR)/slice/final.gds $(PNR_DIR)/slice_routed.png
 route-top: abstract-slice $(PNR_DIR)/top/12_final.odb
 gds-top: gds-slice $(PNR_DIR)/top/final.gds $(PNR_DIR)/top_routed.png
-handoff-1.1: handoff-slice handoff-top
+handoff: handoff-slice handoff-top
 
 .PHONY: place-slice groute-slice abstract-slice place-top groute-top abstract-top clean-pnr
 place-slice: $(PNR_DIR)/slice/7_place_detail.odb
