@@ -1075,6 +1075,151 @@ each top region at RTL freeze.
      - ``scan_out``
 
 
+Spare cells
+===========
+
+From release 1.3 both levels carry spare cells in their base layers, so that a
+later fix can be made in metal alone. Spares are created after global
+placement and before scan stitching and detailed placement, each in free space
+found by a density query near its planned place, and are named
+``spare_<level>_<group>_<cell>``. The group is ``g`` and two digits for a group
+and ``r`` and two digits for a segment of the slice's select rows. The cell is
+its kind and an index (``inv0``, ``nand1``, ``mux5``, ``flop0``, ``tie2``).
+
+A group holds the cells below. The plan gave a group one tie-low cell, but the
+library limits every output to a fanout of 8, and a group has 30 free inputs,
+so it has four. Tie net ``k`` of a group is named
+``spare_<level>_<group>_lo<k>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Use in a fix
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, a polarity fix
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - any small function
+   * - ``sg13g2_and2_2``, ``sg13g2_or2_2``
+     - 1 each
+     - a gated term without inversion
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - a compare bit
+   * - ``sg13g2_mux2_2``
+     - 1
+     - a select
+   * - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a term added to an existing one
+   * - ``sg13g2_buf_4``
+     - 1
+     - a repair of a long or loaded net, or a split of a full leaf
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a new register
+   * - ``sg13g2_tielo``
+     - 4
+     - the group's ties
+
+A segment of the slice's select rows holds six ``sg13g2_mux2_2``, two
+``sg13g2_buf_4`` and three ``sg13g2_tielo``. The sixteen segments stand among
+the record-loop registers (``u_merge.fwd_record`` and
+``u_classify.merge_record``, 384 flops), one at the centre of each of sixteen
+clusters of those registers, because the registers follow the SRAM data pins
+and spread over most of the logic column and both pin channels.
+
+.. list-table:: Spares of each level
+   :header-rows: 1
+
+   * - Cell
+     - Slice (14 groups, 16 row segments)
+     - Top (50 groups)
+   * - ``sg13g2_inv_2``
+     - 28
+     - 100
+   * - ``sg13g2_nand2_2``
+     - 28
+     - 100
+   * - ``sg13g2_nor2_2``
+     - 28
+     - 100
+   * - ``sg13g2_and2_2``
+     - 14
+     - 50
+   * - ``sg13g2_or2_2``
+     - 14
+     - 50
+   * - ``sg13g2_xor2_1``
+     - 14
+     - 50
+   * - ``sg13g2_xnor2_1``
+     - 14
+     - 50
+   * - ``sg13g2_mux2_2``
+     - 110
+     - 50
+   * - ``sg13g2_a21oi_2``
+     - 14
+     - 50
+   * - ``sg13g2_o21ai_1``
+     - 14
+     - 50
+   * - ``sg13g2_buf_4``
+     - 46
+     - 50
+   * - ``sg13g2_sdfrbpq_1``
+     - 28
+     - 100
+   * - ``sg13g2_tielo``
+     - 104
+     - 200
+   * - all
+     - 456
+     - 1,000
+
+The slice's twelve logic groups stand on a grid of three columns and four
+rows over the logic column, and one group stands in each SRAM pin channel,
+at 38% of the channel's length from its west end, where the channel's cells
+are farthest from the logic column. The top's groups stand in one row along
+the middle of the north band, 46 groups at a pitch of about 125 um, and two in
+each of the west and east columns, at a fifth and three fifths of the column's
+height from its foot.
+
+Every free input of a spare is on a tie net of its own group, every
+combinational spare and tie cell is dont_touch, and combinational outputs
+are left open. A spare flop is a member of its domain like any other
+register. Its clock pin is on the core clock ahead of the clock tree, so it
+becomes a sink of that tree, its reset pin is on the reset net of most of the
+core clock's registers, its scan enable is on ``scan_en`` ahead of the
+``scan_en`` tree, and its scan data and output are stitched into the chain of
+its phase. Only its data pin is tied, so it holds 0 in ``func``, shifts like
+any other chain member in ``shift``, and captures 0 in ``capture``. A spare
+flop is left free of dont_touch, since the clock tree builder will not take a
+dont_touch sink. A metal-only fix therefore connects only a spare flop's data
+pin and output.
+
+The floorplan and scan check holds each level's placed spares to the counts
+above and to two distances, each measured from cell centre to the nearest
+group's centre, and derived from the placement above with about 10% margin
+for legalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Slice
+     - Top
+   * - standard cell to the nearest group
+     - 330 um (a channel's west end, 290 um from its group)
+     - 250 um (a column's foot, 195 um below its lower group)
+   * - record-loop register to the nearest select spare
+     - 150 um (sixteen clusters over about 730 by 560 um)
+     - none
+
 Power
 =====
 
