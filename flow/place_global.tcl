@@ -18,6 +18,7 @@ if {[llength [[ord::get_db_block] getRegions]] > 0} {
 # scan_en gets its own tree once its sinks are placed
 [[[ord::get_db_block] findBTerm $scan_enable_port] getNet] setDoNotTouch 1
 global_placement -timing_driven -routability_driven -density $place_density {*}$options
+source $flow_dir/spares.tcl
 source $flow_dir/scan_tree.tcl
 apply_routing_settings
 
