@@ -16,8 +16,12 @@ of 8 rows and sign-off's parasitics in the flow and the hand-off) against the
 figures of release 1.0. Rows TFA-R22 to TFA-R25 come from a reading of the
 release 1.2 change against the requirements and the released project, with
 cases worked through the rule, the ECO and its sign-off, and row TFA-R26 from
-release 1.2's sign-off of the top. Later changes to the
-architecture are reviewed the same way and added here.
+release 1.2's sign-off of the top. Rows TFA-R27 to TFA-R30 come from a reading
+of the architecture's release 1.3 changes (spare cells in the base layers, and
+release 1.2's patches taken into the RTL, benches and record model) against the
+project's checks and release 1.2's fix, and row TFA-R31 was found while the
+spare cells were specified. Later changes
+to the architecture are reviewed the same way and added here.
 
 Runs of the slice and top testbenches are named by their ``+test`` value.
 
@@ -327,8 +331,8 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
        change. The top's ECO sign-off with the new slice views shows that the
        top still closes.
      - sign-off's frozen figure of rerouted nets with its goal in the slice's
-       ECO configuration, the table of port arcs (``make eco-port-arcs``), the
-       top's ECO sign-off
+       ECO configuration, the table of port arcs of release 1.2's run
+       (integration manual, section Release 1.2), the top's ECO sign-off
    * - TFA-R25
      - One engineer could write the RTL term and the expected results alike. A
        term placed on the rebase advance that the receiver pass shares would
@@ -354,11 +358,83 @@ Runs of the slice and top testbenches are named by their ``+test`` value.
      - The frozen table starts from release 1.1's final top database (ODB), a
        separate file of the same layout, and keeps the netlist, placement,
        pins, pin order, outline and clock tree. Sign-off's OpenROAD cannot read
-       the router's database schema (0.139 against its 0.129), so ``make
-       eco-top`` reads release 1.1's final top DEF into an OpenROAD database
-       for it. Goals hold cells added,
+       the router's database schema (0.139 against its 0.129), so at release
+       1.2.1's commit ``make eco-top`` read release 1.1's final top DEF into
+       an OpenROAD database for it. Goals hold cells added,
        removed, resized and moved and nets rerouted at 0. ``make
-       eco-top-kept`` stays as the integration manual's comparison of the
-       top's unchanged views.
+       eco-top-kept`` gave the integration manual's comparison of the top's
+       unchanged views in release 1.2.1.
      - sign-off's ``frozen`` check and its goals in the whole and release runs
        of ``tfa_top_eco`` (run record ``release_1_2_1``)
+   * - TFA-R27
+     - Spare flops with their clock, scan enable and reset tied fail the
+       project's own checks. With the 40 such flops that the architecture
+       first gave a slice, the stage check fails on its warning of unclocked
+       registers, the floorplan and scan check fails its counts of ``scan_en`` loads and of chained flops, and
+       the chain script stops on registers that are in no chain. No chain
+       definitions are then written, and without them there is no shift
+       simulation and no hand-off manifest.
+     - high
+     - A spare flop is a full member of its domain. It is a sink of its
+       domain's clock tree, is stitched into the chain of its phase and has
+       its reset pin on its domain's reset net, and only its data pin is tied
+       (specification, section Spare cells). Every project script reads the
+       spares, and the self-test of each has a case with a spare.
+     - the stage check, the floorplan and scan check and the shift
+       simulation on release 1.3's placed and final netlists, in release
+       1.3's whole sign-off run (run record ``release_1_3``)
+   * - TFA-R28
+     - Folding release 1.2's bench patches into the benches changes seven
+       locked files under ``tb/``. With the lock kept, release 1.3's lock check fails
+       in CI and in every sign-off run. With the lock replaced before release
+       1.2.1's run, that run fails its lock check. With the lock removed,
+       nothing holds the benches.
+     - high
+     - Release 1.2.1 is signed off first. The locked testbenches are replaced
+       with release 1.2's patched benches when release 1.3 starts, and an
+       earlier release is signed off again from its own commit against the
+       lock of its own time.
+     - ``signoff lock`` in release 1.2.1's whole run (run record
+       ``release_1_2_1``) and in release 1.3's whole sign-off run (run record
+       ``release_1_3``)
+   * - TFA-R29
+     - Groups alone cannot carry the one fix that this block has needed.
+       Release 1.2's fix in the record update loop took 96 two-input selects,
+       15 gates for its term and about 113 buffers. In the architecture's
+       first plan the six groups near the loop hold 6 selects and 6 buffers,
+       and 96 selects built from NAND2 cells would take 288 of them, where the
+       slice had 40. The loop's two 192-bit registers alone fill about
+       51,000 um2 of placement area.
+     - medium
+     - Rows of 96 ``sg13g2_mux2_2`` and 32 ``sg13g2_buf_4`` stand among the
+       forwarding and classify registers, and the term's gates and the other
+       buffers come from the groups (specification, section Spare cells). The
+       integration manual, section Spare cells, names the fixes that need new
+       base layers.
+     - the floorplan and scan check's spare counts and its distance from every
+       record-loop register to the nearest select spare, in release 1.3's
+       whole sign-off run (run record ``release_1_3``)
+   * - TFA-R30
+     - A spare flop whose clock or scan enable a metal-only fix joins later
+       becomes a ninth load. The ``scan_en`` tree fills at least 98% of its
+       leaves to the fanout of 8 and is dont_touch, and the clock tree's
+       leaves are clustered at 8. In release 1.2, ``merge_record[67]`` and
+       ``merge_record[90]`` failed sign-off's electrical check at a fanout of 9
+       (run record ``slice_eco``).
+     - medium
+     - The spare flops' clock, scan enable and reset are connected before the
+       trees are built, so the trees count them as loads, and a fix connects
+       only a spare flop's data pin and output.
+     - sign-off's electrical check and the stage check on release 1.3, in its
+       whole sign-off run (run record ``release_1_3``)
+   * - TFA-R31
+     - The architecture gave a spare group one tie-low cell. The library's
+       ``default_max_fanout`` is 8, and a group has 30 free inputs, so one tie
+       would drive nearly four times its limit.
+     - medium
+     - Four ``sg13g2_tielo`` cells in every group, each with a tie net of its
+       own, and three in every segment of the slice's select rows
+       (specification, section Spare cells).
+     - sign-off's electrical check and the floorplan and scan check's spare
+       counts, in release 1.3's whole sign-off run (run record
+       ``release_1_3``)

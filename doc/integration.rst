@@ -9,6 +9,8 @@ connects to it through signal pins on three edges and five supply taps per rail
 on TopMetal2 along the north edge. The slice is also delivered on its own, with
 the same set of views. Both levels are signed off in the modes ``func``,
 ``shift`` and ``capture`` at the slow, typical and fast corners of IHP SG13G2.
+From release 1.3 both levels carry spare cells in their base layers for a later
+metal-only fix (section Spare cells).
 
 Every table in this manual is generated from the final databases, the final
 netlists with their parasitics, the chain definitions and the sign-off reports
@@ -59,6 +61,10 @@ recorded another final DEF or GDS than the one built.
    * - Database
      - ``tfa_LEVEL.odb``, ``tfa_LEVEL.def``
      - the router's final database and its DEF
+   * - Spare cells
+     - ``tfa_LEVEL_spares.tsv``
+     - every spare cell with its place and connections, for a metal-only fix
+       (section Spare cells)
    * - Manifest
      - ``MANIFEST.sha256``
      - SHA-256 of every file above, headed by comment lines that name the
@@ -441,15 +447,190 @@ alone. The current per tap is an even share of the rail current over the five
 taps, an estimate, because the real share depends on the chip grid.
 
 
-Release 1.2
+Spare cells
 ===========
 
-Release 1.2 changes one classification rule of the slice (specification,
-section Data pass) as an ECO on release 1.1's routed slice. Release 1.1's RTL,
-scripts and testbenches are kept, and ``make signoff`` rebuilds release 1.1's
-databases from them before it applies the ECO. The RTL change, the test changes
-and the record model's change are patches in ``eco/``, which ``make eco-src``
-applies to a copy under ``build/eco/src``.
+Once the base layers of a release are made, a fix of the block must be a
+metal-only ECO. Every cell stays where it is, fill included, and only the metal
+and via layers change. The spare cells give such a fix its logic. The
+specification, section Spare cells, gives their names, their counts by cell at
+each level, their places and the distances that the floorplan and scan check
+holds them to.
+
+The slice's spares stand in groups on a grid over the logic column and in each
+SRAM pin channel, and in segments of select rows among the forwarding and
+classify registers of the record update loop. The top's spares stand in groups
+along the middle of the north band and in the west and east columns. A fix of
+the slice is made once in the slice's layout and so applies to all four
+instances, and the top then takes the slice's new views. A fix of the top's own
+logic uses the top's groups.
+
+.. figure:: images/slice_spares.png
+   :width: 100%
+
+   Spare cells of the placed ``tfa_slice``: the groups and the segments of the
+   select rows among the record-loop registers.
+
+.. figure:: images/top_spares.png
+   :width: 100%
+
+   Spare cells of the placed ``tfa_top``: the groups of the north band and of
+   the west and east columns.
+
+Kinds of spare
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Kind
+     - Cells
+     - Use in a fix
+   * - Gates
+     - inverters, two-input NAND, NOR, AND, OR, XOR and XNOR gates, and
+       AOI21 and OAI21 gates, in every group
+     - a small change of logic near the group: a polarity, a gated term, a
+       compare bit, a term added to an existing one
+   * - Selects and buffers
+     - ``sg13g2_mux2_2`` and ``sg13g2_buf_4``, in every group and in the
+       slice's select rows
+     - a select ahead of a register, a repair of a long or loaded net, the
+       split of a full leaf
+   * - Spare flops
+     - ``sg13g2_sdfrbpq_1``, in every group
+     - a new register bit
+   * - Ties
+     - ``sg13g2_tielo``, in every group and select-row segment
+     - keep every free input of the spares at 0
+
+The select rows are sized after the one fix that this block has needed so
+far. Release 1.2's fix in the record update loop took 96 two-input selects, 15
+gates for its term and about 113 buffers (design review, row TFA-R29). The
+term's gates and the buffers that the rows do not hold come from the groups.
+
+A fix needs new base layers when it needs more cells of a kind than the spares
+within reach hold, or a change that no spare can make. A new record field, a
+wider compare across the whole record and another memory width are such
+changes.
+
+Connecting a spare
+------------------
+
+A metal-only fix connects a spare as follows.
+
+* A spare flop is connected at its data pin and its output only. Its data pin
+  is taken off its tie net and connected to the fix's logic, and its output is
+  connected to its loads. Its clock, reset and scan enable and its place in the
+  chain of its phase are already wired, because the clock tree, the ``scan_en``
+  tree and the chains were built with the spare flops as members. The
+  ``scan_en`` tree fills its leaves to the library's fanout limit of 8 and is
+  dont_touch, and the clock tree's leaves are clustered at 8, so a flop joined
+  to either tree later would be a ninth load (design review, row TFA-R30).
+  The flop's output already drives the next element of its chain, so the
+  chains and the chain definitions stay as they are.
+* A combinational spare has every input on a tie net and its output open. Each
+  input that the fix uses is taken off its tie net and connected to its driver,
+  and the output is connected to its load. The inputs that the fix does not use
+  stay tied.
+* The tie cells stay in place with the inputs that remain on them.
+
+The combinational spares and the tie cells are dont_touch, so that no step of
+the flow removes or resizes them. The ECO script must clear dont_touch on the
+nets that it edits before it edits them, and on no others. The spare flops
+carry no dont_touch, because the clock tree builder does not take a dont_touch
+sink.
+
+The chain definitions list every spare flop as an ordinary flop of its chain,
+so the chain lengths and the tester's patterns include them.
+
+Spare cell list
+---------------
+
+``make handoff`` writes ``tfa_LEVEL_spares.tsv`` beside the other views of the
+level. It lists the level's own spare cells, so the top's list leaves out the
+spares inside the slices, which the slice's list gives. A comment line names
+the final DEF and the chain definitions that the list was read from, with
+their SHA-256 sums. A line of column names follows, and then one line per spare
+cell with the columns below, separated by tabs. A column that does not apply
+to the cell holds ``-``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``instance``
+     - instance name, ``spare_<level>_<group>_<cell>``
+   * - ``cell``
+     - library cell
+   * - ``x_um``, ``y_um``, ``orient``
+     - placement point of the cell in the final DEF, in um, and its
+       orientation
+   * - ``group``
+     - group (``g`` and two digits) or segment of the slice's select rows
+       (``r`` and two digits)
+   * - ``ties``
+     - every input on a tie net, as ``pin=net``
+   * - ``clock_net``, ``reset_net``
+     - spare flops only: the nets on the clock and reset pins
+   * - ``chain``, ``position``
+     - spare flops only: chain number and position in shift order, as in the
+       chain definitions
+
+
+Earlier releases
+================
+
+Release 1.3 is a new layout of both levels from release 1.2's function. Its
+outline, pins, floorplan, power grid, clock structure and scan architecture are
+those of release 1.1, and it adds the spare cells. Every view is written
+again, so an integrator replaces all of them.
+
+An earlier release is rebuilt from its own commit. On a checkout of that
+commit, ``make signoff`` rebuilds its layouts and its sign-off runs, and
+``make handoff`` writes its views. The locked testbenches are now release
+1.2's patched benches, which release 1.3 carries in ``tb/``. The benches of
+releases 1.0 to 1.2.1 differ from them (releases 1.2 and 1.2.1 held their
+bench changes as patches), so sign-off's lock check no longer passes on those
+commits beside the present lock. Each of them was signed off against the lock
+of its own time, in the run that its record names. On the current checkout,
+``make handoff`` writes the views of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run record
+     - Layout
+   * - 1.0
+     - ``198059f``
+     - ``release_1_0``
+     - first layout of both levels
+   * - 1.1
+     - ``2267840``
+     - ``release_1_1``
+     - both levels again, the top without a south band and with the narrow
+       merge chain and configuration path
+   * - 1.2
+     - ``3fa5b7d``
+     - ``release_1_2``
+     - ECO of release 1.1's routed slice, the top's layout of release 1.1
+   * - 1.2.1
+     - ``bf96260``
+     - ``release_1_2_1``
+     - release 1.2's layouts, with the top's frozen check
+
+Release 1.2
+-----------
+
+Release 1.2 changed one classification rule of the slice (specification,
+section Data pass) as an ECO on release 1.1's routed slice. At its commit,
+release 1.1's RTL, scripts and testbenches were kept, ``make signoff`` rebuilt
+release 1.1's databases from them before it applied the ECO, and the RTL change,
+the test changes and the record model's change were patches beside them. From
+release 1.3 the RTL, the benches and the record model carry the four patches.
 
 The slice ECO adds 224 cells and changes no other cell. A mux ahead of each of
 the 96 register bits of the edge and the ranges selects the record as it came
@@ -461,19 +642,21 @@ with every other wire held in place. Placement, pins, pin order, outline and
 clock tree are those of release 1.1, as sign-off's frozen check of the slice's
 ECO configuration shows. The top's layout is release 1.1's byte for byte. It
 is timed and signed off again with the ECO'd slice's views, and its GDS takes
-the ECO'd slice's GDS. From release 1.2.1 on, sign-off's frozen check of the
-top's ECO configuration compares the top with release 1.1's final top database
-and finds no cell added, removed, resized or moved and no net rerouted.
+the ECO'd slice's GDS. In release 1.2.1, sign-off's frozen check of the top's
+ECO configuration compared the top with release 1.1's final top database and
+found no cell added, removed, resized or moved and no net rerouted.
 
-``make handoff`` writes release 1.2's views, each level's SPEF from the ECO
-configuration's whole sign-off run (``build/signoff/tfa_LEVEL_eco``).
-``make handoff-1.1`` writes release 1.1's. The integrator replaces the views
-that the table marks as changed. Release 1.2.1 hands off the same views as
-release 1.2, but for the commit named in the constraints' header.
+At release 1.2's commit, ``make handoff`` wrote release 1.2's views, each
+level's SPEF from the ECO configuration's whole sign-off run
+(``build/signoff/tfa_LEVEL_eco``). An integrator who takes release 1.2 after
+release 1.1 replaces the views that the table marks as changed. Release 1.2.1
+hands off the same views as release 1.2, but for the commit named in the
+constraints' header.
 
-The table of views compares each hand-off view with release 1.1's. The top's
-netlist and DEF are compared byte for byte by ``make eco-top-kept``, which
-fails on a DEF with one component moved (``make eco-top-kept-selftest``).
+The table of views compares each hand-off view with release 1.1's. In release
+1.2.1 the top's netlist and DEF were also compared byte for byte with release
+1.1's, by a comparison that fails on a DEF with one component moved (run record
+``release_1_2_1``).
 
 .. list-table:: Release 1.2 views against release 1.1 (SHA-256 of the release 1.2 hand-off and of a rebuild of release 1.1 from its frozen sources)
    :header-rows: 1
@@ -511,12 +694,11 @@ pins, placement and wiring are release 1.1's.
 
 The slice's port arcs change because the new wires add coupling to held
 neighbours, on the clock trunks too, and its mean clock arrival moves by about
-9 ps. ``make eco-port-arcs`` compares every
-port arc of the three Liberty views at a slew of 0.1 ns and a load of 0.02 pF
-(``build/eco/port_arcs.tsv``). Both views have the same 1,926 arcs at each
-corner.
+9 ps. Release 1.2's run compared every port arc of the three Liberty views at a
+slew of 0.1 ns and a load of 0.02 pF. Both views have the same 1,926 arcs at
+each corner.
 
-.. list-table:: Slice port arcs, release 1.1 against release 1.2 (make eco-port-arcs, build of the release 1.2 run)
+.. list-table:: Slice port arcs, release 1.1 against release 1.2 (build of the release 1.2 run, run record ``release_1_2``)
    :header-rows: 1
 
    * - Corner
@@ -566,6 +748,8 @@ The following were not checked, or rest on estimates.
   parasitics (run record ``parasitics_correlation``). Its hand-off constraints
   still name the reference registers that were picked on the router's
   extraction.
+* No metal-only fix has been made with the spare cells of release 1.3. Their
+  reach rests on the distances that the floorplan and scan check holds.
 * The views were timed with the Liberty files of the flow's copy of the kit,
   as the layout and sign-off use them. The kit's own ``libs.ref`` Liberty files
   are a later revision and give different delays.

@@ -1430,7 +1430,8 @@ Changes from the first architecture
 
 Release 1.2 makes only the last change. It was made as an ECO on the routed
 database of the slice, and the top takes the slice's new views. The ECO is
-described in the integration manual.
+described in the integration manual. Release 1.3 carries the change in the RTL
+of a new layout of both levels.
 
 
 Model checking
@@ -1446,9 +1447,8 @@ runs outside CI. Each check was seen to fail once on a deliberately broken copy
 of its model, 12 copies of the record model and 11 of the pipeline model, each
 caught by the check it aimed at. The three properties that release 1.2 adds
 and its cover of a repeated probe were seen to fail in the same way (section
-Results). ``make model-eco`` runs the same target
-on the release 1.2 sources, which are the release 1.1 sources with the patches of
-the release applied.
+Results). Since release 1.3 the record model carries the zero-window probe,
+and ``make model`` checks it together with those properties and that cover.
 
 Record model
 ------------
@@ -1656,11 +1656,13 @@ Results
 
 The release 1.1 rows come from ``make model`` on 4 threads, which passes only
 when the first two runs pass and the third fails. The release 1.2 rows come from
-``make model-eco`` on 4 threads at the commit that added the record model's
-patch (commit 2b2d203), which also requires ``record-hold-all`` to fail on the
-property named in the table. That run was made on another machine, where
-``make model`` of release 1.1 found the same state counts in 37 s and 142 s, so
-times compare only within one release. The record model of release 1.2 has
+release 1.2's run of the same target on its patched copy, on 4 threads at the
+commit that added the record model's patch (commit 2b2d203), which also
+required ``record-hold-all`` to fail on the property named in the table. That
+run was made on another machine, where ``make model`` of release 1.1 found the
+same state counts in 37 s and 142 s, so times compare only within one release.
+Since release 1.3 ``make model`` makes the four runs of the release 1.2 rows,
+with the same requirement. The record model of release 1.2 has
 about four times the states of release 1.1, because a held probe lets
 ``highest`` run ahead of the edge while the window is zero. Its run takes about
 half of the limit of 300 s, and nothing was cut from the model to fit.

@@ -21,33 +21,39 @@ Testbenches
      - Runs
    * - ``tfa_slice_tb`` (``tb/slice``)
      - ``workload``, ``shift``, ``collide``, ``cfg_saturated``, ``depth``,
-       ``random`` with seeds 1 and 2, ``bidir``, ``far_ooo``, ``stall``,
-       ``ranges``, ``passes``
+       ``random`` with seeds 1 and 2, ``bidir,far_ooo``, ``stall``,
+       ``ranges``, ``passes``, ``zero_window``
    * - ``tfa_top_tb`` (``tb/top``)
-     - ``workload``, ``shift``, ``core_reset``, ``ahb_reset``,
-       ``handshake_core``, ``handshake_ahb``, ``backpressure``, ``saturation``,
-       ``registers``, ``random`` with seeds 1 and 2, ``ranges``
+     - ``workload``, ``shift``, ``core_reset``, ``backpressure``,
+       ``saturation``, ``registers``, ``random`` with seeds 1 and 2,
+       ``ranges``, ``ahb_reset,read_bound``,
+       ``handshake_core,handshake_ahb``, ``answer_reset``
+
+A run named by several tests separated by commas runs them one after the other
+in one simulation (sections Release 1.2 slice runs and Top runs of release
+1.2). The slice's ``zero_window`` and the top's ``read_bound`` and
+``answer_reset`` came with release 1.2's rule and were first run on release
+1.2's patched copy of the benches. Since release 1.3 the benches carry release
+1.2's patches, and these are ordinary runs like the others.
 
 Release 1.2 slice runs
 ----------------------
 
 Release 1.2 changes the data pass for a one-byte pass into a zero window
-(specification, section Data pass). The test patch
-``eco/20-tb-slice-zero-window.patch`` changes the reference model to that rule
-and adds nine case groups to the slice bench. It was written from the
-specification and the rule alone, without the RTL patch. ``make sim-slice-eco``
-runs the patched bench on the patched RTL and ``make sim-slice-eco-frozen-rtl``
-runs it on the RTL of release 1.1, both with the runs named in
-``ECO_SLICE_RUNS``.
+(specification, section Data pass). Its test patch of the slice bench changed
+the reference model to that rule and added nine case groups. It was written
+from the specification and the rule alone, without the RTL patch. Release 1.2
+ran the patched bench on the patched RTL and on the RTL of release 1.1. Since
+release 1.3 the bench and the RTL carry both patches.
 
 Sign-off takes at most 12 runs per bench, and the 12 runs of release 1.1 already
-fill that. The patched bench therefore takes a comma-separated list in
+fill that. The bench therefore takes a comma-separated list in
 ``+test`` and runs the named tests one after the other in one simulation. Before
 each test after the first, the bench lets go of the ports, builds its model and
 random generators afresh from the seed and the test's own name, and resets the
 slice, so that every test runs as it does alone. ``+test=zero_window`` stands for
-the nine case groups in the order of the table below. The twelve runs of release
-1.2 are these:
+the nine case groups in the order of the table below. The twelve runs, the
+same as in release 1.2, are these:
 
 .. list-table::
    :header-rows: 1
@@ -65,9 +71,9 @@ the nine case groups in the order of the table below. The twelve runs of release
    * - ``zero_window``
      - the nine case groups
 
-In ``ECO_SLICE_RUNS`` the shared run is the word ``bidir,far_ooo``, which the
-make rules pass unchanged to ``+test``. A group can still be run alone by its
-name. The error limit of 20 holds for a whole run, so a test that reaches it
+In the run list of ``make sim-slice`` and in sign-off's plusargs the shared run
+is the word ``bidir,far_ooo``, which is passed unchanged to ``+test``. A group
+can still be run alone by its name. The error limit of 20 holds for a whole run, so a test that reaches it
 ends the run, and the tests after it in the list are not run.
 Flip-flops of the slice without a reset keep what the test before left in
 them, where a run of its own starts them unknown, so a fault that shows only from
@@ -161,9 +167,9 @@ waits), line for line. A copy of the reference model that flags OUT_OF_ORDER onl
 the same messages as in ``bidir,far_ooo`` and ``far_ooo,bidir``. That copy was
 not committed.
 
-On the RTL of release 1.1, the patched bench fails ``zero_window`` and the two
-``random`` runs and passes the other nine
-(``make sim-slice-eco-frozen-rtl``). ``zero_window`` reaches the error limit in
+On the RTL of release 1.1, the patched bench failed ``zero_window`` and the two
+``random`` runs and passed the other nine (release 1.2's run of the patched
+bench on the RTL of release 1.1). ``zero_window`` reaches the error limit in
 its first group, so the first message of every other group was taken from a run
 of that group alone. ``update_order`` passes there, because release 1.1 already
 takes passes longer than one byte into a zero window. It fails when the rule is
@@ -277,11 +283,11 @@ failed ``held_reads`` (a read answered 300 cycles after the request).
 
 Each test prints its longest wait so counted, its longest wait from the request
 and the number of reads that waited for a held pass, so a run of several tests
-prints these for each. The figures below come from ``make sim-slice-eco`` with
-the twelve runs in the simulator, and each test gives the same figures in its
-run of its own. The same twelve runs were started in Verilator with
-``make sim-slice-verilator`` in the patched copy, as sign-off runs them, but the
-build was stopped at a 25-minute limit while the compiler was still on its
+prints these for each. The figures below come from release 1.2's run of the
+twelve runs on its patched copy in the simulator, and each test gave the same
+figures in its run of its own. The same twelve runs were started in Verilator
+with ``make sim-slice-verilator`` in that patched copy, as sign-off runs them,
+but the build was stopped at a 25-minute limit while the compiler was still on its
 largest generated file (18.2 MB, 24 minutes on it), so no Verilator run of the
 patched bench has a result. An earlier build of the patched bench was stopped still
 compiling at 50 minutes, and the build of the release 1.1 bench alone took 35
@@ -674,27 +680,27 @@ runs reset the core during register accesses. A lost reset on the beat counters
 of the configuration path (``rsp_beat`` in ``tfa_regs`` and ``answer_beat`` in
 ``tfa_cfg_node``) would put every later answer out of step, and the benches would
 not see it. None of these was drawn in the fourth run. This holds for release
-1.1's benches; release 1.2 adds the run ``answer_reset`` (section Top runs of
+1.1's benches. Release 1.2 adds the run ``answer_reset`` (section Top runs of
 release 1.2).
 
 Top runs of release 1.2
 -----------------------
 
-The test patch of the top bench for release 1.2
-(``eco/30-tb-top-read-bound.patch``) closes both gaps. It adds the runs
+Release 1.2's test patch of the top bench closes both gaps. It adds the runs
 ``read_bound`` and ``answer_reset`` and holds record reads to a latency bound in
-every run. The patched bench runs on the patched copy with ``make sim-top-eco``
-and in Verilator as sign-off runs it.
+every run. Since release 1.3 the bench carries the patch. ``make sim-top`` runs
+its twelve runs in the simulator, and ``make sim-top-verilator`` runs them in
+Verilator as sign-off runs them.
 
 Sign-off takes at most twelve bench runs per configuration, so the fourteen
-tests of the patched bench share twelve runs. A ``+test`` value may name several
+tests of the bench share twelve runs. A ``+test`` value may name several
 tests separated by commas, and the bench runs them one after another in one
 simulation. ``ahb_reset`` and ``read_bound`` share a run, and so do
 ``handshake_core`` and ``handshake_ahb``. ``answer_reset`` runs alone, because
 it takes about 30 s of sign-off's 40 s per run in Verilator. The runs that print
 FIGURE lines (``workload``, ``shift`` and ``saturation``) also run alone, because
-those lines give absolute simulation times. ``ECO_TOP_RUNS`` in ``mk/eco.mk``
-and the bench's plusargs in ``designs/tfa_top_eco.json`` name the twelve runs.
+those lines give absolute simulation times. The run list of ``make sim-top``
+and the bench's plusargs in ``designs/tfa_top.json`` name the twelve runs.
 
 Before each further test of a list, the bench sets all of its variables to their
 values at time 0 and starts a new random generator, traffic generator and
@@ -707,11 +713,12 @@ mismatches, and the run ends with one ``BENCH PASS`` or ``BENCH FAIL`` for all
 of its tests. An unknown name in a list fails the run.
 
 Every test of a shared run printed the same lines as in a run of its own
-(``make sim-top-eco``, simulator), and the same held in Verilator for both
-shared runs. All six FIGURE lines are printed once each. The table gives each
-run's wall time on a shared machine. The simulator's come from
-``make sim-top-eco``. Verilator's come from ``make sim-top-verilator`` in the
-patched copy, except those of ``ahb_reset,read_bound`` and ``answer_reset``,
+(release 1.2's runs of the patched bench, simulator), and the same held in
+Verilator for both shared runs. All six FIGURE lines are printed once each. The
+table gives each run's wall time on a shared machine in release 1.2's runs. The
+simulator's come from the twelve runs on release 1.2's patched copy.
+Verilator's come from ``make sim-top-verilator`` in that patched copy, except
+those of ``ahb_reset,read_bound`` and ``answer_reset``,
 which ran the same build directly with the same plusargs. In that build
 ``read_bound,answer_reset`` as one run took 31.8 s, too close to the limit.
 
