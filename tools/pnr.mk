@@ -17,6 +17,7 @@ PNR_CORNERS := slow typ fast
 PNR_SLICE_LEF := $(PNR_DIR)/slice/views/tfa_slice.lef
 PNR_SLICE_LIB = $(PNR_DIR)/slice/views/tfa_slice_$(1).lib
 PNR_SLICE_INSERTION := $(PNR_DIR)/slice/reports/12_final_insertion.txt
+$(PNR_SLICE_INSERTION): $(PNR_DIR)/slice/12_final.odb ;
 PNR_VIEWS_top := $(PNR_SLICE_LEF) $(foreach corner,$(PNR_CORNERS),$(call PNR_SLICE_LIB,$(corner))) $(PNR_SLICE_INSERTION)
 
 PNR_STAGES := 1_floorplan 2_pins 3_scan_swap 4_power 5_place_global 6_scan_stitch 7_place_detail 8_route_global \
@@ -49,8 +50,8 @@ PNR_SETTINGS_12_final := route cts
 # files that a stage script sources besides common.tcl and its settings
 PNR_SOURCES_1_floorplan_slice := flow/settings/outline.txt
 PNR_SOURCES_1_floorplan_top := flow/settings/outline.txt
-PNR_SOURCES_5_place_global_slice := flow/scan_tree.tcl
-PNR_SOURCES_5_place_global_top := flow/scan_tree.tcl
+PNR_SOURCES_5_place_global_slice := flow/scan_tree.tcl flow/spares.tcl
+PNR_SOURCES_5_place_global_top := flow/scan_tree.tcl flow/spares.tcl
 PNR_SOURCES_9_cts_top := flow/top/clock_balance.tcl
 PNR_SOURCES_11_eco_slice := flow/extract.tcl
 PNR_SOURCES_11_eco_top := flow/extract.tcl
@@ -194,6 +195,7 @@ handoff-$(1): $(if $(filter top,$(1)),handoff-slice) $(PNR_DIR)/$(1)/final.gds $
 	cp $(foreach corner,$(PNR_CORNERS),$(call PNR_VIEW_LIB,$(1),$(corner))) $(HANDOFF_DIR)/$(1)/lib/
 	cp $(foreach mode,$(PNR_MODES),$(call PNR_HANDOFF_SDC,$(1),$(mode))) $(HANDOFF_DIR)/$(1)/sdc/
 	$(MAKE) --no-print-directory TEST_STAGE=final scan-chains-$(1)
+	$(MAKE) --no-print-directory spare-list-$(1)
 	cd $(HANDOFF_DIR)/$(1) && { sed 's/^/# /' signoff_run.txt; \
 	  find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum; } > MANIFEST.sha256
 endef
