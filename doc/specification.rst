@@ -1200,7 +1200,9 @@ its phase. Only its data pin is tied, so it holds 0 in ``func``, shifts like
 any other chain member in ``shift``, and captures 0 in ``capture``. A spare
 flop is left free of dont_touch, since the clock tree builder will not take a
 dont_touch sink. A metal-only fix therefore connects only a spare flop's data
-pin and output.
+pin and output. Timing repair may size a spare flop up like any other flop
+(three of the top's were ``sg13g2_sdfrbpq_2`` after detailed placement), so the
+counts take spare flops by function.
 
 The floorplan and scan check holds each level's placed spares to the counts
 above and to two distances, each measured from cell centre to the nearest

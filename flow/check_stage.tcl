@@ -80,6 +80,40 @@ if {$open_supplies > 10} {
   lappend failures "[expr {$open_supplies - 10}] more supply pins are not on a supply net"
 }
 
+# spare flops are clocked, reset and scanned like any other register
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] in {L_LO L_HI}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set spare_flops 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_${level}_* $name] || ![is_scan_flop [$inst getMaster]]} {
+    continue
+  }
+  incr spare_flops
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {[llength $clock_pin] == 0 || [llength [get_property $clock_pin clocks]] == 0} {
+    lappend failures "spare flop $name has no clock at CLK"
+  }
+  foreach pin {RESET_B SCE SCD} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      lappend failures "spare flop $name has $pin open"
+    } elseif {[tied $net]} {
+      lappend failures "spare flop $name has $pin on tie [$net getName]"
+    }
+  }
+}
+if {$spare_flops == 0} {
+  lappend failures "no spare flops named spare_${level}_*"
+}
+
 set summary $reports/${stage}_checks.txt
 set channel [open $summary w]
 foreach failure $failures {
@@ -94,4 +128,5 @@ if {[llength $failures] > 0} {
   }
   error "[llength $failures] failures at $stage, see $summary"
 }
-puts "stage checks at $stage: constraints all matched, every endpoint constrained, macros fixed and apart, supplies connected"
+puts "stage checks at $stage: constraints all matched, every endpoint constrained, macros fixed and apart,\
+  supplies connected, $spare_flops spare flops clocked, reset and scanned"

@@ -59,7 +59,7 @@ test_must_fail = if $(2); then echo "FAIL $(1): the bad input passed, see $(3)";
 test-always:
 
 TEST_CHECKS := scan-chains scan-shift xprop hold-share flat-timing outline
-TEST_SELFTESTS := $(addsuffix -selftest,$(TEST_CHECKS)) band-cuts-selftest
+TEST_SELFTESTS := $(addsuffix -selftest,$(TEST_CHECKS)) band-cuts-selftest spare-list-selftest
 
 # every check runs, and the summary names those that failed
 test-scripts test-scripts-selftest:
@@ -93,7 +93,8 @@ scan-chains-top:
 	@rm -f $(HANDOFF_DIR)/top/chains.txt
 	@$(call chain_run,top,$(TEST_DB_top),$(HANDOFF_DIR)/top/chains.txt,$(TEST_DIR)/top/chains.log)
 
-# a slice whose first flop of chain 7 takes its scan data from scan_in[3]
+# a slice whose first flop of chain 7 takes its scan data from scan_in[3], and one
+# with a spare flop taken off its chain
 scan-chains-selftest:
 	@$(call test_need,$(TEST_DB_slice) $(TEST_LIBS_slow))
 	@mkdir -p $(SELFTEST_DIR)
@@ -102,10 +103,17 @@ scan-chains-selftest:
 	@$(call test_must_fail,scan-chains-selftest,\
 	  $(call chain_run,slice,$(SELFTEST_DIR)/crossed.odb,$(SELFTEST_DIR)/crossed.txt,$(SELFTEST_DIR)/chains.log) > /dev/null,\
 	  $(SELFTEST_DIR)/chains.log,^FAIL chain 7 from scan_out\[7\] ends at .scan_in\[3\])
+	@$(call test_router,tests/cases/spare_off_chain.tcl,$(SELFTEST_DIR)/spare_off_chain.log,\
+	  CASE_DB=$(TEST_DB_slice) CASE_OUT=$(SELFTEST_DIR)/spare_off_chain.odb)
+	@$(call test_must_fail,scan-chains-selftest,\
+	  $(call chain_run,slice,$(SELFTEST_DIR)/spare_off_chain.odb,$(SELFTEST_DIR)/spare_off_chain.txt,\
+	  $(SELFTEST_DIR)/spare_chains.log) > /dev/null,$(SELFTEST_DIR)/spare_chains.log,^FAIL 1 registers are in no chain (1 spare))
 
 # shift through every chain of the flat netlist
 
 SHIFT_DIR := $(TEST_DIR)/shift
+# spare flops in the chains: 28 in each of the four slices and 100 at the top
+SHIFT_SPARE_FLOPS ?= 212
 shift_files = rtl/tfa_pkg.sv $(1) $(2) tests/tfa_scan_tb.sv
 # exit 0 and the bench's own verdict line are both needed
 shift_verdict = grep '^FAIL' $(1) | head -40; sed -n '/^chain  flops/,/ shifts, /p' $(1) | grep -v '^FAIL'; \
@@ -118,17 +126,25 @@ scan-shift: scan-chains
 	@mkdir -p $(SHIFT_DIR)
 	@echo "shift simulation of $(TEST_NETLIST_top) with four copies of $(TEST_NETLIST_slice)"
 	@$(call test_simulate,tfa_scan_tb,$(call shift_files,$(TEST_NETLIST_top),$(TEST_NETLIST_slice)),$(SHIFT_DIR)/shift.log,\
-	  +chains=$(HANDOFF_DIR)/top/chains.txt +seed=$(TEST_SEED)); echo $$? > $(SHIFT_DIR)/shift.log.rc
+	  +chains=$(HANDOFF_DIR)/top/chains.txt +seed=$(TEST_SEED) +spare_flops=$(SHIFT_SPARE_FLOPS)); \
+	  echo $$? > $(SHIFT_DIR)/shift.log.rc
 	@$(call shift_verdict,$(SHIFT_DIR)/shift.log)
 
-# the slice's lockup latch of chain 5 replaced by a buffer loses a bit at every slice crossing
+# the slice's lockup latch of chain 5 replaced by a buffer loses a bit at every slice crossing, and
+# a chain table without one of its spare flops is a flop short of the netlist
 scan-shift-selftest: scan-chains
 	@mkdir -p $(SELFTEST_DIR)
 	@python3 tests/cases/netlist_fault.py bypass scan_lockup_5 $(TEST_NETLIST_slice) $(SELFTEST_DIR)/bypassed.v
 	@$(call test_must_fail,scan-shift-selftest,{ $(call test_simulate,tfa_scan_tb,\
 	  $(call shift_files,$(TEST_NETLIST_top),$(SELFTEST_DIR)/bypassed.v),$(SELFTEST_DIR)/shift.log,\
-	  +chains=$(HANDOFF_DIR)/top/chains.txt); echo $$? > $(SELFTEST_DIR)/shift.log.rc; \
+	  +chains=$(HANDOFF_DIR)/top/chains.txt +spare_flops=$(SHIFT_SPARE_FLOPS)); echo $$? > $(SELFTEST_DIR)/shift.log.rc; \
 	  $(call shift_verdict,$(SELFTEST_DIR)/shift.log); } > /dev/null,$(SELFTEST_DIR)/shift.log,^FAIL chain 5: )
+	@python3 tests/cases/drop_spare_row.py $(HANDOFF_DIR)/top/chains.txt $(SELFTEST_DIR)/short_chains.txt
+	@$(call test_must_fail,scan-shift-selftest,{ $(call test_simulate,tfa_scan_tb,\
+	  $(call shift_files,$(TEST_NETLIST_top),$(TEST_NETLIST_slice)),$(SELFTEST_DIR)/spare_shift.log,\
+	  +chains=$(SELFTEST_DIR)/short_chains.txt +spare_flops=$(SHIFT_SPARE_FLOPS)); \
+	  echo $$? > $(SELFTEST_DIR)/spare_shift.log.rc; $(call shift_verdict,$(SELFTEST_DIR)/spare_shift.log); } > /dev/null,\
+	  $(SELFTEST_DIR)/spare_shift.log,^FAIL chain [0-9]*: .* the unload matches a chain of)
 
 # four-state runs of both levels after reset, in func mode
 
@@ -172,7 +188,7 @@ hold-share:
 	  $(call test_router,scripts/hold_share.tcl,$(TEST_DIR)/$$level/hold_share.log,HOLD_DB=$$database) || status=1; \
 	done; exit $$status
 
-# a slice padded for 2 ns of hold margin
+# a slice padded for 2 ns of hold margin, and one whose spare buffer is named as a hold buffer
 hold-share-selftest:
 	@$(call test_need,$(TEST_DB_slice) $(TEST_LIBS_slow))
 	@mkdir -p $(SELFTEST_DIR)
@@ -182,6 +198,11 @@ hold-share-selftest:
 	@$(call test_must_fail,hold-share-selftest,\
 	  $(call test_router,scripts/hold_share.tcl,$(SELFTEST_DIR)/hold_share.log,HOLD_DB=$(SELFTEST_DIR)/overpadded.odb) \
 	  > /dev/null,$(SELFTEST_DIR)/hold_share.log,^FAIL hold buffers exceed)
+	@$(call test_router,tests/cases/spare_as_hold.tcl,$(SELFTEST_DIR)/spare_as_hold.log,\
+	  CASE_DB=$(TEST_DB_slice) CASE_OUT=$(SELFTEST_DIR)/spare_as_hold.odb) > /dev/null
+	@$(call test_must_fail,hold-share-selftest,\
+	  $(call test_router,scripts/hold_share.tcl,$(SELFTEST_DIR)/spare_hold_share.log,HOLD_DB=$(SELFTEST_DIR)/spare_as_hold.odb) \
+	  > /dev/null,$(SELFTEST_DIR)/spare_hold_share.log,^FAIL 1 hold buffers are tied off and drive nothing)
 
 # flat timing across the hierarchy
 

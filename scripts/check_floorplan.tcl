@@ -8,6 +8,36 @@ set targets(top,channel) 30.0
 set targets(slice,sram_pairs) 2
 set targets(top,slices) 4
 
+# spares of each level by cell
+set spare_targets {
+  cell              slice  top
+  sg13g2_inv_2         28  100
+  sg13g2_nand2_2       28  100
+  sg13g2_nor2_2        28  100
+  sg13g2_and2_2        14   50
+  sg13g2_or2_2         14   50
+  sg13g2_xor2_1        14   50
+  sg13g2_xnor2_1       14   50
+  sg13g2_mux2_2       110   50
+  sg13g2_a21oi_2       14   50
+  sg13g2_o21ai_1       14   50
+  sg13g2_buf_4         46   50
+  sg13g2_sdfrbpq_1     28  100
+  sg13g2_tielo        104  200
+}
+
+# spare groups and select-row segments, and the greatest distances in um from a
+# standard cell to the nearest group centre and from a record-loop register to
+# the nearest select spare
+set spare_places {
+  item                slice  top
+  groups                 14   50
+  segments               16    0
+  group_reach           330  250
+  record_registers      384    -
+  select_reach          150    -
+}
+
 set failures 0
 set checks 0
 
@@ -36,12 +66,12 @@ proc need {name condition detail} {
   }
 }
 
-foreach variable {CHECK_LEVEL CHECK_DEF CHECK_LEFS CHECK_SETTINGS CHECK_LIMITS} {
+foreach variable {CHECK_LEVEL CHECK_DB CHECK_SETTINGS CHECK_LIMITS} {
   need inputs [info exists ::env($variable)] "$variable is not set"
 }
 set level $::env(CHECK_LEVEL)
 need inputs [expr {$level in {slice top}}] "unknown level $level"
-foreach file [concat $::env(CHECK_DEF) $::env(CHECK_LEFS) $::env(CHECK_LIMITS)] {
+foreach file [list $::env(CHECK_DB) $::env(CHECK_LIMITS)] {
   need inputs [file readable $file] "cannot read $file"
 }
 foreach stage {floorplan pins power place route} {
@@ -59,15 +89,15 @@ close $channel
 need limits [regexp -line {^\s*top_layer\s*=\s*"(\w+)"} $limits -> limit_top_layer] "no top_layer in $::env(CHECK_LIMITS)"
 need limits [regexp -line {^\s*top_supply_layer\s*=\s*"(\w+)"} $limits -> limit_supply_layer] "no top_supply_layer in $::env(CHECK_LIMITS)"
 
-foreach lef $::env(CHECK_LEFS) {
-  read_lef $lef
+# the router's database, since only it keeps the dont_touch marks of the spares
+if {[catch {read_db $::env(CHECK_DB)} message]} {
+  need design 0 "$::env(CHECK_DB): $message"
 }
-read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
-need design [expr {$block ne "NULL"}] "no design in $::env(CHECK_DEF)"
+need design [expr {$block ne "NULL"}] "no design in $::env(CHECK_DB)"
 set tech [ord::get_db_tech]
 set units [$block getDefUnits]
-need rows [expr {[llength [$block getRows]] > 0}] "no rows in $::env(CHECK_DEF)"
+need rows [expr {[llength [$block getRows]] > 0}] "no rows in $::env(CHECK_DB)"
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $units}]
 
 proc um {value} {
@@ -110,7 +140,7 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-need design [expr {[llength $cells] > 0}] "no standard cells placed in $::env(CHECK_DEF)"
+need design [expr {[llength $cells] > 0}] "no standard cells placed in $::env(CHECK_DB)"
 foreach inst $cells {
   need placement [$inst isPlaced] "[$inst getName] is not placed"
 }
@@ -236,7 +266,9 @@ proc from_port {net port} {
   return 0
 }
 
+# spare flops count as ordinary scan flops here
 set flops 0
+set spare_flops 0
 set plain {}
 set loose {}
 foreach inst $cells {
@@ -245,6 +277,9 @@ foreach inst $cells {
     continue
   }
   incr flops
+  if {[string match spare_${level}_* [$inst getName]]} {
+    incr spare_flops
+  }
   if {!("SCE" in $names && "SCD" in $names)} {
     lappend plain [$inst getName]
     continue
@@ -255,7 +290,7 @@ foreach inst $cells {
   }
 }
 result scan_flops [expr {$flops > 0 && [llength $plain] == 0}] \
-  "$flops flops, [llength $plain] without scan [lrange $plain 0 4]"
+  "$flops flops ($spare_flops spare), [llength $plain] without scan [lrange $plain 0 4]"
 result scan_enable [expr {$flops > 0 && [llength $loose] == 0}] \
   "[llength $loose] scan enables not driven from $scan_enable_port [lrange $loose 0 4]"
 
@@ -273,6 +308,7 @@ proc driver_of {net} {
 set chain_lengths {}
 set chain_faults {}
 set chained 0
+set spares_chained 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [$block findBTerm scan_out\[$chain\]]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -313,6 +349,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     if {[$inst findITerm SCD] ne "NULL"} {
       incr length
+      if {[string match spare_${level}_* [$inst getName]]} {
+        incr spares_chained
+      }
       if {$last eq ""} {
         set last [$inst getName]
       }
@@ -344,11 +383,259 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   incr chained $length
 }
 result scan_chains [expr {[llength $chain_faults] == 0 && $chained == $flops}] \
-  "[llength $chain_lengths] chains hold $chained of $flops scan flops [lrange $chain_faults 0 3]"
+  "[llength $chain_lengths] chains hold $chained of $flops scan flops, $spares_chained of $spare_flops spare [lrange $chain_faults 0 3]"
 set longest [tcl::mathfunc::max 0 {*}$chain_lengths]
 set shortest [tcl::mathfunc::min {*}$chain_lengths]
 result scan_balance [expr {$longest > 0 && $longest - $shortest <= 0.1 * $longest}] \
   "chains of $shortest to $longest flops, within 10%"
+
+# spares: names, counts by cell and groups
+proc column {table name} {
+  set lines [split [string trim $table] \n]
+  set index [lsearch -exact [lindex $lines 0] $name]
+  set values [dict create]
+  foreach line [lrange $lines 1 end] {
+    dict set values [lindex $line 0] [lindex $line $index]
+  }
+  return $values
+}
+
+set expected [column $spare_targets $level]
+set bounds [column $spare_places $level]
+set spares {}
+set strays {}
+set group_of [dict create]
+set members [dict create]
+set counts [dict create]
+foreach inst $cells {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {![regexp "^spare_${level}_(\[gr\]\\d\\d)_\[a-z\]+\\d+\$" $name -> group]} {
+    lappend strays $name
+    continue
+  }
+  lappend spares $inst
+  dict set group_of $inst $group
+  dict lappend members $group $inst
+  # spare flops are free of dont_touch, so timing repair may size one up
+  # like any other flop, and they count by function
+  set cell [[$inst getMaster] getName]
+  regsub {^sg13g2_sdfrbpq_\d+$} $cell sg13g2_sdfrbpq_1 cell
+  dict incr counts $cell
+}
+
+set wrong {}
+dict for {cell count} $expected {
+  set placed [expr {[dict exists $counts $cell] ? [dict get $counts $cell] : 0}]
+  puts [format "spare %-17s %4d placed, %4d expected" $cell $placed $count]
+  if {$placed != $count} {
+    lappend wrong "$cell $placed"
+  }
+}
+dict for {cell placed} $counts {
+  if {![dict exists $expected $cell]} {
+    puts [format "spare %-17s %4d placed, none expected" $cell $placed]
+    lappend wrong "$cell $placed"
+  }
+}
+set detail "[llength $spares] spares, [tcl::mathop::+ {*}[dict values $expected]] expected"
+if {[llength $wrong] > 0} {
+  append detail ", off their count: $wrong"
+}
+if {[llength $strays] > 0} {
+  append detail ", [llength $strays] named otherwise: [lrange $strays 0 2]"
+}
+result spare_counts [expr {[llength $wrong] == 0 && [llength $strays] == 0}] $detail
+
+set planned {}
+foreach {prefix item} {g groups r segments} {
+  for {set index 0} {$index < [dict get $bounds $item]} {incr index} {
+    lappend planned [format %s%02d $prefix $index]
+  }
+}
+set found [lsort [dict keys $members]]
+set missing {}
+foreach group $planned {
+  if {$group ni $found} {
+    lappend missing $group
+  }
+}
+set unplanned {}
+foreach group $found {
+  if {$group ni $planned} {
+    lappend unplanned $group
+  }
+}
+set detail "[llength [lsearch -all $found g*]] groups and [llength [lsearch -all $found r*]] select-row segments,\
+  [dict get $bounds groups] and [dict get $bounds segments] expected"
+if {[llength $missing] > 0} {
+  append detail ", missing $missing"
+}
+if {[llength $unplanned] > 0} {
+  append detail ", unplanned $unplanned"
+}
+result spare_groups [expr {[llength $missing] == 0 && [llength $unplanned] == 0}] $detail
+
+# spare connections: free inputs on their group's ties, flops clocked, reset
+# and chained, dont_touch on all but the flops
+proc tie_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] in {L_LO L_HI}} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc has_load {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set tied_inputs 0
+set untied {}
+set idle {}
+set touch {}
+set spare_flop_count 0
+foreach inst $spares {
+  set name [$inst getName]
+  set group [dict get $group_of $inst]
+  set flop [expr {[$inst findITerm SCD] ne "NULL"}]
+  if {$flop} {
+    incr spare_flop_count
+    if {![has_load [[$inst findITerm Q] getNet]]} {
+      lappend idle "$name/Q drives nothing"
+    }
+  }
+  if {[[$inst getMaster] getName] eq "sg13g2_tielo" && ![has_load [[$inst findITerm L_LO] getNet]]} {
+    lappend untied "$name drives nothing"
+  }
+  if {[$inst isDoNotTouch] == $flop} {
+    lappend touch $name
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set tie [tie_driver $net]
+    if {$flop && $pin ne "D"} {
+      if {$net eq "NULL"} {
+        lappend idle "$name/$pin open"
+      } elseif {$tie ne ""} {
+        lappend idle "$name/$pin on tie [$net getName]"
+      }
+    } elseif {$net eq "NULL"} {
+      lappend untied "$name/$pin open"
+    } elseif {$tie eq "" || [[$tie getMaster] getName] ne "sg13g2_tielo" || ![dict exists $group_of $tie]
+              || [dict get $group_of $tie] ne $group} {
+      lappend untied "$name/$pin on [$net getName]"
+    } else {
+      incr tied_inputs
+    }
+  }
+}
+result spare_ties [expr {$tied_inputs > 0 && [llength $untied] == 0}] \
+  "$tied_inputs free spare inputs on their group's ties, [llength $untied] inputs or ties amiss [lrange $untied 0 3]"
+result spare_flops [expr {$spare_flop_count > 0 && [llength $idle] == 0}] \
+  "$spare_flop_count spare flops, [llength $idle] clock, reset, scan or output pins open or tied [lrange $idle 0 3]"
+result spare_dont_touch [expr {[llength $spares] > 0 && [llength $touch] == 0}] \
+  "[llength $touch] spares with dont_touch the wrong way (set on combinational cells and ties, clear on flops)\
+  [lrange $touch 0 3]"
+
+# spare distances, from cell centres to the nearest group centre or select spare
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+}
+
+proc farthest {insts points} {
+  set worst -1.0
+  set worst_inst ""
+  set worst_point ""
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set least Inf
+    set least_point ""
+    foreach {point px py} $points {
+      set distance [expr {hypot($x - $px, $y - $py)}]
+      if {$distance < $least} {
+        set least $distance
+        set least_point $point
+      }
+    }
+    if {$least > $worst} {
+      set worst $least
+      set worst_inst [$inst getName]
+      set worst_point $least_point
+    }
+  }
+  return [list $worst $worst_inst $worst_point]
+}
+
+set centres {}
+dict for {group insts} $members {
+  if {![string match g* $group]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lappend centres $group [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+set others {}
+foreach inst $cells {
+  if {![string match spare_* [$inst getName]]} {
+    lappend others $inst
+  }
+}
+set bound [dict get $bounds group_reach]
+lassign [farthest $others $centres] worst cell group
+result spare_group_reach [expr {[llength $centres] > 0 && $worst <= $bound}] \
+  [format "%d standard cells, the farthest %s at %.1f um from the centre of %s, at most %s um" \
+    [llength $others] $cell $worst $group $bound]
+
+set bound [dict get $bounds select_reach]
+if {$bound ne "-"} {
+  set registers {}
+  foreach inst $cells {
+    if {[$inst findITerm CLK] ne "NULL" && [regexp {^u_(merge\.fwd_record|classify\.merge_record)[^a-z_]} \
+          [$inst getName]]} {
+      lappend registers $inst
+    }
+  }
+  set selects {}
+  foreach inst $spares {
+    if {[[$inst getMaster] getName] eq "sg13g2_mux2_2"} {
+      lappend selects [$inst getName] {*}[centre $inst]
+    }
+  }
+  lassign [farthest $registers $selects] worst register select
+  set count [dict get $bounds record_registers]
+  result spare_select_reach [expr {[llength $registers] == $count && [llength $selects] > 0 && $worst <= $bound}] \
+    [format "%d record-loop registers (%d expected) and %d select spares, the farthest register %s at %.1f um from\
+      %s, at most %s um" [llength $registers] $count [expr {[llength $selects] / 3}] $register $worst $select $bound]
+}
 
 # pins by edge
 set die [$block getDieArea]
@@ -593,10 +880,10 @@ if {$level eq "slice"} {
   }
 } else {
   need regions [expr {[llength [$block getRegions]] == [llength $regions] / 4}] \
-    "[llength [$block getRegions]] regions in the DEF, [expr {[llength $regions] / 4}] in the settings"
+    "[llength [$block getRegions]] regions in the database, [expr {[llength $regions] / 4}] in the settings"
   foreach {name patterns least reason} $regions {
     set region [$block findRegion $name]
-    need regions [expr {$region ne "NULL"}] "no region $name in the DEF"
+    need regions [expr {$region ne "NULL"}] "no region $name in the database"
     set boxes [lmap box [$region getBoundaries] {corners $box}]
     lassign [utilization $boxes] percent used free
     lassign [lindex $boxes 0] x1 y1 x2 y2

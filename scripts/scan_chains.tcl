@@ -405,15 +405,19 @@ foreach chain $scan_outputs {
   lappend rows {*}$chain_rows
 }
 
-# every scan flop and lockup latch in exactly one chain
+# every scan flop and lockup latch in exactly one chain, spare flops among them
 set loose {}
+set loose_spares 0
 foreach inst [$block getInsts] {
   if {[kind_of $inst] in {flop latch plain_flop} && ![dict exists $used $inst]} {
     lappend loose [plain [$inst getName]]
+    if {[string match spare_* [$inst getName]]} {
+      incr loose_spares
+    }
   }
 }
 if {[llength $loose] > 0} {
-  fault "[llength $loose] registers are in no chain: [lrange $loose 0 4]"
+  fault "[llength $loose] registers are in no chain ($loose_spares spare): [lrange $loose 0 4]"
 }
 
 if {[llength $faults] == 0} {
@@ -427,20 +431,30 @@ if {[llength $faults] == 0} {
   close $channel
 }
 
+# spare flops by the last part of their name, which at the top follows the slice instance
 set lengths {}
+set spare_total 0
 foreach chain $scan_outputs {
   set flops 0
+  set spares 0
   set latches 0
   foreach row $rows {
     if {[lindex $row 0] == $chain} {
       switch [lindex $row 2] {
-        flop {incr flops}
+        flop {
+          incr flops
+          if {[string match spare_* [lindex [split [lindex $row 3] /] end]]} {
+            incr spares
+          }
+        }
         latch {incr latches}
       }
     }
   }
   lappend lengths $flops
-  puts "chain $chain: $flops flops, $latches lockup latches"
+  incr spare_total $spares
+  puts "chain $chain: $flops flops, $spares of them spare, $latches lockup latches"
 }
-puts "scan chains: [llength $scan_outputs] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, written to $output"
+puts "scan chains: [llength $scan_outputs] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops,\
+  $spare_total spare flops, written to $output"
 finish

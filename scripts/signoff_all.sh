@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # every level from the sources to GDS, the sign-off command whole at the slice and then at the top,
 # each level's hand-off after its own sign-off run, whose parasitics it takes, the drop in the shift
-# workload at both levels, and the project's own checks on the hand-off views
+# workload at both levels, the project's own checks on the hand-off views with their self-tests,
+# and the floorplan, scan and stage checks on the placed levels
 set -u
 cd "$(dirname "$0")/.."
 
@@ -38,6 +39,8 @@ step handoff-top make handoff-top
 step drop-top-shift signoff run signoff/tfa_top.toml -D workload=shift --only power,ir --out $out/tfa_top-shift
 step handoff-check make handoff-check
 step netlist-checks make test-scripts TEST_STAGE=final
+step netlist-checks-selftest make test-scripts-selftest TEST_STAGE=final
+step floorplan-checks make check-floorplan check-floorplan-selftest place-check-slice place-check-selftest
 
 echo
 cat "$summary"

@@ -90,6 +90,7 @@ module tfa_scan_tb;
 
   // chains as the hand-off file defines them, position 1 next to scan_in
   int length [SCAN_CHAINS];
+  int spares [SCAN_CHAINS];
   bit out_parity [SCAN_CHAINS];
   bit seen_in [SCAN_CHAINS];
   bit seen_out [SCAN_CHAINS];
@@ -118,6 +119,18 @@ module tfa_scan_tb;
       end
     end
     return -1;
+  endfunction
+
+  // spare flops by the last part of their name, which at the top follows the slice instance
+  function automatic bit is_spare(string name);
+    int start;
+    start = 0;
+    for (int index = 0; index < name.len(); index++) begin
+      if (name[index] == "/") begin
+        start = index + 1;
+      end
+    end
+    return name.substr(start, start + 5) == "spare_";
   endfunction
 
   function automatic void structure_fault(string text);
@@ -223,6 +236,9 @@ module tfa_scan_tb;
             hop_latches[chain] = 0;
             last_phase[chain] = phase;
             length[chain]++;
+            if (is_spare(name)) begin
+              spares[chain]++;
+            end
             input_parity[chain].push_back(parity[0]);
             case (reset)
               "rst_n": behind_reset[chain].push_back(1'b1);
@@ -251,16 +267,25 @@ module tfa_scan_tb;
     end
   endtask
 
-  task automatic report_structure();
+  task automatic report_structure(int expected_spares);
     int longest;
     int shortest;
+    int spare_total;
     longest = 0;
     shortest = length[0];
-    $display("chain  flops  latches  crossings  latched");
+    spare_total = 0;
+    $display("chain  flops  spares  latches  crossings  latched");
     for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
-      $display("%5d  %5d  %7d  %9d  %7d", chain, length[chain], latches[chain], crossings[chain], latched[chain]);
+      $display("%5d  %5d  %6d  %7d  %9d  %7d", chain, length[chain], spares[chain], latches[chain], crossings[chain],
+               latched[chain]);
       longest = (length[chain] > longest) ? length[chain] : longest;
       shortest = (length[chain] < shortest) ? length[chain] : shortest;
+      spare_total += spares[chain];
+    end
+    if (spare_total != expected_spares) begin
+      structure_fault($sformatf("%0d spare flops in the chains, %0d expected", spare_total, expected_spares));
+    end else begin
+      $display("spare flops: %0d in the chains, as expected", spare_total);
     end
     if (longest - shortest > BALANCE_LIMIT * longest) begin
       structure_fault($sformatf("chains of %0d to %0d flops are not balanced within 10%%", shortest, longest));
@@ -384,6 +409,7 @@ module tfa_scan_tb;
 
   string chain_file;
   int unsigned seed;
+  int spare_flops;
   int longest;
   int failing_chains;
   int total_compared [PATTERNS];
@@ -407,12 +433,15 @@ module tfa_scan_tb;
     if (!$value$plusargs("chains=%s", chain_file)) begin
       $fatal(1, "no chain file: give +chains=FILE");
     end
+    if (!$value$plusargs("spare_flops=%d", spare_flops)) begin
+      $fatal(1, "no spare flop count: give +spare_flops=N");
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     void'($urandom(seed));
     read_chains(chain_file);
-    report_structure();
+    report_structure(spare_flops);
 
     longest = 0;
     foreach (length[chain]) begin

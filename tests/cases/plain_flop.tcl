@@ -1,18 +1,19 @@
-foreach lef $::env(BAD_LEFS) {
-  read_lef $lef
-}
-read_def $::env(BAD_DEF)
+# one scan flop turned back into its plain flop, as a scan swap that missed it
+# would leave it; spares are passed over
+read_db $::env(CASE_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_s(df\w+)$} $name -> plain]} {
+set inst ""
+foreach candidate [$block getInsts] {
+  if {![string match spare_* [$candidate getName]]
+      && [regexp {^sg13g2_s(df\w+)$} [[$candidate getMaster] getName] -> plain]} {
+    set inst $candidate
     break
   }
 }
-if {![info exists plain]} {
-  error "no scan flop in $::env(BAD_DEF)"
+if {$inst eq ""} {
+  error "no scan flop in $::env(CASE_DB)"
 }
 
 set master [$db findMaster sg13g2_$plain]
@@ -33,4 +34,4 @@ foreach {pin net} $connections {
 $inst setLocation {*}$location
 $inst setPlacementStatus PLACED
 puts "turned $name back into [$master getName]"
-write_def $::env(BAD_OUT)
+write_db $::env(CASE_OUT)
