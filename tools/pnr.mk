@@ -230,25 +230,32 @@ $(foreach level,slice top,$(eval $(call pnr_check,$(level))))
 place-check-slice: $(PNR_DIR)/slice/reports/7_place_detail_checks.txt
 place-check-top: $(PNR_DIR)/top/reports/7_place_detail_checks.txt
 
-# the stage check must fail on a constraint that matches nothing and on outputs left without a delay
+# the stage check must fail on a constraint that matches nothing, on outputs left without a delay and
+# on a spare flop whose clock pin is open
 PNR_CHECK_SELFTEST := $(PNR_DIR)/check_selftest
 .PHONY: place-check-selftest
 place-check-selftest: $(PNR_DIR)/slice/7_place_detail.odb
 	rm -rf $(PNR_CHECK_SELFTEST)
-	mkdir -p $(PNR_CHECK_SELFTEST)/unmatched $(PNR_CHECK_SELFTEST)/undelayed
+	mkdir -p $(PNR_CHECK_SELFTEST)/unmatched $(PNR_CHECK_SELFTEST)/undelayed $(PNR_CHECK_SELFTEST)/unclocked
 	cp sdc/*.sdc $(PNR_CHECK_SELFTEST)/unmatched/
 	echo 'set_false_path -from [get_ports no_such_port]' >> $(PNR_CHECK_SELFTEST)/unmatched/tfa_slice_func.sdc
 	cp sdc/*.sdc $(PNR_CHECK_SELFTEST)/undelayed/
 	sed -i '/set_output_delay .*link_outputs/d' $(PNR_CHECK_SELFTEST)/undelayed/tfa_slice_func.sdc
-	@for case in unmatched undelayed; do \
-	  if CHECK_STAGE=7_place_detail $(call pnr_env,slice) SDC=$(PNR_CHECK_SELFTEST)/$$case/tfa_slice_func.sdc \
+	cp sdc/*.sdc $(PNR_CHECK_SELFTEST)/unclocked/
+	CASE_DB=$(PNR_DIR)/slice/7_place_detail.odb CASE_OUT=$(PNR_CHECK_SELFTEST)/unclocked/7_place_detail.odb \
+	  CASE_CELL=flop CASE_PIN=CLK $(PNR) -exit tests/cases/spare_open_pin.tcl > $(PNR_CHECK_SELFTEST)/unclocked_case.log 2>&1 \
+	  || { tail -5 $(PNR_CHECK_SELFTEST)/unclocked_case.log; exit 1; }
+	@for case in unmatched undelayed unclocked; do \
+	  stage_dir=$(PNR_DIR)/slice; [ $$case = unclocked ] && stage_dir=$(PNR_CHECK_SELFTEST)/unclocked; \
+	  if CHECK_STAGE=7_place_detail $(call pnr_env,slice) PNR_DIR=$$stage_dir SDC=$(PNR_CHECK_SELFTEST)/$$case/tfa_slice_func.sdc \
 	      REPORTS=$(PNR_CHECK_SELFTEST)/$$case $(PNR) -exit flow/check_stage.tcl > $(PNR_CHECK_SELFTEST)/$$case.log 2>&1; then \
 	    echo "the stage check passed the $$case case"; exit 1; fi; \
 	  grep -h '^FAIL' $(PNR_CHECK_SELFTEST)/$$case/7_place_detail_checks.txt | head -3; \
 	done
 	@grep -q 'constraint matches nothing' $(PNR_CHECK_SELFTEST)/unmatched/7_place_detail_checks.txt
 	@grep -q 'timing setup' $(PNR_CHECK_SELFTEST)/undelayed/7_place_detail_checks.txt
-	@echo "stage check self-test: both bad inputs failed for their own reason"
+	@grep -q 'spare flop .* has no clock at CLK' $(PNR_CHECK_SELFTEST)/unclocked/7_place_detail_checks.txt
+	@echo "stage check self-test: all three bad inputs failed for their own reason"
 
 # the placed netlist is written with the detailed placement checkpoint
 $(PNR_DIR)/slice/7_place_detail.v: $(PNR_DIR)/slice/7_place_detail.odb ;
