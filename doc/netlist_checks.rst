@@ -11,6 +11,10 @@ test-scripts`` runs all of them, and ``make test-scripts-selftest`` shows each
 one failing on a bad input. Results are written to ``build/test_scripts/``, and
 the chain definitions to ``build/handoff/``.
 
+The spare cells of release 1.3 (specification, section Spare cells) are
+recognized by their instance names, ``spare_slice_*`` and ``spare_top_*``. A
+spare flop is read as the scanned, clocked register that it is.
+
 
 Inputs
 ======
@@ -58,6 +62,11 @@ name the hand-off tree of ``make handoff`` instead of the layout's own files.
      - 1
      - 1
      - random data of the simulations
+   * - ``SHIFT_SPARE_FLOPS``
+     - 212
+     - 212
+     - spare flops that the top's chains must hold, 28 in each of the four
+       slices and 100 at the top
 
 For the final layout, after ``make handoff``::
 
@@ -100,10 +109,17 @@ element of a chain.
    * - inverted
      - 1 when the data reaching the element is inverted from ``scan_in``
 
+Spare flops are ordinary ``flop`` elements of their chains. The log gives the
+flops of every chain, how many of them are spare and its lockup latches, and
+then the level's total of spare flops. A spare flop is recognized by the last
+part of its name, so the top's chains count the spare flops inside the slices
+as well as the top's own.
+
 The script fails when a chain does not reach its own scan input, when a
 register is in no chain or in two, when an element has no scan clock, or when
-the top's order differs from the one above. It does not judge the phases. That
-is left to the shift simulation, which reads the same file.
+the top's order differs from the one above. The failure for registers in no
+chain says how many of them are spare. The script does not judge the phases.
+That is left to the shift simulation, which reads the same file.
 
 
 Shift simulation
@@ -116,10 +132,14 @@ lasts 20 ns. The tester drives ``scan_in`` and strobes ``scan_out`` at its start
 and 2 ns later ``scan_clk_s0`` to ``scan_clk_s3`` and ``scan_clk_top`` rise 4 ns
 apart, each high for 10 ns.
 
-The bench first checks the chain table. The chains must be balanced within 10%
-of the longest. A hop from a flop on one phase to a flop that captures later in
-the same shift cycle needs exactly one lockup latch on the launching phase, and
-may span at most 8 ns. A hop to a phase that captures in the next cycle needs
+The bench first checks the chain table. It takes the number of spare flops
+that the table must hold as ``+spare_flops=N`` and does not start without it.
+``make scan-shift`` gives it ``SHIFT_SPARE_FLOPS``. The spare flops of each
+chain are counted by the last part of their names and listed in the structure
+table, and a total other than ``N`` is a structure fault, which fails the run.
+The chains must be balanced within 10% of the longest. A hop from a flop on
+one phase to a flop that captures later in the same shift cycle needs exactly
+one lockup latch on the launching phase, and may span at most 8 ns. A hop to a phase that captures in the next cycle needs
 no latch.
 
 It then shifts one continuous stream into all 16 chains and compares every bit
@@ -159,6 +179,17 @@ its instance name ``hold<N>``, which the timing repair gives every buffer and
 delay cell it inserts for hold. Delay cells with other names, such as those
 inserted for slew, are counted in the log but not in the share. Fill and decap
 cells are left out of the cell area, and so are the macros.
+
+The spare cells are not part of the design's logic, and they are counted
+apart. The share is judged on the cell area without the spares, and the log
+gives it both without and with them. The log also gives the spares' cell
+count, their area and its share of all cell area, and the number of spare
+flops among the level's registers, where a spare flop counts as a register
+like any other. Spares are not counted as hold buffers. A cell named as a
+hold buffer whose inputs are all tied or open and whose output drives nothing
+is a spare under another name, and such a cell fails the check. The check also
+fails when the slice has no cell named ``spare_slice_*``, or the top none named
+``spare_top_*``.
 
 
 Flat timing
@@ -217,6 +248,91 @@ Run record
 ``top_outline_1_1`` those of the outlines tried for release 1.1.
 
 
+Floorplan and scan check
+========================
+
+``make check-floorplan`` checks each placed level
+(``build/pnr/LEVEL/7_place_detail.odb``) against the floorplan settings in
+``flow/settings/``, the routing limits of sign-off
+(``signoff/tfa_LEVEL.limits.toml``) and the specification. Its items cover the
+outline, the routing and pin layers, the macro halos and places, the pins by
+edge, the utilization of each region, the scan flops, the scan enables, the
+chains and their balance, and the spare cells. Each item prints one line that
+starts with ``PASS`` or ``FAIL`` and the item's name, and the log is
+``build/pnr/floorplan_check/LEVEL.log``. The check is not part of ``make
+test-scripts``. It reads the router's database in a session of the router,
+because the DEF carries no dont_touch marks and OpenROAD cannot read the
+router's database.
+
+The ``scan_flops`` and ``scan_chains`` items count spare flops as scan flops
+and say how many of the flops are spare and how many of those are chained. The
+spare items are the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Passes when
+   * - ``spare_counts``
+     - the level's spares match the counts by cell of the specification, and
+       every cell named ``spare_*`` has the form
+       ``spare_<level>_<group>_<kind><n>``. Spare flops are counted by function as ``sg13g2_sdfrbpq_1``, because the
+       timing repair may size one up.
+   * - ``spare_groups``
+     - spares stand in every planned group and select-row segment and in no
+       other (``g00`` to ``g13`` and ``r00`` to ``r15`` at the slice, ``g00`` to
+       ``g49`` at the top)
+   * - ``spare_ties``
+     - every input of a combinational spare and the data pin of every spare flop
+       is on a net driven by a ``sg13g2_tielo`` of the spare's own group, and every
+       tie drives a load
+   * - ``spare_flops``
+     - the clock, reset, scan enable and scan data pins of every spare flop are
+       connected, none of them to a tie, and its output drives a load, so that
+       it is clocked, reset and chained
+   * - ``spare_dont_touch``
+     - dont_touch is set on every combinational spare and tie, and clear on every
+       spare flop
+   * - ``spare_group_reach``
+     - every other standard cell lies within the bound of the nearest group's
+       centre, the mean of its cells' centres
+   * - ``spare_select_reach``
+     - at the slice, the check finds the 384 record-loop registers, and each lies
+       within the bound of the nearest spare ``sg13g2_mux2_2``
+
+Distances are measured between cell centres. The bounds are those of the
+specification, section Spare cells. The farthest cells on the placed levels of
+the release 1.3 build lay within them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Distance
+     - Bound
+     - Farthest on the placed level
+   * - slice
+     - standard cell to the nearest group centre
+     - 330 um
+     - 313.9 um
+   * - slice
+     - record-loop register to the nearest select spare
+     - 150 um
+     - 116.2 um
+   * - top
+     - standard cell to the nearest group centre
+     - 250 um
+     - 243.8 um
+
+The layout flow's stage check (``make place-check-slice`` and ``make
+place-check-top``) reads the placed database with the slow libraries and the
+level's constraints. Besides its checks of the constraints, endpoints, macros
+and supplies, it requires a clock from the constraints at the ``CLK`` pin of
+every spare flop, and its ``RESET_B``, ``SCE`` and ``SCD`` pins on nets that no
+tie drives. It fails when the level has no spare flop. Its findings are written
+to ``build/pnr/LEVEL/reports/7_place_detail_checks.txt``.
+
+
 Hand-off views
 ==============
 
@@ -258,6 +374,9 @@ from those of the files built. It writes the run folder, the verdict line
      - constraints of ``func``, ``shift`` and ``capture``
    * - ``chains.txt``
      - chain definitions, written from ``DESIGN.odb`` as described above
+   * - ``DESIGN_spares.tsv``
+     - spare cell list, written from the final DEF and ``chains.txt``
+       (integration manual, section Spare cell list)
 
 The project's constraints place the port budgets at the mean clock arrival
 through a helper of the sign-off installation, which an integrator does not
@@ -370,7 +489,14 @@ session fails the run. The other rows carry no limit.
 Self-tests
 ==========
 
-Each check must fail on one planted fault, and for that fault's reason.
+Each check must fail on every fault planted for it, and for that fault's
+reason. ``make test-scripts-selftest`` runs the self-tests of the netlist checks
+and of the spare cell list. The floorplan and scan check
+(``make check-floorplan-selftest``) and the stage check (``make
+place-check-selftest``) run on the placed slice, with each fault planted in a
+copy of its database, settings or constraints, and the floorplan and scan
+check must fail on the named item. ``make signoff`` runs every self-test of the
+table after the checks themselves.
 
 .. list-table::
    :header-rows: 1
@@ -381,15 +507,26 @@ Each check must fail on one planted fault, and for that fault's reason.
    * - ``scan-chains-selftest``
      - slice database whose first flop of chain 7 takes ``scan_in[3]``
      - chain 7 ends at ``scan_in[3]``
+   * - ``scan-chains-selftest``
+     - slice database with one spare flop taken off its chain, its successor on
+       its scan data and its own scan data on the tie of its data pin
+     - ``1 registers are in no chain (1 spare)``
    * - ``scan-shift-selftest``
      - slice netlist with the lockup latch of chain 5 replaced by a buffer
      - chain 5 unloads as a chain four flops shorter
+   * - ``scan-shift-selftest``
+     - top chain table without one spare flop that lies between two flops of its
+       chain and clock
+     - that chain's unload matches a chain one flop longer than its table
    * - ``xprop-selftest``
      - slice netlist with the reset of the flop behind ``init_done`` tied off
      - ``init_done`` unknown after reset
    * - ``hold-share-selftest``
      - slice database repaired for 2 ns of hold margin
      - hold buffers above 10%
+   * - ``hold-share-selftest``
+     - slice database with a spare buffer renamed as the next hold buffer
+     - ``1 hold buffers are tied off and drive nothing``
    * - ``flat-timing-selftest``
      - slice parasitics at 20 times their capacitance
      - setup in func at the slow corner
@@ -409,6 +546,36 @@ Each check must fail on one planted fault, and for that fault's reason.
    * - ``parasitics-correlation-selftest``
      - the slice's flow parasitics at 1.5 times their capacitance
      - port paths in func differ by more than 37 ps
+   * - ``spare-list-selftest``
+     - the slice's chain definitions without their first spare flop, and a chain
+       file that does not exist
+     - ``spare flop spare_slice_... is in no chain``, and the missing file cannot
+       be read
+   * - ``check-floorplan-selftest``
+     - slice settings with TopMetal1 as the highest routing layer, slice outline
+       with a die 999.84 um wide, and placed slice with one scan flop turned back
+       into its plain flop
+     - ``routing_layers``, ``outline`` and ``scan_flops`` respectively
+   * - ``check-floorplan-selftest``
+     - placed slice with one spare flop taken off its chain, as in
+       ``scan-chains-selftest``
+     - ``spare_flops``, the flop's output drives nothing and its scan data is on a
+       tie
+   * - ``check-floorplan-selftest``
+     - placed slice with input ``B`` of its first spare ``sg13g2_nand2_2`` left
+       open
+     - ``spare_ties``, the input is open
+   * - ``check-floorplan-selftest``
+     - placed slice without spare group ``g05``, its cells and ties deleted and
+       the chain joined past its flops
+     - ``spare_groups``, ``g05`` is missing
+   * - ``place-check-selftest``
+     - slice constraints with a false path from a port that does not exist, and
+       slice constraints without the output delays of ``link_outputs``
+     - a constraint that matches nothing, and a timing setup warning
+   * - ``place-check-selftest``
+     - placed slice with the ``CLK`` pin of its first spare flop left open
+     - ``spare flop ... has no clock at CLK``
 
 
 Results on the final layouts
@@ -459,3 +626,8 @@ Each slice's two reset-stage flops lie on the link into that slice, between the 
 lockup latch and the slice's ``scan_in``, where they share its phase.
 
 The shift simulation runs without cell delays; no shift simulation with delays was run.
+
+No run of these checks on the final layouts of release 1.3 is recorded, so the
+spare counts of the chain definitions, the shift simulation and the hold-buffer
+share have no results here. The spare figures of section Floorplan and scan
+check come from the placed levels of the release 1.3 build.
