@@ -156,8 +156,9 @@ $(foreach level,slice top,$(eval $(PNR_DIR)/$(level)/final.v $(PNR_DIR)/$(level)
 # database with every corner's parasitics, one router session a mode
 PNR_MODES := func shift capture
 PNR_HANDOFF_SDC = $(PNR_DIR)/$(1)/handoff/$(PNR_DESIGN_$(1))_$(2).sdc
+# the run table that sign-off's --record rewrites is no source of the views
 PNR_COMMIT = $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unknown)$(shell \
-  git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo +changes)
+  git status --porcelain --untracked-files=no -- . ':(exclude)runs/signoff.csv' 2>/dev/null | grep -q . && echo +changes)
 
 define pnr_handoff_sdc
 $(PNR_DIR)/$(1)/handoff_$(2).sum: flow/handoff_sdc.tcl flow/common.tcl $(PNR_SDC_SOURCES) $(PNR_DIR)/$(1)/12_final.odb \
