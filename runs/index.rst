@@ -238,3 +238,21 @@ Runs
      - 19 (placed, run ``top_outline_1_1``)
      - 0
      - 761,511
+   * - Release 1.3 (``release_1_3``)
+     - slice
+     - new layout from the folded RTL with 456 spares, GDS, views, SIGNOFF PASS, release PASS
+     - +0.658 (sign-off)
+     - 0
+     - +0.044 (sign-off, fast); 893 hold buffers
+     - not run
+     - 0
+     - 316,504
+   * - Release 1.3 (``release_1_3``)
+     - top
+     - new layout with 1,000 spares and the new slice, GDS, views, SIGNOFF PASS, release PASS
+     - +0.844 (sign-off)
+     - 0
+     - +0.078 (sign-off, fast); 2,557 hold buffers
+     - 10 (placed, ``make groute-top``)
+     - 0
+     - 777,213

@@ -13,19 +13,19 @@ tfa_slice,bench_slice_seg_per_kcycle,500
 tfa_slice,bench_slice_seg_per_kcycle_cfg,459
 tfa_slice,bench_slice_seg_per_kcycle_no_cfg,500
 tfa_slice,bench_slice_two_pass_seg_per_kcycle,250
-tfa_slice,cell_area_um2,308065
+tfa_slice,cell_area_um2,316504
 tfa_slice,core_area_um2,1.22392e+06
 tfa_slice,die_area_um2,1.27293e+06
-tfa_slice,excepted_endpoints,2268
+tfa_slice,excepted_endpoints,2380
 tfa_slice,exceptions,9
-tfa_slice,hold_slack_ns,0.08367
+tfa_slice,hold_slack_ns,0.04384
 tfa_slice,max_delays_ns,12
 tfa_slice,period_ns,8.695
-tfa_slice,power_mw,6.87583
-tfa_slice,setup_slack_ns,0.612021
-tfa_slice,synth_cells,10790
-tfa_slice,timed_endpoints,23266
-tfa_slice,wire_length_um,1.17152e+06
+tfa_slice,power_mw,7.18324
+tfa_slice,setup_slack_ns,0.657737
+tfa_slice,synth_cells,10779
+tfa_slice,timed_endpoints,23462
+tfa_slice,wire_length_um,1.16995e+06
 tfa_slice_eco,bench_cfg_wait_idle_cycles,6
 tfa_slice_eco,bench_cfg_wait_max_cycles,22
 tfa_slice_eco,bench_power_end_ns,194995
@@ -59,19 +59,19 @@ tfa_top,bench_shift_end_ns,52829
 tfa_top,bench_shift_start_ns,44801
 tfa_top,bench_top_msps,5.95
 tfa_top,bench_top_one_slice_seg_per_kcycle,173
-tfa_top,cell_area_um2,761511
+tfa_top,cell_area_um2,777213
 tfa_top,core_area_um2,6.74338e+06
 tfa_top,die_area_um2,6.89798e+06
-tfa_top,excepted_endpoints,4161
+tfa_top,excepted_endpoints,4553
 tfa_top,exceptions,17
-tfa_top,hold_slack_ns,0.080941
+tfa_top,hold_slack_ns,0.078357
 tfa_top,max_delays_ns,50.695
 tfa_top,period_ns,8.695
-tfa_top,power_mw,40.4115
-tfa_top,setup_slack_ns,0.654701
+tfa_top,power_mw,42.4588
+tfa_top,setup_slack_ns,0.843885
 tfa_top,synth_cells,21104
-tfa_top,timed_endpoints,59956
-tfa_top,wire_length_um,2.87896e+06
+tfa_top,timed_endpoints,60656
+tfa_top,wire_length_um,2.76174e+06
 tfa_top_eco,bench_power_end_ns,190508
 tfa_top_eco,bench_power_start_ns,28710
 tfa_top_eco,bench_shift_end_ns,52829

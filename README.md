@@ -16,47 +16,44 @@ five staggered shift clocks, and both levels are signed off in the modes
 
 ![Routed top: north band, four slices, west and east columns](doc/images/top_routed.png)
 
-The picture shows the routed top of release 1.1, which releases 1.2 and 1.2.1 keep
-(5,774.88 x 1,194.48 um), drawn
-by `make doc-images`. The north band holds the ingress units, the crossbar, the
-merge chain and the configuration path, with the four slices below it and the
-control and export columns at the ends.
+The picture shows the routed top of release 1.3 (5,774.88 x 1,194.48 um, the
+outline of release 1.1), drawn by `make doc-images`. The north band holds the
+ingress units, the crossbar, the merge chain and the configuration path, with
+the four slices below it and the control and export columns at the ends.
 
 ## Targets and results
 
-Figures are from release 1.2.1, commit `bf96260`: `make signoff` on a clean
-checkout, then `make handoff` and `signoff run --release` on the ECO
-configurations at both levels (run record `release_1_2_1`, recorded in
-`runs/signoff.csv`). Release 1.2.1 is release 1.2 with a frozen check at the top
-that runs. Release 1.2 is an ECO of release 1.1's routed slice, and the top's
-layout is release 1.1's. Sign-off figures are the `signoff` command's, on
-the routed layouts with its own extracted parasitics and 5% OCV. The project's
-figures are taken on the hand-off views, whose parasitics are sign-off's.
+Figures are from release 1.3, commit `7153a4e`: `make signoff` on a clean
+checkout, then `make handoff` and `signoff run --release` at both levels (run
+record `release_1_3`, recorded in `runs/signoff.csv`). Release 1.3 is a new
+layout of both levels from release 1.2's function, with spare cells in the base
+layers. Sign-off figures are the `signoff` command's, on the routed layouts with
+its own extracted parasitics and 5% OCV. The project's figures are taken on the
+hand-off views, whose parasitics are sign-off's.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner with 5% OCV | 115 MHz | worst slack slice +0.610 ns (release 1.1 +0.612), top +0.661 ns | sign-off `slack` |
-| Hold at every corner and mode | met | worst slack slice +0.085 ns, top +0.081 ns (fast corner) | sign-off `slack` |
-| Flat timing across the hierarchy | met in every mode and corner | worst setup +0.529 ns (func, slow), hold +0.081 ns (fast), capture setup +3.069 ns | flat-timing script |
+| Core clock, setup at the slow corner with 5% OCV | 115 MHz; release 1.3 within 0.10 ns of release 1.2.1 | worst slack slice +0.658 ns (release 1.2.1 +0.610), top +0.844 ns (+0.661) | sign-off `slack` |
+| Hold at every corner and mode | met | worst slack slice +0.044 ns, top +0.078 ns (fast corner) | sign-off `slack` |
+| Flat timing across the hierarchy | met in every mode and corner | worst setup +0.658 ns (func, slow), hold +0.079 ns (fast), capture setup +4.867 ns | flat-timing script |
 | Slice rate, back-to-back segments of one connection | at least 500 per 1000 cycles | 500 | slice bench, run `workload` |
 | Slice port to slice event, worst slot parity | at most 8 cycles | 7 | slice bench, run `workload` |
 | Four ports of minimum frames, sustained | at least 5.95 M segments/s | 5.95 (offered rate, all accepted) | top bench, run `workload` |
-| Static IR drop, functional workload | slice 0.3%, top 1.3% | slice 0.035%, top 0.264% | sign-off `ir` |
-| Static IR drop, random-fill shift | slice 0.3%, top 1.3% | slice 0.028%, top 0.585% (estimate: the slices count with the 20.9 mW of their own shift run) | sign-off `ir`, workload `shift` |
-| Five shift phases' insertion | within 0.8 ns | 0.612 ns (slow), 0.451 (typ), 0.367 (fast) | flat-timing script |
-| Slice mean insertion against the top core | within 0.25 ns | -0.087 to +0.128 ns over the corners | flat-timing script |
-| Hold buffers | under 10% of cell area | slice 4.08%, top 4.65% | hold-share script |
-| Chains balanced, lockup latch at every phase crossing | within 10% | 16 chains of 1,212 to 1,220 flops, 4 latches each; shift simulation passes every chain | shift simulation on the final netlists |
+| Static IR drop, functional workload | slice 0.3%, top 1.3% | slice 0.032%, top 0.258% | sign-off `ir` |
+| Static IR drop, random-fill shift | slice 0.3%, top 1.3% | slice 0.027%, top 0.583% (estimate: the slices count with the 21.1 mW of their own shift run) | sign-off `ir`, workload `shift` |
+| Five shift phases' insertion | within 0.8 ns | 0.517 ns (slow), 0.344 (typ), 0.302 (fast) | flat-timing script |
+| Slice mean insertion against the top core | within 0.25 ns | -0.077 to +0.090 ns over the corners | flat-timing script |
+| Hold buffers | under 10% of cell area | slice 3.80%, top 4.30% of cell area without spares (3.71%, 4.22% with them) | hold-share script |
+| Chains balanced, lockup latch at every phase crossing | within 10% | 16 chains of 1,227 to 1,233 flops with 212 spare flops among them, 4 latches each; shift simulation passes every chain | shift simulation on the final netlists |
 | No control output unknown after reset | none | none at either level | four-state simulation |
-| Utilization at RTL freeze | 52% slices, 55% top logic | slice 51.8% (52.3% with the ECO's cells); top logic as a whole 55.7% (north band 55.6%, west column 55.8%, east column 56.7%) | outline script |
-| Global route of the placed top | no overflow | 19 tracks over derated capacity (open); detailed routing clean | `make groute-top`, run record `top_outline_1_1` |
+| Utilization at RTL freeze | 52% slices, 55% top logic | the outline of release 1.1 is kept; on release 1.3's final layouts slice 53.2% with spares (52.0% without), top logic 56.8% (55.6% without) | outline script |
+| Global route of the placed top | no overflow; release 1.3 no more than release 1.1's 19 tracks | 10 tracks over derated capacity (open), none on a spare's net; detailed routing clean | `make groute-top` |
 | Channels between slices | at most 30 um | 30 um | floorplan check |
 | Line and branch coverage | at least 90% | slice 100% / 100%; top 98.5% / 97.6% | sign-off `coverage` |
 | Mutants caught | 85% all, 70% control | slice 29/30 (mutant 29 is equivalent, its proof reached its time limit), 19/20; top 27/30, 16/20 | sign-off `mutants` |
-| Placed cells over all levels | about 75,000 | 80,457 after placement (4 x 13,565 + 26,197); 92,636 routed (4 x 15,422 + 30,948), fill aside | cell count of the databases |
+| Placed cells over all levels | about 75,000 | 83,485 after placement (4 x 14,069 + 27,209), 2,824 of them spares; 94,640 routed (4 x 15,660 + 32,000), fill aside | cell count of the databases |
 | DRC, LVS, antennas, routing | clean | clean at both levels, the kit's main and extra rules | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| ECO of the slice (release 1.2) | no start cell moved, cells added and removed under 2%, only the touched nets rerouted, setup within 0.10 ns of +0.612 ns | 224 cells added (2% is 303), none removed, resized or moved, 455 nets rerouted, the 455 whose pins changed; placement, pins, pin order, outline and clock tree kept | sign-off `frozen` and its goals |
-| Top kept in the ECO (release 1.2.1) | no cell added, removed, resized or moved, no net rerouted; netlist, placement, pins, pin order, outline and clock tree kept | 0 added, removed, resized and moved, 0 nets rerouted, every kept item unchanged; final DEF and netlist equal release 1.1's byte for byte | sign-off `frozen` and its goals; `make eco-top-kept` |
+| Spare cells | the specification's counts by type; every standard cell within reach of a group, every record-loop register of a select spare | slice 456 (14 groups, 16 select-row segments), top 1,000 (50 groups), all inputs tied; farthest cell 313.9 um from a group (bound 330) in the slice, 243.8 um (250) at the top; farthest loop register 116.2 um from a select spare (150) | floorplan and scan check |
 
 ## RTL freeze and outline
 
@@ -71,7 +68,9 @@ slices and 55% in the top's logic gives, from the outline script (`make
 outline`) on the final databases, is kept in `flow/settings/outline.txt`, and
 both floorplans take it from there. The specification's limits hold the die
 areas to the frozen outline of release 1.0 as goals, which release 1.1 meets
-with a smaller die.
+with a smaller die. Release 1.3 keeps release 1.1's outline, and its spares
+take the slice to 53.2% and the top's logic to 56.8% of it (52.0% and 55.6%
+without them, outline script on release 1.3's final databases).
 
 | Item | Release 1.0 (um) | Area (mm2) | Release 1.1 (um) | Area (mm2) |
 |---|---|---|---|---|
@@ -96,53 +95,58 @@ the reference model and the Murphi models (`make model`); the RTL of both
 levels at full size with `EVENT_QUEUE_DEPTH` = 4; the slice and top testbenches
 with coverage and mutants; constraints for `func`, `shift` and `capture` at both
 levels; synthesis, floorplan, power grid, scan insertion and stitching,
-placement, clock trees, routing, the ECO stage, GDS and the hand-off views of
-both levels; the project's checks on the final netlists (shift simulation,
-four-state simulation, flat timing, hold-buffer share, outline); RTL freeze;
-the integration notes (`doc/integration.rst`); release 1.0; the top's logic
-at 55% (release 1.1); sign-off's parasitics in the hand-off and the flow's
-extraction made equal to them (run record `parasitics_correlation`); release
-1.1; release 1.2, the zero-window probe rule as an ECO of the slice (patches in
-`eco/`, run records `slice_eco` and `release_1_2`), with the configuration read
-bounds stated and asserted at both levels and a top run that resets the core
-during a configuration answer; release 1.2.1, the top's frozen check of release
-1.2 (run record `release_1_2_1`).
+placement, clock trees, routing, GDS and the hand-off views of both levels; the
+project's checks on the final netlists (shift simulation, four-state
+simulation, flat timing, hold-buffer share, outline); RTL freeze; the
+integration notes (`doc/integration.rst`); releases 1.0, 1.1, 1.2 (the
+zero-window probe rule as an ECO of the slice) and 1.2.1; release 1.3, which
+folds release 1.2's patches into the RTL, benches and record model, ends the ECO
+chain, and places spare cells at both levels (specification and integration
+manual, sections Spare cells; run record `release_1_3`).
 
-Sign-off: release 1.2.1 gave SIGNOFF PASS at `tfa_slice_eco` and at
-`tfa_top_eco`, in the whole runs and in `signoff run --release`, and both
-hand-off manifests name a whole run that passed. The drop checks in the shift
-workload at both levels and every project check on the hand-off views passed.
-Release 1.2 itself stays open at the top, whose frozen check sign-off refused
-(run record `release_1_2`). Release 1.1 stays signed off.
+Sign-off: release 1.3 gave SIGNOFF PASS at `tfa_slice` and at `tfa_top`, in
+the whole runs (29 and 30 passed) and in `signoff run --release` (30 and 31),
+and both hand-off manifests name a whole run that passed. The drop checks in
+the shift workload at both levels and every project check on the hand-off
+views passed. Two steps of `make signoff` failed and are listed in run record
+`release_1_3`: the slice's shift drop found files of a stopped earlier run in
+its folder and passed when run again alone, and the hold-share self-test's bad
+input passed on the filled final slice, which commit `0e6bd5f` mends in the
+test case alone.
 
 Open:
 
-- CI (`make ci`) took 1,448 s (12 steps passed) on commit `507a114` on an
-  otherwise idle machine, and 1,575 s on `bf96260` beside release 1.2.1's
-  `make signoff`, against its 20-minute aim. The ECO configurations' function
-  checks take about 15 minutes of it.
-- The global route of the placed top overflows its derated capacity by 19
-  tracks (north band 9, east column 6, west column 1, elsewhere 3), where the
-  design review (rows TFA-R1, TFA-R3, TFA-R17 and TFA-R18) asks for none. Every
-  overflow is a single gcell over by 1 to 3 tracks, 6 of them where merge node
-  3's beat logic meets the export at the top of the east column. Detailed
-  routing of both levels leaves no marker. Listed in `signoff/pending`.
-- Placed cells: 80,457 after placement against about 75,000, with
-  `EVENT_QUEUE_DEPTH` at its floor of 4; the specification's planned sizes were
-  corrected rather than the function cut. The ECO adds 224 cells to each slice.
+- CI (`make ci`) passed its 9 steps in 1,259 s on commit `f9aeddf`, with
+  only the release run's one-thread DRC beside it, against its 20-minute aim.
+  The function checks at the two levels take 407 s and 723 s of it. It took
+  1,294 s beside the release run's four DRC threads, and 1,305 s on `1cdc7bd` (the first release run's commit)
+  beside the release run's first hour.
+- The global route of the placed top overflows its derated capacity by 10
+  tracks (north band 6, east column 2, elsewhere 2), where the design review
+  (rows TFA-R1, TFA-R3, TFA-R17 and TFA-R18) asks for none. Each is a single
+  gcell over by 1 or 2 tracks, none on a spare's net. Release 1.1 overflowed by
+  19. Detailed routing of both levels leaves no marker. Listed in
+  `signoff/pending`.
+- Placed cells: 83,485 after placement against about 75,000, with
+  `EVENT_QUEUE_DEPTH` at its floor of 4 and 2,824 spare cells; the
+  specification's planned sizes were corrected rather than the function cut.
+- The stage check of the placed top (`make place-check-top`, outside CI and the
+  whole run) fails on six inputs without an input delay (`rst_n`,
+  `scan_clk_s0` to `scan_clk_s3`, `scan_clk_top`), which reach the test-mode
+  clock and reset selects; sign-off's `constrained` check passes them. Its
+  spare-flop items pass.
+- The spare cells are specified with four ties a group, where the plan gave
+  one, because of the library's fanout limit of 8 (design review, row
+  TFA-R31). No metal-only fix has been made with them.
 - One slice fed from all four ports takes 173 segments per 1000 cycles, below
   the plan's 250 and 3.3 times the required rate.
 - Seven of the top's mutants survive sign-off's mutation run (13, 17, 25, 91,
-  94, 103 and 111), as in release 1.1. Each is listed in the verification
-  document, section Surviving mutants, with an argument over the RTL that it
-  changes no port under the stimulus that the specification allows. These are
-  arguments, not proofs. The slice's mutant 29 is equivalent, but its proof
-  reached its time limit in the release run, so it counted as a survivor (29 of
-  30). Sign-off's draw held no mutant of the new term. Mutants of it made by hand
-  (the length, window or win_valid test dropped, the term inverted, or moved to
-  the receiver pass's advance) each fail runs of the patched slice bench, and one
-  that adds the term as written to the receiver pass changes nothing, because a
-  receiver pass carries length 0.
+  94, 103 and 111), and the slice's 93, as in releases 1.1 to 1.2.1. The
+  slice's mutant 29 is equivalent, but its proof reached its time limit, so it
+  counted as a survivor (29 of 30). Each survivor is listed in the verification document, section
+  Surviving mutants, with an argument over the RTL that it changes no port
+  under the stimulus that the specification allows. These are arguments, not
+  proofs.
 - `sending` in `tfa_cfg_node` keeping its value through a core reset is not seen
   by the top bench: the node then sends one whole answer that `tfa_regs` drops.
 - Weaknesses of the rules, kept as specified: a record replaced during an open
@@ -153,15 +157,46 @@ Open:
   flagged OUT_OF_ORDER each time, and an acknowledgment of a probe classified
   before the probe makes the probe RETRANSMIT (specification, sections Data pass
   and Requests that meet).
-- In the benches of release 1.2, tests that share a run (sign-off takes at most
-  12 runs a bench) start each later test from the design's unreset flip-flops as
-  the test before left them, and a run stops at its error limit in its first
-  failing test.
+- In the benches, tests that share a run (sign-off takes at most 12 runs a
+  bench) start each later test from the design's unreset flip-flops as the test
+  before left them, and a run stops at its error limit in its first failing
+  test.
 - The bound on a top record read with `exp_ready` high (154 wait states for
   slice 0) is an argument over the RTL; the runs reached 139 to 143.
 - Figures at the typical corner rest on the kit's typical SRAM views, and the
   top's shift-workload drop on the slices' stated shift power: both are
   estimates. The RTL check's 104 ingress hash registers rest on random cycles.
+
+## Release 1.3
+
+Release 1.3 is commit `7153a4e`. Its RTL, benches and record model carry
+release 1.2's four patches, so its function is the one that release 1.2 signed
+off, and the locked testbenches are release 1.2's patched benches. Both levels
+were laid out again with release 1.1's outline, pins, floorplan, power grid,
+clock structure and scan architecture, and with spare cells created after
+global placement: 456 in each slice (14 groups of 20 cells, and 16 segments of
+select rows among the record-loop registers) and 1,000 at the top (50 groups).
+The spare flops are members of the core clock's domain, chained and on its
+reset, so a metal-only fix connects only their data pin and output.
+On a clean checkout, with the specification's locked limits beside it, `make
+signoff SIGNOFF_ARGS=--record` (3 h 30 min on 8 threads), `make handoff` and
+`signoff run --release` gave SIGNOFF PASS at both levels (run record
+`release_1_3`). Setup slack rose at both levels against release 1.2.1 (slice
++0.658 ns, top +0.844 ns), hold stays positive (+0.044 and +0.078 ns), and the
+placed top's global route overflows by 10 tracks against 19.
+
+![Routed slice with its spares marked by kind](doc/images/slice_spares.png)
+
+The picture shows the routed slice of release 1.3, drawn by `make
+spare-images`, with the spares by kind and a frame round each group and
+select-row segment. `doc/images/top_spares.png` shows the top's.
+
+An earlier release is rebuilt from its own commit. The locked testbenches are
+now release 1.2's patched benches, and the benches of releases 1.0 to 1.2.1
+differ from them (releases 1.2 and 1.2.1 held their bench changes as patches
+in `eco/`), so on those commits sign-off's lock check no longer passes beside
+the present lock. Each was signed off against the lock of its own time, in the
+run that its record names.
 
 ## Release 1.2.1
 
@@ -169,7 +204,7 @@ Release 1.2.1 is commit `bf96260`. It keeps release 1.2's layouts, RTL, benches
 and slice configuration, and starts the top's frozen check from release 1.1's
 final top database. Sign-off refuses release 1.1's final DEF as a start, since
 it is the final layout itself, and its OpenROAD cannot read the router's own
-database (schema 0.139 against 0.129), so `make eco-top` reads that DEF into an
+database (schema 0.139 against 0.129), so `make eco-top` on that commit reads that DEF into an
 OpenROAD database for it. The top's goals allow no cell added, removed,
 resized or moved and no net rerouted. On a clean checkout, with the
 specification's locked limits beside it, `make signoff SIGNOFF_ARGS=--record`
@@ -178,8 +213,8 @@ configurations gave SIGNOFF PASS at `tfa_slice_eco` (30 passed whole, 31 in the
 release run) and at `tfa_top_eco` (31 and 32), and both hand-off manifests name
 a whole run that passed. The top's frozen check found no change in any kept
 item, and every other figure equals release 1.2's (run record
-`release_1_2_1`). `make signoff` and `make handoff` on this checkout rebuild
-release 1.2.1.
+`release_1_2_1`). `make signoff` and `make handoff` on a checkout of `bf96260`
+rebuild release 1.2.1.
 
 ## Release 1.2
 
@@ -195,18 +230,11 @@ documents, and the hand-off, its check, the netlist checks and the release runs
 ran on it (run record `release_1_2`). The integration manual, section Release
 1.2, says which hand-off views change.
 
-![ECO'd slice: the patch's cells in red, the nets it routed in blue](doc/images/slice_eco.png)
-
-The picture shows the ECO'd slice, drawn by `make eco-image`: release 1.1's
-cells in grey, the patch's 224 cells in red, and the wires of the 455 nets that
-the ECO routed in blue, with the SRAM column on the west side.
-
 ## Release 1.1
 
 Release 1.1 is commit `2267840`. It is rebuilt and signed off by `make
-signoff-1.1` and `make handoff-1.1` on the checkout of release 1.2 or 1.2.1,
-whose frozen sources are release 1.1's, or by `make signoff` and `make handoff` on a checkout
-of `2267840`. On a clean checkout of it, with the
+signoff` and `make handoff` on a checkout of `2267840` (or by `make
+signoff-1.1` and `make handoff-1.1` on a checkout of release 1.2 or 1.2.1). On a clean checkout of it, with the
 specification's locked limits beside it, `make signoff SIGNOFF_ARGS=--record`
 (76 minutes on 8 threads), `make handoff` and `signoff run --release` at both
 levels gave SIGNOFF PASS at `tfa_slice` (30 passed) and at `tfa_top` (31
@@ -235,56 +263,49 @@ stood at 49.5% against 55%, and its global route overflowed by 21 tracks.
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs, with a count of passed and failed steps at the end:
 
-- `signoff run` with `lock,design,bench,mutants,coverage` at both levels, on
-  release 1.1's configurations and, after `make eco-src` makes the patched copy,
-  on release 1.2's ECO configurations;
-- the slice flow through detailed placement (`make place-slice`) with the stage
-  check that fails on an unconstrained endpoint, a constraint that matches
-  nothing, an illegal macro or an unconnected supply (`make place-check-slice`),
-  and its self-test;
-- the equivalence proof of the placed slice netlist against the RTL
-  (`make equiv-slice-placed`);
+- `signoff run` with `lock,design,bench,mutants,coverage` at both levels;
+- the slice flow through detailed placement (`make place-slice`), spares
+  included, with the stage check that fails on an unconstrained endpoint, a
+  constraint that matches nothing, an illegal macro, an unconnected supply or a
+  spare flop without a clock (`make place-check-slice`), and its self-test;
+- the equivalence proof of the placed slice netlist, spares included, against
+  the RTL (`make equiv-slice-placed`);
 - `signoff run --early` on the placed slice and the synthesized top;
-- the floorplan and scan check with its self-test.
+- the floorplan and scan check, spare counts, ties and distances included, with
+  its self-test.
 
-`make signoff` builds release 1.2.1: it rebuilds release 1.1's databases of both
-levels from the frozen sources to GDS, applies the slice ECO (`make eco-slice`)
-and makes the top's views and GDS again with the ECO'd slice and the start
-database of the top's frozen check (`make eco-top`),
-compares the top's layout with release 1.1's (`make eco-top-kept`), tables the
-slice's port arcs (`make eco-port-arcs`), runs `signoff run` whole on
-`signoff/tfa_slice_eco.toml` and then on `signoff/tfa_top_eco.toml`, each followed
-by that level's hand-off views, runs sign-off's power and drop checks in the
-shift workload at both levels, reads the hand-off views in a plain timing session
-(`make handoff-check`) and runs the project's checks on them (`make test-scripts
-TEST_STAGE=final`). With `THREADS=8` it took 2 h 59 min for release 1.2.1, most
-of it the top's DRC with the kit's extra rules, which runs on one thread.
-`make signoff-1.1` runs release 1.1's own sign-off (76 minutes to about 3 hours,
-run record `release_1_1`). `make model-eco` runs the Murphi models of the
-patched copy, and `make sim-slice-eco` and `make sim-top-eco` its benches.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff
+run` whole on `signoff/tfa_slice.toml` and then on `signoff/tfa_top.toml`, each
+followed by that level's hand-off views, runs sign-off's power and drop checks
+in the shift workload at both levels, reads the hand-off views in a plain timing
+session (`make handoff-check`), runs the project's checks on them with their
+self-tests (`make test-scripts test-scripts-selftest TEST_STAGE=final`), and the
+floorplan, scan and stage checks with theirs. With `THREADS=8` it took 3 h 30
+min for release 1.3, of which the top's whole run took 2 h 43 min, most of it
+the kit's extra DRC rules on one thread.
 
 The slice's mutant 29 is equivalent to the RTL, and its proof has a time limit.
 On an idle machine the proof finishes and sign-off counts 30 of 30 mutants
 caught; on a loaded machine it can reach the limit, and the mutant then counts
-as a survivor (29 of 30, still above the 85% bar), as in the runs of releases 1.2 and 1.2.1.
+as a survivor (29 of 30, still above the 85% bar).
 
-`make handoff` writes release 1.2.1's views, release 1.2's but for the commit named in the constraints (`make handoff-1.1` release 1.1's),
-for each level, into `build/handoff/LEVEL/`: the GDS, the
-final database (ODB and DEF), the netlist, LEF, Liberty and SPEF at slow, typ
-and fast, SDC for `func`, `shift` and `capture`, and the chain definitions, all
-listed in `MANIFEST.sha256`. The SPEF is sign-off's, from the level's whole
-sign-off run (the ECO configuration's for release 1.2), which must have been
-made from the same layout. The SDC names
-the register clock pins that the port budgets count from, so it reads in a plain timing session with no other file.
-The integration notes describe every view.
+`make handoff` writes the views of each level into `build/handoff/LEVEL/`: the
+GDS, the final database (ODB and DEF), the netlist, LEF, Liberty and SPEF at
+slow, typ and fast, SDC for `func`, `shift` and `capture`, the chain
+definitions and the spare cell list (`tfa_LEVEL_spares.tsv`), all listed in
+`MANIFEST.sha256`. The SPEF is sign-off's, from the level's whole sign-off run,
+which must have been made from the same layout. The SDC names the register
+clock pins that the port budgets count from, so it reads in a plain timing
+session with no other file. The integration notes describe every view and how
+a metal-only fix uses the spares.
 
 Other targets: `make synth`, `make gds-slice`, `make gds-top`,
 `make groute-top`, `make sim-slice`, `make sim-top`, `make model` (outside CI),
-`make doc-images`, `make outline`, `make integration-tables` and
-`make integration-drop-map` (tables and picture of the integration notes),
-`make mutant-lockstep` (about 50 minutes, outside CI), `make band-cuts` (nets
-across the top's bands at each cut, beside the band's tracks) and `make
-parasitics-correlation` (the flow's extraction against sign-off's).
+`make doc-images`, `make spare-images`, `make outline`, `make
+integration-tables` and `make integration-drop-map` (tables and picture of the
+integration notes), `make mutant-lockstep` (about 50 minutes, outside CI), `make
+band-cuts` (nets across the top's bands at each cut, beside the band's tracks)
+and `make parasitics-correlation` (the flow's extraction against sign-off's).
 
 The build folder `build/` is created by the first run; a link to a cache folder
 works too.
@@ -295,22 +316,22 @@ The `signoff` command (version 1.6d) is required: it is the project's sign-off,
 configured in `signoff/` for each level, and only SIGNOFF PASS counts as signed
 off. Synthesis, layout, simulation and the equivalence check use the team's
 tools, whose versions, options and steps are in [tools/README.rst](tools/README.rst).
-OpenROAD draws the pictures, runs the floorplan check, extracts the routed layouts as sign-off does and writes the database that the top's frozen check starts from, OpenSTA reads the
-hand-off views, KLayout merges the GDS, and ImageMagick reduces the pictures. The kit is IHP SG13G2 as installed under
+OpenROAD draws the layout pictures and extracts the routed layouts as sign-off does,
+OpenSTA reads the hand-off views, KLayout merges the GDS and draws the spare
+pictures, and ImageMagick reduces the pictures. The kit is IHP SG13G2 as installed under
 `$PDK_ROOT`.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `eco/` | release 1.2's patches of the frozen RTL, testbenches and record model, which `make eco-src` applies to a copy under the build folder |
 | `doc/` | specification, interface, design review table, verification, netlist checks, integration manual with its generated tables |
 | `rtl/` | package, wrappers, slice and top RTL |
 | `tb/` | reference model, slice and top testbenches |
 | `model/` | Murphi models of the record and the slice pipeline |
 | `sdc/` | constraints by level and mode |
 | `flow/` | layout scripts by stage, settings by stage, the outline |
-| `scripts/` | floorplan, chain, shift, four-state, flat-timing, hold-share and outline checks, CI and sign-off drivers |
+| `scripts/` | floorplan, chain, shift, four-state, flat-timing, hold-share and outline checks, the spare list and pictures, CI and sign-off drivers |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `runs/` | run table, run records and the recorded sign-off figures |
 | `tests/` | inputs of the project's own checks |
