@@ -218,6 +218,6 @@ The global route of the placed top still overflows by 10 tracks (``signoff/pendi
 check of the placed top (``make place-check-top``) was not part of the run; it fails on six inputs
 without an input delay (``rst_n``, the five scan clocks), which sign-off's ``constrained`` check
 passes, and its spare items pass. No metal-only fix was made with the spares, so their use is
-described, not shown. CI (``make ci``) passed its 9 steps in 1,259 s on ``f9aeddf`` with only this
-run's one-thread DRC beside it, over its 20-minute aim. The run was not repeated on another
+described, not shown. CI (``make ci``) passed its 9 steps in 967 s on ``b94ef00`` on an otherwise idle machine,
+within its 20-minute aim (1,259 s on ``f9aeddf`` beside this run's one-thread DRC). The run was not repeated on another
 machine.

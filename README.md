@@ -102,7 +102,10 @@ integration notes (`doc/integration.rst`); releases 1.0, 1.1, 1.2 (the
 zero-window probe rule as an ECO of the slice) and 1.2.1; release 1.3, which
 folds release 1.2's patches into the RTL, benches and record model, ends the ECO
 chain, and places spare cells at both levels (specification and integration
-manual, sections Spare cells; run record `release_1_3`).
+manual, sections Spare cells; run record `release_1_3`); CI within its
+20-minute aim: `make ci` passed its 9 steps in 967 s on commit `b94ef00` on an
+otherwise idle machine (1,259 s on `f9aeddf` beside the release run's
+one-thread DRC).
 
 Sign-off: release 1.3 gave SIGNOFF PASS at `tfa_slice` and at `tfa_top`, in
 the whole runs (29 and 30 passed) and in `signoff run --release` (30 and 31),
@@ -116,11 +119,6 @@ test case alone.
 
 Open:
 
-- CI (`make ci`) passed its 9 steps in 1,259 s on commit `f9aeddf`, with
-  only the release run's one-thread DRC beside it, against its 20-minute aim.
-  The function checks at the two levels take 407 s and 723 s of it. It took
-  1,294 s beside the release run's four DRC threads, and 1,305 s on `1cdc7bd` (the first release run's commit)
-  beside the release run's first hour.
 - The global route of the placed top overflows its derated capacity by 10
   tracks (north band 6, east column 2, elsewhere 2), where the design review
   (rows TFA-R1, TFA-R3, TFA-R17 and TFA-R18) asks for none. Each is a single
