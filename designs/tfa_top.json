@@ -73,7 +73,7 @@
    "+test=shift",
    "+test=core_reset",
    "+test=backpressure",
-   "+test=saturation",
+   "+test=saturation,workload_one_slice",
    "+test=registers",
    "+test=random +seed=1",
    "+test=random +seed=2",

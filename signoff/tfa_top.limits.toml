@@ -87,3 +87,8 @@ min = 5.95
 [[goal]]
 figure = "die_area_um2"
 max = 7141700
+
+# four ports of minimum frames with every flow in one slice and two events a segment
+[[goal]]
+figure = "bench_top_one_slice_msps"
+min = 5.95

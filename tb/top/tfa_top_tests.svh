@@ -104,6 +104,87 @@
     check_records(12, "workload");
   endtask
 
+  // four ports of minimum frames with every flow in one slice and two events a segment: old data whose
+  // acknowledgment closes or opens the window of the reverse stream, so the data pass is flagged RETRANSMIT and
+  // the receiver pass starts or ends a stall
+  task automatic test_workload_one_slice();
+    connection c;
+    descriptor_t d;
+    realtime window_start;
+    realtime window_end;
+    real rate;
+    int target;
+    int warm;
+    int measured;
+    bit closed;
+
+    watchdog_ns = 900000.0;
+    target = int'(seed % SLICES);
+    add_connections(1, target, 0, 0);
+    start_checked("workload one slice");
+
+    // both records of each connection, then the segments of the run
+    warm = 30;
+    measured = 240;
+    for (int p = 0; p < PORTS; p++) begin
+      c = traffic.connections[p][0];
+      c.stage = 0;
+      port_queue[p].push_back(pack_descriptor(traffic.handshake(c)));
+      port_queue[p].push_back(pack_descriptor(traffic.handshake(c)));
+      closed = 1'b0;
+      for (int n = 0; n < warm + measured + 8; n++) begin
+        closed = !closed;
+        d = traffic.segment(c, 0, 8'h18, c.next_seq[0] - 32'(rng.range(100, 2000)), 16'(rng.range(1, 6)),
+                            c.next_seq[1]);
+        d.window = closed ? 16'd0 : 16'(rng.range(1, 65535));
+        port_queue[p].push_back(pack_descriptor(d));
+      end
+    end
+
+    // 1.488 M segments/s on each port, as in the workload run
+    paced_interval = 1000.0 / (1.488095 * period_ns);
+    for (int p = 0; p < PORTS; p++) begin
+      paced_next[p] = real'(cycle) + 8.0 + p * paced_interval / 4.0;
+    end
+    set_ports(PORT_PACED, 0, 1);
+
+    while (board.accepted[0] < warm) begin
+      @(posedge clk);
+    end
+    window_start = $realtime;
+    window_on = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      while (board.accepted[p] < warm + measured) begin
+        @(posedge clk);
+      end
+    end
+    window_on = 1'b0;
+    window_end = $realtime;
+
+    rate = 0.0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (window_count[p] < 2 || window_last[p] <= window_first[p]) begin
+        fail($sformatf("port %0d accepted %0d descriptors in the window", p, window_count[p]));
+      end else begin
+        rate += real'(window_count[p] - 1) * 1000.0 / (window_last[p] - window_first[p]);
+      end
+    end
+    $display("workload one slice: slice %0d, %0d descriptors over %0.1f us, worst wait behind the schedule %0d cycles",
+             target, window_count[0] + window_count[1] + window_count[2] + window_count[3],
+             (window_end - window_start) / 1000.0, port_wait_worst);
+    $display("workload one slice: %0.4f M segments/s accepted", rate);
+    $display("FIGURE top_one_slice_msps %0.2f", rate);
+
+    // a port that falls two descriptors behind its schedule is not sustained
+    if (real'(port_wait_worst) > 2.0 * paced_interval) begin
+      fail($sformatf("workload one slice: a descriptor waited %0d cycles behind its schedule", port_wait_worst));
+    end
+
+    drain("workload one slice");
+    check_counters("workload one slice");
+    check_records(8, "workload one slice");
+  endtask
+
   task automatic capture_clocks(input logic level);
     scan_clk_s0 = level;
     scan_clk_s1 = level;
@@ -1250,6 +1331,7 @@
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
+      "workload_one_slice": test_workload_one_slice();
       "shift": test_shift();
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
