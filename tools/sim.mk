@@ -76,7 +76,7 @@ sim-slice-verilator:
 # top bench
 
 SIM_TOP_DIR := $(BUILD)/sim_top
-SIM_TOP_RUNS := workload shift core_reset backpressure saturation registers random.1 random.2 ranges \
+SIM_TOP_RUNS := workload shift core_reset backpressure saturation,workload_one_slice registers random.1 random.2 ranges \
 	ahb_reset,read_bound handshake_core,handshake_ahb answer_reset
 SIM_TOP_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) \
 	tb/model/tfa_model_pkg.sv tb/top/tfa_top_bench_pkg.sv tb/top/tfa_top_tb.sv
