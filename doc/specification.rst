@@ -605,7 +605,15 @@ Merge chain and export buffer
 Each merge node passes records from upstream and records of its own slice in
 turns, so neither side starves. When the chain is saturated, slices 0 to 3 get
 one eighth, one eighth, one quarter and one half of its rate. The chain moves
-one record every eight cycles, and the workload uses at most 83% of that rate
+one record every eight cycles. A node raises ``evt_ready`` from its own
+registers in the cycle of the last beat of its slice's record. At the next
+record boundary a record from upstream goes first when the last record was the
+slice's own, and the slice's record when the last came from upstream and the
+slice's ``evt_valid`` was already high in the cycle before. With nothing from
+upstream waiting, the slice's ``evt_valid`` starts its record at once, so a lone
+slice also sends one record every eight cycles. The turn reads a registered copy of ``evt_valid``,
+which keeps the path from the slice's ``evt_valid`` within the top's share of
+the link (section Slice port budgets). The workload uses at most 83% of that rate
 (section Rates), so the shares matter under back-pressure and in bursts above
 the workload. A record read does not overtake a pass that waits for an event
 queue credit, so while the chain is saturated the reads of slice 0 wait longest.
@@ -1298,10 +1306,10 @@ Rates
        every segment has two passes
      - 5.95 M segments/s when every flow hashes to one slice
    * - Crossbar path to one slice
-     - one segment every four cycles while a gearbox slot is free; 173 segments
-       per 1000 cycles (19.9 M segments/s) with all four ports offering to one
+     - one segment every four cycles while a gearbox slot is free; 178 segments
+       per 1000 cycles (20.5 M segments/s) with all four ports offering to one
        slice (top testbench run ``saturation``)
-     - 5.95 M segments/s (ratio 3.3)
+     - 5.95 M segments/s (ratio 3.4)
    * - Merge chain
      - one record every eight cycles, 14.4 M records/s
      - at most 11.9 M events/s at the workload, with two events per segment
@@ -1318,9 +1326,10 @@ gearbox and the slice port), so a saturated path carries two segments in about
 eleven cycles rather than one in four. The round trip was inferred from the rate
 and the RTL's structure, not traced in simulation. A third slot would reach one in four, for about 1,500 more cells over
 the four gearboxes; the demand does not need it. The run ``saturation``
-measured 181 segments per 1000 cycles with a merge chain of 32-bit beats (commit
-``55c86d7``) and 173 with the 16-bit chain (commit ``f1699d1``), in Verilator. The difference is taken to be the saturated slice's event queue
-waiting for the slower chain, which was not traced either. Back-pressure travels from ``exp_ready`` through the
+measures 178 segments per 1000 cycles in Verilator and in the simulator, a little
+below the 181 that it gave with a merge chain of 32-bit beats (commit
+``55c86d7``). The difference is taken to be the saturated slice's event queue
+waiting for the chain, which was not traced. Back-pressure travels from ``exp_ready`` through the
 export buffer, the merge chain and the slices' event queues to ``seg_ready`` and
 ``descP_ready``, and nothing is dropped on the way.
 

@@ -25,7 +25,8 @@ Testbenches
        ``ranges``, ``passes``, ``zero_window``
    * - ``tfa_top_tb`` (``tb/top``)
      - ``workload``, ``shift``, ``core_reset``, ``backpressure``,
-       ``saturation``, ``registers``, ``random`` with seeds 1 and 2,
+       ``saturation,workload_one_slice``, ``registers``, ``random`` with
+       seeds 1 and 2,
        ``ranges``, ``ahb_reset,read_bound``,
        ``handshake_core,handshake_ahb``, ``answer_reset``
 
@@ -692,14 +693,15 @@ every run. Since release 1.3 the bench carries the patch. ``make sim-top`` runs
 its twelve runs in the simulator, and ``make sim-top-verilator`` runs them in
 Verilator as sign-off runs them.
 
-Sign-off takes at most twelve bench runs per configuration, so the fourteen
+Sign-off takes at most twelve bench runs per configuration, so the fifteen
 tests of the bench share twelve runs. A ``+test`` value may name several
 tests separated by commas, and the bench runs them one after another in one
 simulation. ``ahb_reset`` and ``read_bound`` share a run, and so do
 ``handshake_core`` and ``handshake_ahb``. ``answer_reset`` runs alone, because
-it takes about 30 s of sign-off's 40 s per run in Verilator. The runs that print
-FIGURE lines (``workload``, ``shift`` and ``saturation``) also run alone, because
-those lines give absolute simulation times. The run list of ``make sim-top``
+it takes about 30 s of sign-off's 40 s per run in Verilator. ``workload`` and
+``shift`` also run alone, because their FIGURE lines give absolute simulation
+times, and ``saturation`` shares its run with ``workload_one_slice``, whose
+FIGURE lines are rates (section One slice at the workload rate). The run list of ``make sim-top``
 and the bench's plusargs in ``designs/tfa_top.json`` name the twelve runs.
 
 Before each further test of a list, the bench sets all of its variables to their
@@ -880,3 +882,28 @@ Verilator). None of them failed on the read bound. The patched bench on the
 release 1.1 RTL passed all twelve earlier runs and both new ones, each new run
 with seeds 1 and 2, in the simulator. That was before ``answer_reset`` took the
 sweep from the ports, which has not run on the release 1.1 RTL.
+
+One slice at the workload rate
+------------------------------
+
+The top run ``workload_one_slice`` offers the workload with every flow in one
+slice and two events a segment. Each port opens one connection (a SYN from
+endpoint A, then a SYN with ACK from endpoint B), and the four connections hash
+to slice ``seed % 4``. Each port then sends one descriptor every 77.28 core
+cycles (1.488 M segments/s), the ports a quarter of an interval apart, with
+``exp_ready`` high. Every descriptor is sent by A with ACK and PSH, 1 to 6 bytes
+of payload 100 to 2,000 below A's edge, so its data pass is RETRANSMIT, and an
+acknowledgment at B's edge with a window that is 0 and open in turn, so its
+receiver pass on B's record starts or ends a stall. That is 0.1035 events a
+cycle from one slice. The run measures the accepted rate over 240 descriptors a
+port after 30 and prints FIGURE ``top_one_slice_msps``, which the
+specification's limits hold at 5.95 or more. It fails when a descriptor waits
+more than two intervals behind its schedule.
+
+The run shares sign-off's run ``saturation,workload_one_slice`` and also runs in
+``make sim-top``. Its FIGURE line gives a rate, not a simulation time, so it may
+share a run. With seed 1 in the simulator it accepts 5.95 M segments/s with no
+descriptor more than one cycle late, alone and after ``saturation``. On release
+1.3's RTL, whose merge node looked at its slice's next record two cycles after
+the last beat of the one before, it failed at 5.84 M segments/s with a
+descriptor 358 cycles behind its schedule.

@@ -37,8 +37,8 @@ module tfa_merge_node
   logic                   busy;
   logic                   from_upstream;
   logic [BEAT_W-1:0]      beat_index;
+  logic                   credit_free;
   logic                   own_pending;
-  logic                   own_waiting;
   logic                   use_upstream;
   logic                   use_own;
   logic                   send;
@@ -76,12 +76,18 @@ module tfa_merge_node
   end
 
   // source choice at each record boundary, turning to the other source when both wait
-  // the choice reads a registered copy of evt_valid to keep the slice output path short
-  assign own_waiting = own_pending && !evt_ready;
-  assign use_upstream = busy ? from_upstream : head_valid && !(own_waiting && from_upstream);
-  assign use_own = busy ? !from_upstream : own_waiting && !(head_valid && !from_upstream);
-  assign head_pop = use_upstream && head_valid && credits != '0;
-  assign send = head_pop || (use_own && credits != '0);
+  // the turn reads a registered copy of evt_valid, and evt_valid itself only decides whether an own record
+  // starts when nothing from upstream does, which keeps the slice's output path into the node within the
+  // top's share of the link
+  assign credit_free = credits != '0;
+  assign use_upstream = busy ? from_upstream : head_valid && !(from_upstream && own_pending);
+  assign use_own = busy ? !from_upstream : !use_upstream && evt_valid;
+  assign head_pop = use_upstream && head_valid && credit_free;
+  assign send = head_pop || (use_own && credit_free);
+
+  // evt_ready comes from the node's registers alone and rises with the last beat of an own record, so the
+  // slice's next record can start in the following cycle
+  assign evt_ready = busy && !from_upstream && beat_index == LAST_BEAT && credit_free;
 
   // own record beats, with this node's slice number in beat 0
   always_comb begin
@@ -91,20 +97,17 @@ module tfa_merge_node
     end
   end
 
-  // evt_ready is a registered pulse after the last beat, and the next record is looked at two cycles later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= ($clog2(LINK_DEPTH)+1)'(LINK_DEPTH);
       busy <= 1'b0;
       beat_index <= '0;
-      evt_ready <= 1'b0;
-      event_taken <= 1'b0;
       own_pending <= 1'b0;
+      event_taken <= 1'b0;
       down_valid <= 1'b0;
     end else begin
       own_pending <= evt_valid && !evt_ready;
       credits <= credits - ($clog2(LINK_DEPTH)+1)'(send) + ($clog2(LINK_DEPTH)+1)'(down_credit);
-      evt_ready <= send && !use_upstream && beat_index == LAST_BEAT;
       event_taken <= evt_valid && evt_ready;
       down_valid <= send;
       if (send) begin
@@ -119,10 +122,9 @@ module tfa_merge_node
     end
   end
 
+  // the next node reads down_data only with down_valid, so it loads in every cycle
   always_ff @(posedge clk) begin
-    if (send) begin
-      down_data <= use_upstream ? head_data : own_beat;
-    end
+    down_data <= use_upstream ? head_data : own_beat;
   end
 
 endmodule
