@@ -348,14 +348,26 @@ whether the data leaves a chain inverted.
 Shift and capture
 -----------------
 
-A shift cycle lasts 20 ns with ``test_mode`` and ``scan_en`` at 1. The tester
-drives ``scan_in`` and strobes ``scan_out`` at the start of the cycle, and the
-five scan clocks then rise 4 ns apart in the order ``scan_clk_s0`` to
-``scan_clk_s3`` and ``scan_clk_top``, each high for 10 ns. A load or unload
-takes as many cycles as the longest chain has flops. For capture, ``scan_en``
-falls, the five clocks pulse once in phase, and ``scan_en`` rises again before
-the unload. The shift simulation runs exactly this sequence on the final
-netlists (netlist checks, section Shift simulation).
+A shift cycle lasts 20 ns with ``test_mode`` and ``scan_en`` at 1. The five
+scan clocks rise 4 ns apart as the clock table gives, ``scan_clk_s0`` at 0 ns
+and ``scan_clk_top`` at 16 ns, each high for 10 ns. The tester changes
+``scan_in`` between a ``scan_clk_s0`` rise and 8 ns after it, and the first flop
+of each chain takes the bit at the next ``scan_clk_s0`` rise. The tester strobes
+``scan_out`` at each ``scan_clk_top`` rise and takes there the bit that the
+previous ``scan_clk_top`` rise launched, which reaches the pin at least 8 ns
+before the strobe. These are the tester's 40% of the period on each side. Like
+every port budget, both edges count from the clock's mean arrival at the top's
+registers, so a chip places the tester's edges with the insertion delay of the
+table above and its own clock tree up to the scan clock pins taken into
+account. The shift and capture constraints time exactly these edges, and the
+hand-off constraints carry them.
+
+A load or unload takes as many cycles as the longest chain has flops. For
+capture, ``scan_en`` falls, the five clocks pulse once in phase, and
+``scan_en`` rises again before the unload. The shift simulation runs this
+sequence on the final netlists, with ``scan_in`` changing 8 ns after each
+``scan_clk_s0`` rise and the strobe at each ``scan_clk_top`` rise (netlist
+checks, section Shift simulation).
 
 In the test modes the tester applies and releases ``rst_n`` with every clock
 stopped. For a capture-mode reset, the clocks are held low, ``scan_en`` falls,

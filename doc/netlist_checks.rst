@@ -128,9 +128,22 @@ Shift simulation
 ``make scan-shift`` simulates the top's netlist with four copies of the slice
 netlist, four-state from unknown register values, with the kit's cell models
 and without their delays. ``test_mode`` and ``scan_en`` are 1. A shift cycle
-lasts 20 ns. The tester drives ``scan_in`` and strobes ``scan_out`` at its start,
-and 2 ns later ``scan_clk_s0`` to ``scan_clk_s3`` and ``scan_clk_top`` rise 4 ns
-apart, each high for 10 ns.
+lasts 20 ns, in which ``scan_clk_s0`` to ``scan_clk_s3`` and ``scan_clk_top``
+rise 4 ns apart from 0 ns, each high for 10 ns. The bench follows the tester of
+the integration manual (section Shift and capture). It changes ``scan_in`` 8 ns
+after each ``scan_clk_s0`` rise, the latest point that the constraints allow, and
+strobes ``scan_out`` at each ``scan_clk_top`` rise, reading the value before that
+edge, which is the bit that the previous rise launched.
+
+Before it shifts, the bench compares its tester with the windows that the top's
+hand-off shift constraints time. ``scripts/tester_window.tcl`` evaluates those
+constraints and gives, for ``scan_in`` and ``scan_out``, the clock, its rise and
+the smallest and largest delay, and the bench takes them as plusargs and does not
+start without them. ``scan_in`` must change within the input delays after its
+clock's rise, and the strobe must lie between the period less the largest output
+delay and the period less the smallest after the launch, 12 to 20 ns. A tester
+outside either window, or windows that count from other clocks than the bench's,
+is a structure fault.
 
 The bench first checks the chain table. It takes the number of spare flops
 that the table must hold as ``+spare_flops=N`` and does not start without it.
@@ -518,6 +531,15 @@ table after the checks themselves.
      - top chain table without one spare flop that lies between two flops of its
        chain and clock
      - that chain's unload matches a chain one flop longer than its table
+   * - ``scan-shift-selftest``
+     - a tester that changes ``scan_in`` and strobes ``scan_out`` 2 ns before
+       each ``scan_clk_s0`` rise (``+drive_after_s0=18 +strobe_after_launch=2``)
+     - ``scan_in`` changes 18.0 ns after ``scan_clk_s0``, outside the 0.0 to
+       8.0 ns that the constraints time
+   * - ``scan-shift-selftest``
+     - the top's hand-off shift constraints without the smallest input delay on
+       ``scan_in``
+     - ``tester_window.tcl`` finds no min input delay on ``scan_in``
    * - ``xprop-selftest``
      - slice netlist with the reset of the flop behind ``init_done`` tied off
      - ``init_done`` unknown after reset

@@ -115,6 +115,9 @@ SHIFT_DIR := $(TEST_DIR)/shift
 # spare flops in the chains: 28 in each of the four slices and 100 at the top
 SHIFT_SPARE_FLOPS ?= 212
 shift_files = rtl/tfa_pkg.sv $(1) $(2) tests/tfa_scan_tb.sv
+# the tester's windows on scan_in and scan_out come from the top's hand-off shift constraints
+SHIFT_SDC ?= $(HANDOFF_DIR)/top/sdc/tfa_top_shift.sdc
+SHIFT_WINDOW := $(SHIFT_DIR)/tester_window.txt
 # exit 0 and the bench's own verdict line are both needed
 shift_verdict = grep '^FAIL' $(1) | head -40; sed -n '/^chain  flops/,/ shifts, /p' $(1) | grep -v '^FAIL'; \
   grep -o 'SHIFT [A-Z]*$$' $(1) | tail -n 1; \
@@ -125,26 +128,41 @@ scan-shift: scan-chains
 	@$(call test_need,$(TEST_NETLIST_top) $(TEST_NETLIST_slice) $(CELL_MODELS) $(SRAM_MODELS))
 	@mkdir -p $(SHIFT_DIR)
 	@echo "shift simulation of $(TEST_NETLIST_top) with four copies of $(TEST_NETLIST_slice)"
+	@tclsh scripts/tester_window.tcl $(SHIFT_SDC) > $(SHIFT_WINDOW)
+	@echo "tester windows of $(SHIFT_SDC): $$(cat $(SHIFT_WINDOW))"
 	@$(call test_simulate,tfa_scan_tb,$(call shift_files,$(TEST_NETLIST_top),$(TEST_NETLIST_slice)),$(SHIFT_DIR)/shift.log,\
-	  +chains=$(HANDOFF_DIR)/top/chains.txt +seed=$(TEST_SEED) +spare_flops=$(SHIFT_SPARE_FLOPS)); \
+	  +chains=$(HANDOFF_DIR)/top/chains.txt +seed=$(TEST_SEED) +spare_flops=$(SHIFT_SPARE_FLOPS) $$(cat $(SHIFT_WINDOW))); \
 	  echo $$? > $(SHIFT_DIR)/shift.log.rc
 	@$(call shift_verdict,$(SHIFT_DIR)/shift.log)
 
-# the slice's lockup latch of chain 5 replaced by a buffer loses a bit at every slice crossing, and
-# a chain table without one of its spare flops is a flop short of the netlist
+# the slice's lockup latch of chain 5 replaced by a buffer loses a bit at every slice crossing, a chain
+# table without one of its spare flops is a flop short of the netlist, a tester that drives and strobes
+# 2 ns before scan_clk_s0 lies outside the windows that the constraints time, and constraints without
+# a smallest delay on scan_in give no window
 scan-shift-selftest: scan-chains
-	@mkdir -p $(SELFTEST_DIR)
+	@mkdir -p $(SELFTEST_DIR) $(SHIFT_DIR)
+	@tclsh scripts/tester_window.tcl $(SHIFT_SDC) > $(SHIFT_WINDOW)
 	@python3 tests/cases/netlist_fault.py bypass scan_lockup_5 $(TEST_NETLIST_slice) $(SELFTEST_DIR)/bypassed.v
 	@$(call test_must_fail,scan-shift-selftest,{ $(call test_simulate,tfa_scan_tb,\
 	  $(call shift_files,$(TEST_NETLIST_top),$(SELFTEST_DIR)/bypassed.v),$(SELFTEST_DIR)/shift.log,\
-	  +chains=$(HANDOFF_DIR)/top/chains.txt +spare_flops=$(SHIFT_SPARE_FLOPS)); echo $$? > $(SELFTEST_DIR)/shift.log.rc; \
+	  +chains=$(HANDOFF_DIR)/top/chains.txt +spare_flops=$(SHIFT_SPARE_FLOPS) $$(cat $(SHIFT_WINDOW))); \
+	  echo $$? > $(SELFTEST_DIR)/shift.log.rc; \
 	  $(call shift_verdict,$(SELFTEST_DIR)/shift.log); } > /dev/null,$(SELFTEST_DIR)/shift.log,^FAIL chain 5: )
 	@python3 tests/cases/drop_spare_row.py $(HANDOFF_DIR)/top/chains.txt $(SELFTEST_DIR)/short_chains.txt
 	@$(call test_must_fail,scan-shift-selftest,{ $(call test_simulate,tfa_scan_tb,\
 	  $(call shift_files,$(TEST_NETLIST_top),$(TEST_NETLIST_slice)),$(SELFTEST_DIR)/spare_shift.log,\
-	  +chains=$(SELFTEST_DIR)/short_chains.txt +spare_flops=$(SHIFT_SPARE_FLOPS)); \
+	  +chains=$(SELFTEST_DIR)/short_chains.txt +spare_flops=$(SHIFT_SPARE_FLOPS) $$(cat $(SHIFT_WINDOW))); \
 	  echo $$? > $(SELFTEST_DIR)/spare_shift.log.rc; $(call shift_verdict,$(SELFTEST_DIR)/spare_shift.log); } > /dev/null,\
 	  $(SELFTEST_DIR)/spare_shift.log,^FAIL chain [0-9]*: .* the unload matches a chain of)
+	@$(call test_must_fail,scan-shift-selftest,{ $(call test_simulate,tfa_scan_tb,\
+	  $(call shift_files,$(TEST_NETLIST_top),$(TEST_NETLIST_slice)),$(SELFTEST_DIR)/early_tester.log,\
+	  +chains=$(HANDOFF_DIR)/top/chains.txt +spare_flops=$(SHIFT_SPARE_FLOPS) $$(cat $(SHIFT_WINDOW)) \
+	  +drive_after_s0=18 +strobe_after_launch=2); echo $$? > $(SELFTEST_DIR)/early_tester.log.rc; \
+	  $(call shift_verdict,$(SELFTEST_DIR)/early_tester.log); } > /dev/null,\
+	  $(SELFTEST_DIR)/early_tester.log,^FAIL tester: scan_in changes 18.0 ns after scan_clk_s0)
+	@sed '/set_input_delay .*-min .*scan_in/d' $(SHIFT_SDC) > $(SELFTEST_DIR)/no_scan_in_min.sdc
+	@$(call test_must_fail,scan-shift-selftest,tclsh scripts/tester_window.tcl $(SELFTEST_DIR)/no_scan_in_min.sdc \
+	  > $(SELFTEST_DIR)/no_window.log 2>&1,$(SELFTEST_DIR)/no_window.log,^FAIL .*: no min input delay on scan_in)
 
 # four-state runs of both levels after reset, in func mode
 

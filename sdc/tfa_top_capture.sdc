@@ -10,7 +10,8 @@ set_clock_uncertainty -setup 0.6 $scan_clocks
 set_clock_uncertainty -hold 0.05 $scan_clocks
 
 # capture mode
-# test_mode high selects the scan clock at every clock mux and the rst_n pin at every reset root
+# test_mode high selects the scan clock at every clock mux and the rst_n pin at the reset roots of the core
+# and the slices, while ahb_hresetn resets the AHB domain in every mode
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] tfa_environment.sdc]
@@ -25,7 +26,7 @@ set_input_delay {*}$top_edge -min 0.0 $top_inputs
 set_output_delay {*}$top_edge -max $test_budget [all_outputs]
 set_output_delay {*}$top_edge -min 0.0 [all_outputs]
 
-# chain inputs enter slice 0
+# the tester's edges on scan_in and scan_out are those of shift, with the five clocks in phase
 set_input_delay {*}$slice0_edge -max $test_budget [get_ports scan_in*]
 set_input_delay {*}$slice0_edge -min 0.0 [get_ports scan_in*]
 

@@ -11,7 +11,8 @@ set_clock_uncertainty -setup 0.3 [get_clocks ahb_hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks ahb_hclk]
 
 # functional mode
-# test_mode low selects clk and ahb_hclk at every clock mux and the staged reset at every reset root
+# test_mode low selects clk and ahb_hclk at every clock mux and the staged reset at the reset roots of the
+# core and the slices
 set_case_analysis 0 [get_ports test_mode]
 # scan_en low keeps every flop on its data input and lets the clock gates and sram enables follow the logic
 set_case_analysis 0 [get_ports scan_en]

@@ -12,7 +12,8 @@ set_clock_uncertainty -setup 0.6 $scan_clocks
 set_clock_uncertainty -hold 0.05 $scan_clocks
 
 # shift mode
-# test_mode high selects the scan clock at every clock mux and the rst_n pin at every reset root
+# test_mode high selects the scan clock at every clock mux and the rst_n pin at the reset roots of the core
+# and the slices, while ahb_hresetn resets the AHB domain in every mode
 set_case_analysis 1 [get_ports test_mode]
 # scan_en high holds every flop on its scan input and the sram enables low
 set_case_analysis 1 [get_ports scan_en]
@@ -26,10 +27,14 @@ set test_budget [expr {0.4 * $shift_period}]
 set top_inputs [get_ports {desc*_valid desc*_data* exp_ready ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata*}]
 set_input_delay {*}$top_edge -max $test_budget $top_inputs
 set_input_delay {*}$top_edge -min 0.0 $top_inputs
+
+# tester edges, which count from the clock's mean arrival at this level's registers as every port budget does
+# the tester strobes scan_out, like every output, at each scan_clk_top rise and takes the bit that the rise
+# before launched, which reaches the pin at least 8 ns ahead of the strobe
 set_output_delay {*}$top_edge -max $test_budget [all_outputs]
 set_output_delay {*}$top_edge -min 0.0 [all_outputs]
-
-# chain inputs enter slice 0
+# it changes scan_in from a scan_clk_s0 rise to 8 ns after it, and the first flop of each chain takes the bit
+# at the next scan_clk_s0 rise
 set_input_delay {*}$slice0_edge -max $test_budget [get_ports scan_in*]
 set_input_delay {*}$slice0_edge -min 0.0 [get_ports scan_in*]
 

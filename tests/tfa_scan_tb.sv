@@ -7,8 +7,6 @@ module tfa_scan_tb;
   localparam int PHASES = 5;
   localparam realtime SHIFT_PERIOD = 20.0;
   localparam realtime CLOCK_HIGH = 10.0;
-  // the tester drives scan_in and strobes scan_out this long before the slice 0 edge
-  localparam realtime TESTER_LEAD = 2.0;
   localparam real CROSSING_LIMIT = 8.0;
   localparam real BALANCE_LIMIT = 0.10;
 
@@ -101,6 +99,14 @@ module tfa_scan_tb;
   bit behind_reset [SCAN_CHAINS][$];
   int structure_faults;
 
+  // tester program: scan_in changes this long after each scan_clk_s0 rise, and scan_out is strobed this long
+  // after the scan_clk_top rise that launched the bit
+  real drive_after_s0;
+  real strobe_after_launch;
+  realtime strobe_time;
+  int strobe_lag;
+  logic [SCAN_CHAINS-1:0] strobe_value;
+
   // expected strobe of every shifted bit, with the pattern it belongs to
   logic expected [SCAN_CHAINS][$];
   int pattern_of [SCAN_CHAINS][$];
@@ -165,6 +171,64 @@ module tfa_scan_tb;
                                   step, clock_name[from_phase], clock_name[to_phase]));
       end
     end
+  endfunction
+
+  // the windows that the shift constraints time, as tester_window.tcl gives them
+  function automatic real window_value(string name);
+    real value;
+    if (!$value$plusargs({name, "=%f"}, value)) begin
+      $fatal(1, "no tester window: give +%s from the shift constraints", name);
+    end
+    return value;
+  endfunction
+
+  function automatic string window_clock(string name);
+    string value;
+    if (!$value$plusargs({name, "=%s"}, value)) begin
+      $fatal(1, "no tester window: give +%s from the shift constraints", name);
+    end
+    return value;
+  endfunction
+
+  function automatic void check_tester();
+    string in_clock;
+    string out_clock;
+    real in_rise;
+    real out_rise;
+    real earliest;
+    real latest;
+
+    in_clock = window_clock("in_clock");
+    out_clock = window_clock("out_clock");
+    in_rise = window_value("in_rise");
+    out_rise = window_value("out_rise");
+    if (in_clock != clock_name[0] || in_rise != clock_rise[0] || window_value("in_period") != SHIFT_PERIOD) begin
+      structure_fault($sformatf("tester: the constraints time scan_in from %s rising at %.1f ns, the bench drives it from %s at %.1f ns",
+                                in_clock, in_rise, clock_name[0], clock_rise[0]));
+    end
+    if (out_clock != clock_name[PHASES-1] || out_rise != clock_rise[PHASES-1]
+        || window_value("out_period") != SHIFT_PERIOD) begin
+      structure_fault($sformatf("tester: the constraints time scan_out from %s rising at %.1f ns, the bench strobes it from %s at %.1f ns",
+                                out_clock, out_rise, clock_name[PHASES-1], clock_rise[PHASES-1]));
+    end
+
+    // scan_in may change from the smallest to the largest input delay after its clock edge
+    earliest = window_value("in_min");
+    latest = window_value("in_max");
+    if (drive_after_s0 < earliest || drive_after_s0 > latest) begin
+      structure_fault($sformatf("tester: scan_in changes %.1f ns after scan_clk_s0, outside the %.1f to %.1f ns that the shift constraints time",
+                                drive_after_s0, earliest, latest));
+    end
+
+    // the launched bit is on scan_out from a period less the largest output delay until a period less the smallest
+    earliest = SHIFT_PERIOD - window_value("out_max");
+    latest = SHIFT_PERIOD - window_value("out_min");
+    if (strobe_after_launch < earliest || strobe_after_launch > latest) begin
+      structure_fault($sformatf("tester: scan_out is strobed %.1f ns after its launch, outside the %.1f to %.1f ns that the shift constraints time",
+                                strobe_after_launch, earliest, latest));
+    end
+    $display("tester: scan_in changes %.1f ns after scan_clk_s0, scan_out is strobed %.1f ns after the scan_clk_top rise that launched it",
+             drive_after_s0, strobe_after_launch);
   endfunction
 
   task automatic read_chains(string path);
@@ -294,22 +358,37 @@ module tfa_scan_tb;
     end
   endtask
 
-  // one shift cycle: strobe and drive, then the five phases
+  // one shift cycle from the scan_clk_s0 rise: the five phases, the drive and the strobe
+  // a strobe at the scan_clk_top rise reads scan_out before that edge, as a tester strobing on the edge does
   task automatic shift(input logic [SCAN_CHAINS-1:0] bits, output logic [SCAN_CHAINS-1:0] strobe);
-    strobe = scan_out;
-    scan_in = bits;
     for (int phase = 0; phase < PHASES; phase++) begin
       fork
         automatic int index = phase;
         begin
-          #(TESTER_LEAD + clock_rise[index]);
+          #(clock_rise[index]);
+          if (index == PHASES - 1 && strobe_time == clock_rise[index]) begin
+            strobe_value = scan_out;
+          end
           scan_clock[index] = 1'b1;
           #(CLOCK_HIGH);
           scan_clock[index] = 1'b0;
         end
       join_none
     end
+    fork
+      begin
+        #(drive_after_s0);
+        scan_in = bits;
+      end
+      begin
+        if (strobe_time != clock_rise[PHASES-1]) begin
+          #(strobe_time);
+          strobe_value = scan_out;
+        end
+      end
+    join_none
     #(SHIFT_PERIOD);
+    strobe = strobe_value;
   endtask
 
   task automatic settle();
@@ -321,7 +400,7 @@ module tfa_scan_tb;
     int index;
     int pattern;
     strobed[chain].push_back(value);
-    index = shifts - length[chain];
+    index = shifts - length[chain] - strobe_lag;
     if (index < 0) begin
       return;
     end
@@ -362,7 +441,8 @@ module tfa_scan_tb;
     end
   endtask
 
-  // flop j holds the bit of shift (shifts - j); a reset flop now holds 0
+  // a bit driven in one shift enters the chain at the next scan_clk_s0 rise, so flop j holds the bit of shift
+  // (shifts - 1 - j); a reset flop now holds 0
   task automatic capture_reset();
     int index;
     settle();
@@ -376,7 +456,7 @@ module tfa_scan_tb;
     #(SHIFT_PERIOD);
     for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
       for (int position = 1; position <= length[chain]; position++) begin
-        index = shifts - position;
+        index = shifts - 1 - position;
         pattern_of[chain][index] = RESET;
         if (behind_reset[chain][position - 1]) begin
           expected[chain][index] = out_parity[chain] ^ input_parity[chain][position - 1];
@@ -394,8 +474,8 @@ module tfa_scan_tb;
     best_errors = -1;
     for (int guess = length[chain] - 16; guess <= length[chain] + 16; guess++) begin
       errors = 0;
-      for (int shift_index = guess; shift_index < 2 * length[chain]; shift_index++) begin
-        if (strobed[chain][shift_index] !== driven[chain][shift_index - guess] ^ out_parity[chain]) begin
+      for (int shift_index = guess + strobe_lag; shift_index < 2 * length[chain]; shift_index++) begin
+        if (strobed[chain][shift_index] !== driven[chain][shift_index - guess - strobe_lag] ^ out_parity[chain]) begin
           errors++;
         end
       end
@@ -439,6 +519,22 @@ module tfa_scan_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+
+    // the program of the integration manual unless a plusarg moves it
+    drive_after_s0 = 8.0;
+    strobe_after_launch = SHIFT_PERIOD;
+    void'($value$plusargs("drive_after_s0=%f", drive_after_s0));
+    void'($value$plusargs("strobe_after_launch=%f", strobe_after_launch));
+    if (drive_after_s0 <= 0.0 || drive_after_s0 >= SHIFT_PERIOD || strobe_after_launch <= 0.0
+        || strobe_after_launch > SHIFT_PERIOD) begin
+      $fatal(1, "the bench drives within a cycle and strobes within a period of the launch");
+    end
+    strobe_time = clock_rise[PHASES-1] + strobe_after_launch;
+    if (strobe_time >= SHIFT_PERIOD) begin
+      strobe_time -= SHIFT_PERIOD;
+    end
+    strobe_lag = (strobe_time <= clock_rise[PHASES-1]) ? 1 : 0;
+    check_tester();
     void'($urandom(seed));
     read_chains(chain_file);
     report_structure(spare_flops);
