@@ -320,11 +320,12 @@ Test
 ====
 
 ``test_mode`` is static within a mode. At 1 it selects the scan clock at every
-clock mux and the ``rst_n`` pin at every reset root, so the tester controls
-every clock and every reset. ``scan_en`` at 1 holds every flop on its scan input,
-opens every clock gate (``sg13g2_slgcp_1``, test enable on ``scan_en``) and holds
-the SRAM enables low, so a shift never operates an SRAM. The SRAMs are in no
-chain.
+clock mux and the ``rst_n`` pin at the reset root of the core and of each slice,
+so the tester controls every clock and every reset. The AHB domain is reset by
+``ahb_hresetn`` in every mode. ``scan_en`` at 1 holds every flop on its scan
+input, opens every clock gate (``sg13g2_slgcp_1``, test enable on ``scan_en``)
+and holds the SRAM enables low, so a shift never operates an SRAM. The SRAMs are
+in no chain.
 
 ``scan_en`` reaches its loads through a buffer tree built after global
 placement (``flow/scan_tree.tcl``). At the top it has a root beside the west pin,

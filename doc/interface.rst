@@ -190,9 +190,16 @@ A descriptor transfers on a rising ``clk`` edge at which ``descP_valid`` and
 ``descP_ready`` are both 1. Nothing else is assumed of the parser. Every
 descriptor that transfers is processed, whatever its protocol field.
 ``descP_ready`` is 0 while the core is in reset, while any slice has not finished
-clearing its records and while CTRL.INGRESS_EN is 0. It also falls for one cycle
-after every transfer, so a port takes at most one descriptor every two cycles,
-and it stays low while the port's queue of four descriptors is full.
+clearing its records and while CTRL.INGRESS_EN is 0. With CTRL.INGRESS_EN at its
+reset value of 1, the first descriptor can transfer on the 1,032nd rising ``clk``
+edge after the release of ``rst_n``. The release reaches the core and the slices
+on the fourth edge (two synchronizer flops and two reset stages), ``init_done``
+rises 1,023 edges later, and four register stages bring it to ``descP_ready``. In
+``capture`` the reset roots pass ``rst_n`` itself, and the first descriptor can
+transfer on the 1,028th rising edge of the scan clocks. ``descP_ready`` also
+falls for one cycle after every transfer, so a port takes at most one descriptor
+every two cycles, and it stays low while the port's queue of four descriptors is
+full.
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +253,43 @@ and until every slice has finished clearing its records. ``exp_ready`` may stay
 low for any time. No record is lost or repeated, and the records of one slice
 leave in the order of the passes that made them. The order between slices is
 free.
+
+With no other traffic and ``exp_ready`` held high, the record of a lone data pass
+transfers 37 to 44 cycles after its descriptor, counted from the rising ``clk``
+edge at which the descriptor transfers to the one at which the record transfers.
+The record of a lone receiver pass (a pure acknowledgment that starts or ends a
+stall) transfers 38 to 45 cycles after it. Each range is the sum of the stages
+below, for slice s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - descriptor register, hash, ingress queue, crossbar grant, four crossbar
+       beats and gearbox, to the first beat at the slice port
+     - 13
+   * - slice, from the first beat to ``evt_valid`` (specification, section
+       Latency)
+     - 6 or 7 for a data pass, 7 or 8 for a receiver pass
+   * - merge node of the slice, then two cycles for each node further east, to
+       the first beat on the link into the export
+     - 1 + 2(3 - s)
+   * - export buffer, from that beat to the transfer on ``exp_*``
+     - 17
+
+The slice's share depends on whether the first beat arrives in an even or an
+odd cycle of its slot schedule, and it is the share that the specification
+holds to a target of at most 8 cycles. The export buffer gathers the eight
+beats into two words, writes each in a write turn, reads both back in the read
+turns that follow and registers the record at the port. The slot schedules of
+the slices and the turns of the export buffer start together at the release of
+the reset, so the first beat of a lone record always meets the buffer in the
+same turn, and its first word waits one cycle for its write turn. Neither the
+port nor the crossbar arbiter changes the figure, because an idle arbiter grants
+a request two cycles after it rises. For a data pass, slice 3 is the fastest,
+with 37 cycles when the first beat arrives in an even cycle, and slice 0 the
+slowest, with 44 when it arrives in an odd one.
 
 Event record
 ------------
@@ -341,9 +385,21 @@ served as a word access to the aligned word, so a narrower write writes all 32
 bits of ``ahb_hwdata``.
 
 Every transfer crosses to the core domain, so the data phase holds
-``ahb_hreadyout`` low for several cycles (by estimate about six to eight
-``ahb_hclk`` cycles for a register, and longer for a REC_WORD read, which waits
-for the slice). The transfer then ends in one of two ways:
+``ahb_hreadyout`` low for several cycles. For every register but REC_WORD the
+core raises ``ack`` one cycle after its synchronized ``req`` rises, and the
+transfer completes at most 6 ``ahb_hclk`` cycles plus 6 core cycles after the
+edge that takes its address phase. When it follows another transfer at once,
+the AHB side dropped the earlier ``req`` one ``ahb_hclk`` cycle before that
+edge, and the earlier ``ack`` falls at most 3 core cycles later. The AHB side
+sees the fall and raises ``req`` within 3 more ``ahb_hclk`` cycles, the core
+raises ``ack`` 3 core cycles after that (2 for the ``req`` synchronizer and 1
+for the ``ack`` register), and 4 ``ahb_hclk`` cycles pass from ``ack`` to the
+completing edge (two synchronizer stages, the response register and the
+sampling edge). At 115 MHz and 100 MHz the bound is 112.2 ns, so the data phase
+has at most 10 wait states. A REC_WORD read waits for the slice and has the
+longer bound of section Configuration read, and the first transfer after an
+AHB reset waits until the slave is ready (below). The transfer then ends in one
+of two ways:
 
 * an OKAY response, with ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0 for one cycle
   and the read data on ``ahb_hrdata``

@@ -280,9 +280,12 @@ Serial-number arithmetic
 
 Sequence and acknowledgment numbers are compared as 32-bit serial numbers. A
 number a is less than b when a - b, taken as a signed 32-bit number, is
-negative. The other compares follow from this one. Differences used as offsets
-are taken modulo 2\ :sup:`32`. The package function ``tfa_pkg::seq_lt`` gives
-the compare.
+negative. The other compares are built from this one: a > b is b < a, and
+a <= b is not b < a. RFC 1982 leaves the compare undefined at a distance of
+exactly 2\ :sup:`31`, where both a < b and a > b hold here. A segment that ends
+exactly 2\ :sup:`31` above the edge is therefore flagged OUT_OF_ORDER, not
+RETRANSMIT. Differences used as offsets are taken modulo 2\ :sup:`32`. The
+package function ``tfa_pkg::seq_lt`` gives the compare.
 
 Data pass
 ---------
@@ -296,7 +299,7 @@ of the old SYN, ends at or below ``highest`` and is classified like any other
 segment, as a retransmission. Creating sets:
 
 * edge = end, highest = end, both ranges empty
-* window = 0, wscale = 0, win_valid = 0, stall_active = 0
+* window = 0, wscale = 0, win_valid = 0, stall_active = 0, stall_start = 0
 * tag and dir from the segment, all counters cleared
 
 The event carries NEW_CONN, and also REPLACED when the record was valid with
@@ -373,7 +376,8 @@ Range list
 The two ranges hold data seen above the edge, as offsets from the edge. A range
 [start, end) satisfies 1 <= start < end <= 65535 and is empty when its end is 0.
 When both ranges are set, r0 is the one nearer the edge, and the two neither
-overlap nor touch.
+overlap nor touch. A lone range is held in r0, and an empty range has start and
+end 0.
 
 A range is inserted in three steps:
 
@@ -752,6 +756,21 @@ synchronizers.
 Setup uncertainty is 3% of each period (0.261 ns for ``clk``, 0.3 ns for
 ``ahb_hclk`` and 0.6 ns for the scan clocks), and hold uncertainty is 50 ps.
 Sign-off adds a 5% on-chip variation derate.
+
+Timing is closed at the func periods above. Both clocks may run slower, at any
+frequencies at which two ``clk`` periods are shorter than seven ``ahb_hclk``
+periods (with a 100 MHz ``ahb_hclk``, a ``clk`` above 28.6 MHz), and TB_DIV is
+then set to the core cycles per microsecond less one (section Registers and
+timebase). The limit comes from an AHB reset that meets a request which the
+core has just taken. The core can still raise ``ack`` for that request on the
+second ``clk`` edge after ``ahb_hresetn`` falls, through the second ``req``
+synchronizer stage and then the ``ack`` flop. After the release the AHB side
+raises a new ``req`` on the ninth ``ahb_hclk`` edge at the earliest, and only
+when its synchronizer found ``ack`` low on each of the first seven edges
+(section AHB reset alone). A late ``ack`` that rises before the seventh edge is
+therefore either seen, which holds the new request back, or has already fallen
+with the old request finished. One that rose later would complete the new
+transfer with the old request's data.
 
 Scan phases
 -----------
