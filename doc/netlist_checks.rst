@@ -227,6 +227,29 @@ network as it stands. Before the clock tree that is an unbuffered net, so the
 insertion checks fail until the layout has a tree.
 
 
+Link budgets
+============
+
+``make link-budget`` times the top's side of every functional slice link in a
+plain OpenSTA session on the top netlist with the slice's timing view, the top's
+slow-corner parasitics and its func constraints. The slice's constraints leave
+the top 30% of the period on each link (2.61 ns), of which 0.25 ns is the
+insertion allowed between the levels (specification, section Slice port
+budgets), so the top's side must take at most 2.36 ns. For each slice and each
+port of its links the script reports the worst path through the port's pins. From
+a slice output the top's side runs from the pin to the top register's data pin
+and includes its setup time. Into a slice input it runs from the launching
+register's clock pin to the slice pin. A port with no timed path fails the
+check, as does one over the bound. The report names the netlist, parasitics and
+constraints that it timed.
+
+The layout flow holds the same bound during setup repair, as constraints of its
+own from every slice output and into ``rst_n`` and ``evt_ready``
+(``flow/settings/place.tcl``). A bound from a slice output cuts every other
+path through the pin, hold paths among them, so the flow removes these bounds
+again before hold repair, and sign-off never reads them.
+
+
 Outline
 =======
 
@@ -540,6 +563,9 @@ table after the checks themselves.
      - the top's hand-off shift constraints without the smallest input delay on
        ``scan_in``
      - ``tester_window.tcl`` finds no min input delay on ``scan_in``
+   * - ``link-budget-selftest``
+     - the top's slow-corner parasitics at twenty times their capacitance
+     - slice 2's ``evt_valid`` over the top's share
    * - ``xprop-selftest``
      - slice netlist with the reset of the flop behind ``init_done`` tied off
      - ``init_done`` unknown after reset

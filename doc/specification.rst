@@ -1375,8 +1375,14 @@ its registers, and the configuration path runs up to 4.5 mm along the north
 band, about 1.2 ns of buffered wire. With the 0.25 ns insertion allowance the
 longest top side comes to about 1.8 ns of the 2.6 ns, and the slice keeps
 8.695 - 2.6 - 0.261 = 5.83 ns for its own side. The smallest delay of -0.25 ns
-makes hold at a port hold whichever level's clock arrives first. These figures
-are estimates until the top is placed with the slice's timing view.
+makes hold at a port hold whichever level's clock arrives first. The top's
+side of every link must therefore take at most 2.36 ns of the slow corner, from
+the slice pin to a top register's data pin with its setup time, or from a top
+register's clock pin to the slice pin. The layout flow holds this bound while it
+repairs setup, and the link-budget check measures it on the final layout
+(netlist checks, section Link budgets). The reset stage of each slice and the
+registers behind ``init_done`` sit in the west column, so ``rst_n`` and
+``init_done`` run up to 4.5 mm of buffered wire and take most of the share.
 
 Links and wiring
 ----------------

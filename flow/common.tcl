@@ -190,6 +190,48 @@ proc keep_port_hold_margin {} {
   puts "port hold margin on [llength $pins] registers"
 }
 
+# the top's share of each slice link as the flow's own constraints, without clock latency, which sign-off
+# times through the slice's views instead: a path from a slice output counts from the pin to a top
+# register's data pin and its setup, and a path into a slice input from a top register's clock pin to the
+# pin, so its bound adds back the setup or recovery time that the slice's view puts at the pin
+proc keep_link_budgets {{mode ""}} {
+  global link_budget_outputs link_budget_inputs link_budget_delay
+  if {![info exists link_budget_outputs]} {
+    return
+  }
+  if {$mode ne ""} {
+    set_mode $mode
+  }
+  set_max_delay $link_budget_delay -ignore_clock_latency -from [get_pins $link_budget_outputs]
+  foreach pin [get_pins $link_budget_inputs] {
+    sta::redirect_string_begin
+    report_checks -to $pin -path_delay max -format full -digits 4
+    set text [sta::redirect_string_end]
+    if {![regexp {(-?[\d.]+)\s+-?[\d.]+\s+library (setup|recovery) time} $text -> margin]} {
+      error "link budget: no timed path into [get_full_name $pin]"
+    }
+    set_max_delay [expr {$link_budget_delay - $margin}] -ignore_clock_latency -to $pin
+  }
+}
+
+# a bound from a slice output cuts every other path through the pin, hold paths among them, so the bounds
+# stand only while setup is repaired
+proc repair_setup_in_link_budgets {{mode ""}} {
+  global link_budget_outputs link_budget_inputs
+  keep_link_budgets $mode
+  repair_timing -setup
+  if {![info exists link_budget_outputs]} {
+    return
+  }
+  if {$mode ne ""} {
+    set_mode $mode
+  }
+  unset_path_exceptions -from [get_pins $link_budget_outputs]
+  foreach pin [get_pins $link_budget_inputs] {
+    unset_path_exceptions -to $pin
+  }
+}
+
 # one scene for each mode and corner, named mode_corner
 proc open_scenes {stage} {
   global corners modes
@@ -458,7 +500,7 @@ proc repair_after_tree {stage} {
   report_scene_timing ${stage}_before_repair
 
   repair_design
-  repair_timing -setup
+  repair_setup_in_link_budgets func
   repair_timing -hold -hold_margin $hold_margin
   legalize
   check_placement -verbose -report_file_name $reports/${stage}_placement.rpt

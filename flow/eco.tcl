@@ -78,7 +78,7 @@ if {[dict get $before setup_ns] < 0 || [dict get $before hold_ns] < $eco_hold_fl
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup
+  repair_setup_in_link_budgets func
   repair_timing -hold -hold_margin $hold_margin
   legalize
   check_placement -verbose -report_file_name $reports/11_eco_placement.rpt

@@ -58,7 +58,7 @@ report_scene_timing 10_route_global
 # global routes, before the detailed router spends time on them
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_setup_in_link_budgets func
 repair_timing -hold -hold_margin $hold_margin
 legalize
 global_route -end_incremental -congestion_report_file $congestion_report

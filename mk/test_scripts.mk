@@ -58,7 +58,7 @@ test_must_fail = if $(2); then echo "FAIL $(1): the bad input passed, see $(3)";
 .PHONY: test-scripts test-scripts-selftest test-always
 test-always:
 
-TEST_CHECKS := scan-chains scan-shift xprop hold-share flat-timing outline
+TEST_CHECKS := scan-chains scan-shift xprop hold-share flat-timing link-budget outline
 TEST_SELFTESTS := $(addsuffix -selftest,$(TEST_CHECKS)) band-cuts-selftest spare-list-selftest
 
 # every check runs, and the summary names those that failed
@@ -263,6 +263,31 @@ flat-timing-selftest: $(filter $(TEST_DIR)/%/estimated.spef,$(TEST_SPEF_slice) $
 	@$(call test_must_fail,flat-timing-selftest,\
 	  $(call flat_run,func,$(SELFTEST_DIR)/heavy.spef,$(SELFTEST_DIR)/flat_func) > /dev/null,\
 	  $(SELFTEST_DIR)/flat_func.txt,^FAIL setup func slow)
+
+# the top's share of each slice link
+
+LINK_DIR := $(TEST_DIR)/link
+link_run = env LINK_LIBS="$(TEST_LIBS_slow) $(TEST_SLICE_VIEW)" LINK_NETLIST=$(TEST_NETLIST_top) \
+  LINK_SPEF=$(1) LINK_SDC=$(subst MODE,func,$(TEST_SDC_top)) LINK_REPORT=$(2).txt \
+  timeout $(TEST_TIMEOUT) $(STA) -no_splash -exit scripts/link_budget.tcl > $(2).log 2>&1
+
+.PHONY: link-budget link-budget-selftest
+link-budget: $(filter $(TEST_DIR)/%/estimated.spef,$(TEST_SPEF_top))
+	@$(call test_need,$(TEST_NETLIST_top) $(TEST_SLICE_VIEW) $(subst CORNER,slow,$(TEST_SPEF_top)) \
+	  $(subst MODE,func,$(TEST_SDC_top)))
+	@mkdir -p $(LINK_DIR)
+	@echo "top's share of the slice links in $(TEST_NETLIST_top) with $(subst CORNER,slow,$(TEST_SPEF_top))"
+	@rm -f $(LINK_DIR)/func.txt
+	@$(call link_run,$(subst CORNER,slow,$(TEST_SPEF_top)),$(LINK_DIR)/func); status=$$?; \
+	  if [ -r $(LINK_DIR)/func.txt ]; then grep -v '^#' $(LINK_DIR)/func.txt; \
+	  else echo "FAIL no report, see $(LINK_DIR)/func.log"; status=1; fi; exit $$status
+
+# the top's parasitics at twenty times their capacitance
+link-budget-selftest: $(filter $(TEST_DIR)/%/estimated.spef,$(TEST_SPEF_top))
+	@mkdir -p $(SELFTEST_DIR)
+	@python3 tests/cases/scale_spef.py 20 $(subst CORNER,slow,$(TEST_SPEF_top)) $(SELFTEST_DIR)/heavy_top.spef
+	@$(call test_must_fail,link-budget-selftest,$(call link_run,$(SELFTEST_DIR)/heavy_top.spef,$(SELFTEST_DIR)/link),\
+	  $(SELFTEST_DIR)/link.txt,^FAIL u_slice2/evt_valid out)
 
 # outline at the utilization targets
 

@@ -56,5 +56,13 @@ switch $level {
     set scan_trunk_bands {north_band}
     set scan_trunk_ends {east_column}
     set scan_trunk_inset 5.0
+
+    # the slice's constraints leave the top 30% of the period on each link, less the 0.25 ns allowed
+    # between the levels' insertion, and repair holds every slice output and the inputs that logic or a
+    # long wire feeds to it, since the other inputs leave a register beside the pin
+    set link_budget_outputs {u_slice*/seg_ready u_slice*/evt_valid u_slice*/evt_data* u_slice*/cfg_ack
+      u_slice*/cfg_rdata* u_slice*/init_done}
+    set link_budget_inputs {u_slice*/rst_n u_slice*/evt_ready}
+    set link_budget_delay [expr {0.3 * 8.695 - 0.25}]
   }
 }
