@@ -461,7 +461,7 @@ input of ``make mutant-lockstep-selftest``, an identification word one bit off,
 showed as mismatches on ``ahb_hrdata`` in ten of the twelve top runs at both
 commits.
 The lockstep covers only what the benches drive, and the reasons in the tables
-below cover the rest. For mutants 17 and 25 of the top, a short simulation of
+below cover the rest. For mutants 16 and 25 of the top, a short simulation of
 ``tfa_clock_ctrl`` beside its mutated copy, with a reset pulse between two clock
 edges and one that spans edges, gave the reset edges stated in the table.
 
@@ -514,7 +514,7 @@ Top
      - Mutation
      - Behaviour it changes
      - Why no port shows it
-   * - 13 (all)
+   * - 12 (all)
      - ``tfa_sram_256x64``, line 20, in ``u_export.u_buffer``
      - clock inverted at pin ``A_CLK``
      - The export buffer's SRAM makes each access on the falling ``clk`` edge,
@@ -531,7 +531,7 @@ Top
        because the reset clears the buffer pointers, and its read data is never
        taken. In capture the access can fall before the capture edge, which
        only the stitched chains could show.
-   * - 17 (all)
+   * - 16 (all)
      - ``tfa_reset_stage``, line 13, in ``u_clock_ctrl.u_slice1_reset``
      - ``stage2_n`` never reset
      - Slice 1's reset in ``func`` no longer falls with ``rst_n``. It falls after
@@ -587,27 +587,27 @@ Top
        raised ``init_done``, 1,023 edges after the release, because every
        ``descP_ready`` is low until then. By that time the count is 0 in both
        designs.
-   * - 103 (control)
-     - ``tfa_export``, line 91
-     - ``write_slot`` stuck at 1 in the write condition
-     - A word whose last beat is at the head of the input buffer in a read
-       slot is written at once instead of in the next cycle, and it can then
-       meet a read in the same cycle.
-     - Every slice's ``read_slot`` and the export's ``write_slot`` toggle on
-       every edge from the same reset release, so the slices form their
-       events in cycles of one parity against ``write_slot``. Every step to
-       the export keeps that parity: a record is eight beats, a node looks at
-       its slice's next record two cycles after ``evt_ready``, a hop takes two
-       cycles, and the four-entry link buffers cover the credit round trip,
-       so a record that waits behind another follows it without a gap. The
-       only other wait, a full buffer, ends in a write slot. The last beat of
-       every word therefore reaches the head in a write slot, where the true
-       design writes it too. An instrumented copy of the true RTL counted no
-       cycle with a whole word waiting in a read slot in any of the twelve
-       runs (21,386 word writes). This parity argument was made over the RTL
-       and is not a tool's proof. Sign-off's proof did not decide it within
-       its limit. That proof cuts out the slices, and with free slice events
-       at either parity the mutant does differ.
+   * - 102 (control)
+     - ``tfa_slice_scheduler``, line 143, in ``u_slice2.u_scheduler``
+     - the index compare of ``reverse_present`` inverted
+     - A segment whose first beat arrives in the cycle after a data pass was
+       issued sees the reverse record as present whenever the issued pass was
+       for another record, and as absent when the issued pass created the
+       reverse record itself.
+     - The second case needs a data pass that creates a record issued in the
+       cycle before the first beat of the reverse direction's segment with
+       ACK, at the same slice. At the top both segments come through one
+       gearbox, one beat a cycle, so they must wait together in its two slots
+       while the slice holds ``seg_ready`` low, with the first beat of the
+       creating segment in an odd cycle. Every run of the top bench passes
+       with the mutant (sign-off's mutation run), and the bench is the
+       specification's locked bench, so no top test was added. In the first
+       case the present bit is 0, so the index holds no valid record, and the
+       extra receiver pass changes nothing but the slot that it takes. The same mutation in the slice alone
+       fails the slice bench in the runs ``collide``, ``cfg_saturated``,
+       ``depth``, ``random`` (both seeds) and ``zero_window`` (``make
+       mutant-lockstep-alone``), so it is a gap of the top bench, not an
+       equivalent mutant.
    * - 111 (control)
      - ``tfa_ingress``, line 279, in ``u_ingress1``
      - ``beat_index[1]`` forced to 0 while the source is idle

@@ -12,11 +12,11 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # a mutant is a list of edits on the renamed copy: (module, old text, new text), and optionally
 # one instance given a module copy of its own as (module, instance, enclosing module)
 MUTANTS = {
-    'top13': {
+    'top12': {
         'level': 'top',
         'edits': [('mut_sram_256x64', '.A_CLK(clk)', '.A_CLK(~clk)')],
     },
-    'top17': {
+    'top16': {
         'level': 'top',
         'split': [('mut_reset_stage', 'u_slice1_reset', 'mut_clock_ctrl')],
         'edits': [
@@ -58,10 +58,11 @@ MUTANTS = {
              '  // destination register of the path'),
         ],
     },
-    'top103': {
+    'top102': {
         'level': 'top',
-        'edits': [('mut_export', 'assign do_write = write_slot && have_word && head_valid && space;',
-                   "assign do_write = 1'b1 && have_word && head_valid && space;")],
+        'split': [('mut_slice', 'u_slice2', 'mut_top'),
+                  ('mut_slice_scheduler', 'u_scheduler', 'mut_slice_one')],
+        'edits': [('mut_slice_scheduler_one', '(issued_index == reverse_index)', '(~(issued_index == reverse_index))')],
     },
     'top111': {
         'level': 'top',
@@ -83,6 +84,10 @@ MUTANTS = {
              '  always_ff @(posedge clk) begin\n    reading_second <= issued_second | second_taken;\n  end\n\n'
              '  mut_clock_gate u_read_stage_gate'),
         ],
+    },
+    'slice_reverse': {
+        'level': 'slice',
+        'edits': [('mut_slice_scheduler', '(issued_index == reverse_index)', '(~(issued_index == reverse_index))')],
     },
     'slice_cancel': {
         'level': 'slice',
