@@ -49,7 +49,7 @@ switch $level {
 
     # spare groups along the north band, and their heights up each column
     set spare_band_groups 46
-    set spare_column_places {0.2 0.6}
+    set spare_column_places {0.2 0.65}
 
     # the scan_en trunk runs from the root in the west column along the slice
     # row's side of the north band
