@@ -425,6 +425,15 @@ and 70% in control logic.
      - ``6397a23``
      - 29 of 30 / 19 of 20
      - 27 of 30 / 16 of 20
+   * - ``signoff run ... --only lock,design,bench,mutants,coverage``, top
+       with the mended merge node
+     - ``1e1d4c6``
+     - not run
+     - 27 of 30 / 16 of 20
+   * - Whole sign-off of release 1.3.1 (run record ``release_1_3_1``)
+     - ``908b9b6``
+     - 29 of 30 / 19 of 20
+     - 27 of 30 / 16 of 20
 
 The second and third runs draw the same mutants. In the second run the slice's
 mutant 29 was left a survivor, because its proof reached its time limit while
@@ -443,6 +452,11 @@ registers in ``tfa_regs``) no longer exists, the arbiter's ``holdoff`` survivor 
 now 94, and mutant 103 in ``tfa_export`` is new. The same run reached 98.5% of
 the RTL's lines and 97.6% of its branches, against 98.5% and 97.5% for
 release 1.0, and left the same ten points uncovered.
+
+The run on ``1e1d4c6`` draws again where the merge node changed. The export
+buffer's clock survivor is now 12 and slice 1's reset stage 16, the export's
+write-slot mutant 103 is caught by ``random`` with seed 2, and 102 is new
+(section Surviving mutants).
 
 Surviving mutants
 =================
@@ -604,10 +618,10 @@ Top
        specification's locked bench, so no top test was added. In the first
        case the present bit is 0, so the index holds no valid record, and the
        extra receiver pass changes nothing but the slot that it takes. The same mutation in the slice alone
-       fails the slice bench in the runs ``collide``, ``cfg_saturated``,
-       ``depth``, ``random`` (both seeds) and ``zero_window`` (``make
-       mutant-lockstep-alone``), so it is a gap of the top bench, not an
-       equivalent mutant.
+       fails the slice bench in the runs ``collide``, ``cfg_saturated`` and
+       ``depth`` in Verilator (``make mutant-lockstep-alone``), and in the
+       simulator also in ``random`` (both seeds) and ``zero_window``, so it is
+       a gap of the top bench, not an equivalent mutant.
    * - 111 (control)
      - ``tfa_ingress``, line 279, in ``u_ingress1``
      - ``beat_index[1]`` forced to 0 while the source is idle
