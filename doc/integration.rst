@@ -595,6 +595,15 @@ to the cell holds ``-``.
 Earlier releases
 ================
 
+Release 1.3.1 is a new layout of the top from release 1.3's RTL with the merge
+node's mend, by which a lone slice's records leave one every eight cycles
+(specification, section Merge chain and export buffer). The slice's layout is
+release 1.3's, and its views are written again from the same final database.
+The top's views are all new. Its pins, outline and floorplan are release 1.3's,
+and it carries the same spare cells, placed again. The tester timing of section Shift and capture is
+the one that release 1.3's shift and capture constraints already timed, and
+the hand-off constraints now write its edges out.
+
 Release 1.3 is a new layout of both levels from release 1.2's function. Its
 outline, pins, floorplan, power grid, clock structure and scan architecture are
 those of release 1.1, and it adds the spare cells. Every view is written
@@ -608,7 +617,7 @@ releases 1.0 to 1.2.1 differ from them (releases 1.2 and 1.2.1 held their
 bench changes as patches), so sign-off's lock check no longer passes on those
 commits beside the present lock. Each of them was signed off against the lock
 of its own time, in the run that its record names. On the current checkout,
-``make handoff`` writes the views of release 1.3.
+``make handoff`` writes the views of release 1.3.1.
 
 .. list-table::
    :header-rows: 1
@@ -634,6 +643,10 @@ of its own time, in the run that its record names. On the current checkout,
      - ``bf96260``
      - ``release_1_2_1``
      - release 1.2's layouts, with the top's frozen check
+   * - 1.3
+     - ``7153a4e``
+     - ``release_1_3``
+     - both levels again, with spare cells
 
 Release 1.2
 -----------

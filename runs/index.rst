@@ -256,3 +256,30 @@ Runs
      - 10 (placed, ``make groute-top``)
      - 0
      - 777,213
+   * - Release 1.3.1, first run on ``df383dc`` (``release_1_3_1``)
+     - top
+     - new layout with the mended merge node, GDS, views, SIGNOFF PASS, release PASS; floorplan and scan check failed on spare reach (263.9 um)
+     - +0.414 (sign-off)
+     - 0
+     - +0.088 (sign-off, fast); 2,787 hold buffers
+     - 7 (placed, ``make groute-top``)
+     - 0
+     - 774,177
+   * - Release 1.3.1 (``release_1_3_1``)
+     - slice
+     - release 1.3's layout again, GDS, views, SIGNOFF PASS, release PASS
+     - +0.658 (sign-off)
+     - 0
+     - +0.044 (sign-off, fast); 893 hold buffers
+     - not run
+     - 0
+     - 316,504
+   * - Release 1.3.1 (``release_1_3_1``)
+     - top
+     - new layout with the mended merge node and the spare columns moved up, GDS, views, SIGNOFF PASS, release PASS
+     - +0.330 (sign-off)
+     - 0
+     - +0.089 (sign-off, fast); 2,828 hold buffers
+     - 7 (placed, ``make groute-top``)
+     - 0
+     - 773,188

@@ -58,20 +58,21 @@ tfa_top,bench_power_start_ns,28710
 tfa_top,bench_shift_end_ns,52829
 tfa_top,bench_shift_start_ns,44801
 tfa_top,bench_top_msps,5.95
-tfa_top,bench_top_one_slice_seg_per_kcycle,173
-tfa_top,cell_area_um2,777213
+tfa_top,bench_top_one_slice_msps,5.95
+tfa_top,bench_top_one_slice_seg_per_kcycle,178
+tfa_top,cell_area_um2,773188
 tfa_top,core_area_um2,6.74338e+06
 tfa_top,die_area_um2,6.89798e+06
-tfa_top,excepted_endpoints,4553
+tfa_top,excepted_endpoints,4554
 tfa_top,exceptions,17
-tfa_top,hold_slack_ns,0.078357
+tfa_top,hold_slack_ns,0.088743
 tfa_top,max_delays_ns,50.695
 tfa_top,period_ns,8.695
-tfa_top,power_mw,42.4588
-tfa_top,setup_slack_ns,0.843885
-tfa_top,synth_cells,21104
-tfa_top,timed_endpoints,60656
-tfa_top,wire_length_um,2.76174e+06
+tfa_top,power_mw,42.3121
+tfa_top,setup_slack_ns,0.329858
+tfa_top,synth_cells,20911
+tfa_top,timed_endpoints,60605
+tfa_top,wire_length_um,2.81746e+06
 tfa_top_eco,bench_power_end_ns,190508
 tfa_top_eco,bench_power_start_ns,28710
 tfa_top_eco,bench_shift_end_ns,52829
