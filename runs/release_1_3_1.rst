@@ -208,5 +208,8 @@ Not run or not checked
 * The latency from a descriptor to its record (interface specification, section Export link) was
   derived from the pipeline and matched by a simulation of lone descriptors at every slice and
   parity, which the project does not keep.
+* The integration manual's generated tables and drop map (``make integration-tables``, ``make
+  integration-drop-map``) were not made again; they still give release 1.3's top, whose insertion,
+  pins and supply they describe, and the slice's, which is unchanged.
 * The shift simulation runs without cell delays, so it checks the tester's edges against the
   constraints' windows and the shift order, not the timing, which sign-off times.

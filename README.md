@@ -154,6 +154,8 @@ Open:
   that the locked top bench does not make, two segments of one connection's
   two directions waiting together in a gearbox; the slice bench catches the
   same mutation.
+- The integration manual's generated tables and drop map are still release
+  1.3's; they were not made again from release 1.3.1's top.
 - The layout flow holds the top's share of the slice links as constraints of
   its own only while it repairs setup, because such a bound cuts the hold paths
   through the slice pins; the link-budget script measures the result.
