@@ -125,7 +125,21 @@ Verdicts
     signoff-top: SIGNOFF PASS tfa_top: 30 passed; not applicable: frozen, rebuilt, faults, record
     0 steps failed
     --release slice: SIGNOFF PASS tfa_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    --release top: had not ended when this record was written (drc running after 34 minutes)
+    --release top: SIGNOFF FAIL tfa_top (not signed off): 27 passed; failed: drc, lvs, levels, record
+      fail rule/metal1_pin_Offgrid: 16384 of '3.1 metal1_pin_Offgrid: ...' at (5002.57, 803.16) in tfa_top and 16381 more
+      fail tfa_slice: no run of its own has judged this GDS
+      fail power_mw: 13.579, recorded as 42.312 (within 0.846)
+
+The top's release run of the second run failed because it was started at the same time as the
+slice's release run, on the same build, where the first run had them one after the other. The
+slice's run empties and rewrites ``build/signoff/tfa_slice``, which the top's ``levels`` check and
+its power read, so the top found no judged slice run and counted the slices without their power
+(13.6 mW against the whole run's 42.3). The DRC and LVS failures on Metal1 pins inside slice 3's
+place are taken to come from the same overlap and were not traced. The top's whole run of the same
+commit passed DRC and LVS with the kit's main and extra rules, and the first run's top release run,
+made after the slice's, passed all 31 checks on a layout that differs only in the placement of the
+top's logic. The top's release run of ``908b9b6`` was not repeated in this session, so release
+1.3.1's top has a passing whole run and a failed release run.
 
 Figures
 -------
