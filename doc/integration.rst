@@ -15,7 +15,7 @@ metal-only fix (section Spare cells).
 Every table in this manual is generated from the final databases, the final
 netlists with their parasitics, the chain definitions and the sign-off reports
 of one build, and its title names the run. The figures below come from the
-build of commit ``198059f``, release 1.0 (run record ``release_1_0``). A later layout
+build of commit ``908b9b6``, release 1.3.1 (run record ``release_1_3_1``). A later layout
 changes them, so the tables are written again after every layout change and
 are never edited by hand.
 
@@ -449,7 +449,7 @@ straps in the channels and columns.
 
    Static drop of ``tfa_top`` in the shift workload, VDD above and VSS below,
    drawn by ``make integration-drop-map`` from sign-off's voltage reports of run
-   record ``release_1_0``. The slices and the export SRAM are drawn as
+   record ``release_1_3_1``. The slices and the export SRAM are drawn as
    outlines, each reported at one node.
 
 The chip grid must deliver the rail currents of the table at the taps at 1.2 V,
@@ -770,10 +770,8 @@ The following were not checked, or rest on estimates.
 * The insertion tables leave out SRAMs, clock gates and lockup latches.
 * Nothing was checked with a chip netlist, a chip grid or a chip clock tree.
 * Release 1.0 was handed off with the router's own extraction, which read
-  less delay than sign-off's. Its tables here were written again on sign-off's
-  parasitics (run record ``parasitics_correlation``). Its hand-off constraints
-  still name the reference registers that were picked on the router's
-  extraction.
+  less delay than sign-off's. Its hand-off constraints name the reference
+  registers that were picked on the router's extraction.
 * No metal-only fix has been made with the spare cells of release 1.3. Their
   reach rests on the distances that the floorplan and scan check holds.
 * The views were timed with the Liberty files of the flow's copy of the kit,
