@@ -129,17 +129,43 @@ Verdicts
       fail rule/metal1_pin_Offgrid: 16384 of '3.1 metal1_pin_Offgrid: ...' at (5002.57, 803.16) in tfa_top and 16381 more
       fail tfa_slice: no run of its own has judged this GDS
       fail power_mw: 13.579, recorded as 42.312 (within 0.846)
+    --release top, repeated alone: SIGNOFF PASS tfa_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 The top's release run of the second run failed because it was started at the same time as the
 slice's release run, on the same build, where the first run had them one after the other. The
 slice's run empties and rewrites ``build/signoff/tfa_slice``, which the top's ``levels`` check and
 its power read, so the top found no judged slice run and counted the slices without their power
 (13.6 mW against the whole run's 42.3). The DRC and LVS failures on Metal1 pins inside slice 3's
-place are taken to come from the same overlap and were not traced. The top's whole run of the same
-commit passed DRC and LVS with the kit's main and extra rules, and the first run's top release run,
-made after the slice's, passed all 31 checks on a layout that differs only in the placement of the
-top's logic. The top's release run of ``908b9b6`` was not repeated in this session, so release
-1.3.1's top has a passing whole run and a failed release run.
+place were not traced.
+
+The top's release run was then repeated alone on the same build, after the slice's release run had
+finished and with no other run on the machine. It ran from a checkout of ``55f282a``, whose RTL,
+benches, constraints, scripts and settings are those of ``908b9b6``. It differs in documents, in the
+wording of a pending row and in ``runs/signoff.csv``, which holds the figures that the whole runs
+of ``908b9b6`` recorded. A first attempt from a checkout of ``908b9b6`` itself was stopped after
+its first checks, because that commit's ``runs/signoff.csv`` still holds release 1.3's figures, and
+the ``record`` check would have compared the top's setup of +0.330 ns with release 1.3's +0.844.
+The repeat passed all 31 checks in 15 minutes, on the final DEF and GDS that the hand-off manifest
+names (``4712fd2e...``, ``7c5c619c...``)::
+
+    PASS  lvs          11 of 11 items passed, 664 s
+            note: black boxes, not checked inside: tfa_slice (passed in .../signoff/tfa_slice/report.json)
+    PASS  drc          3 of 3 items passed, 732 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS tfa_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its figures equal the whole run's (setup +0.330 ns, hold +0.089 ns, power 42.3 mW). The extraction
+of both release runs equals the hand-off's SPEF at every corner but for the date line.
+
+After it, ``make integration-tables integration-drop-map INTEG_RUN=release_1_3_1
+INTEG_COMMIT=908b9b6`` wrote the integration manual's seven tables and the drop map from this build,
+with the release runs' reports in ``build/signoff/tfa_LEVEL`` and the shift-workload reports of
+``make signoff``, and ``make integration-selftest`` failed its stale report and its missing voltage
+report as it must. The tables they replace were release 1.1's (commit ``2267840``), not release
+1.3's; the chain table, for one, gave 1,214 to 1,220 flops a chain, where release 1.3.1's chains
+hold 1,227 to 1,232.
 
 Figures
 -------
@@ -222,8 +248,5 @@ Not run or not checked
 * The latency from a descriptor to its record (interface specification, section Export link) was
   derived from the pipeline and matched by a simulation of lone descriptors at every slice and
   parity, which the project does not keep.
-* The integration manual's generated tables and drop map (``make integration-tables``, ``make
-  integration-drop-map``) were not made again; they still give release 1.3's top, whose insertion,
-  pins and supply they describe, and the slice's, which is unchanged.
 * The shift simulation runs without cell delays, so it checks the tester's edges against the
   constraints' windows and the shift order, not the timing, which sign-off times.
